@@ -1,0 +1,40 @@
+// ============================================================================
+// fakeram7_128x64.sv
+// Behavioural model of the fakeram7_128x64 macro
+// ============================================================================
+
+// Read data is undefined in a cycle without ce_in, as in the kit's models.
+// A stuck-at cell from fogbank_fault_pkg overrides one stored bit on read.
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]   addr_in,
+  input  logic         we_in,
+  input  logic [63:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [63:0] memory [0:127];
+  logic [63:0] stored;
+
+  always_comb begin
+    stored = memory[addr_in];
+    if (fogbank_fault_pkg::enable
+        && fogbank_fault_pkg::macro_kind == fogbank_fault_pkg::KIND_128X64
+        && fogbank_fault_pkg::address == 32'(addr_in)) begin
+      stored[fogbank_fault_pkg::bit_index] = fogbank_fault_pkg::stuck_value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= stored;
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

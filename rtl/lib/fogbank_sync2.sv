@@ -1,0 +1,21 @@
+// ============================================================================
+// fogbank_sync2.sv
+// Two-flop synchroniser
+// ============================================================================
+
+module fogbank_sync2 #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    logic [WIDTH-1:0] meta;
+
+    always_ff @(posedge clk) begin
+        meta <= d;
+        q    <= meta;
+    end
+
+endmodule

@@ -13,6 +13,7 @@ module fogbank_reset_sync (
     logic rst_n_async;
     logic meta;
     logic release_n;
+    logic aligned_n;
 
     // Scan mode holds the reset released
     assign rst_n_async = rst_n_in | test_mode;
@@ -28,10 +29,12 @@ module fogbank_reset_sync (
         end
     end
 
-    // Assertion is also moved onto a clock edge, so every synchronous reset
-    // and clock gate enable downstream sees a change only at clk.
+    // Assertion is also moved onto a clock edge through two plain flops, so
+    // every synchronous reset and clock gate enable downstream sees a change
+    // only at clk and the asynchronous edge has a full cycle to settle.
     always_ff @(posedge clk) begin
-        rst_n_out <= release_n | test_mode;
+        aligned_n <= release_n | test_mode;
+        rst_n_out <= aligned_n | test_mode;
     end
 
 endmodule

@@ -144,7 +144,8 @@ first block that fails a check. A block fails when:
 
 A failing block and every block after it are not sent. The page is
 malformed, and so is a page whose row count is over 16,384, a truncated
-packet, or a page whose block value counts do not add up to its row count.
+packet, a page whose block value counts do not add up to its row count, or a
+page with a run block whose run lengths disagree with its value count.
 A malformed page still yields a bitmap of its clipped row count, with every
 row that no sent block covered at 0, and ``sel_error`` set on its last beat.
 

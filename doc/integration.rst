@@ -1,0 +1,183 @@
+.. ===========================================================================
+.. integration.rst
+.. Integration notes for fogbank-dfe
+.. ===========================================================================
+
+=============================
+fogbank-dfe Integration Notes
+=============================
+
+fogbank-dfe sits between the controller's flash page fetch, which drives its
+page port from the north, and the host DMA, which takes its selection port to
+the south. The controller carries four engines, and each has its own clock,
+reset, TAP and scan connections. The ports and registers are given in the
+Interface chapter and the bit fields in Packet, Block and Link Formats.
+
+1 Clocks
+========
+
+Table 1 gives the clocks that the chip must supply.
+
+=========  ===========================  ==========  ================================
+Port       Source                       Frequency   Note
+=========  ===========================  ==========  ================================
+``clk``    controller core clock        1.06 GHz    north edge, middle of the strip
+``clk``    tester, in scan shift        100 MHz     with ``test_mode`` at 1
+``tck``    chip TAP controller          25 MHz      asynchronous to ``clk``
+=========  ===========================  ==========  ================================
+
+The block's constraints allow 30 ps of setup uncertainty and 8 ps of hold
+uncertainty on both clocks. Jitter and skew at the block's clock pin must fit
+within them. ``tck`` and ``clk`` need no phase relation, because every signal
+between them passes a synchroniser inside the block.
+
+2 Resets and the page stream
+============================
+
+2.1 Core reset
+--------------
+
+``rst_n`` must stay low for at least 4 rising edges of ``clk`` with ``clk``
+running. It has no effect while ``test_mode`` is 1. A core reset loses every
+packet, page and beat in flight and returns every column descriptor to its
+reset value, which selects every row. Across ``rst_n`` the page source and the
+host must do the following:
+
+- The page source stops sending and starts again at a packet boundary, with
+  the configuration packets for every column in use, then the first data
+  page whose bitmap the host has not received in full.
+- The host drops the beats of any page whose ``sel_last`` it had not seen
+  when ``rst_n`` fell.
+- The source may drive ``page_valid`` at any time. ``page_ready`` first
+  rises at the 14th rising edge of ``clk`` after ``rst_n`` rises (Interface,
+  section 7.1), or later when an MBIST request is still pending.
+
+A source that goes on sending the rest of a packet after ``rst_n`` rises loses
+that packet. The engine finds its next packet by the header signature,
+discards the words before it and places one error beat in the stream.
+
+2.2 Error beats
+---------------
+
+Every data page gives one bitmap page. A configuration packet gives no output
+when it passes its checks and one error beat when it fails. A packet whose
+first word is not a valid header gives one error beat. Outputs leave in packet
+order. The host takes an error beat as the end of a failed packet and restarts
+the stream from the packet after the last one whose outcome it has seen.
+Because a configuration packet that passes gives no output, a restart must
+send again the configuration packets that the host cannot account for. A
+repeated descriptor write changes nothing, so a restart that begins with the
+configuration of every column in use is always safe.
+
+2.3 TAP reset
+-------------
+
+``trst_n`` resets only the TAP. It may be held low in functional operation,
+and it does not disturb traffic. It drops an MBIST request, and a running
+MBIST then ends with no core reset.
+
+3 Device identification
+=======================
+
+IDCODE holds version ``4'h1`` and part number ``16'hFB0D``. Its manufacturer
+field, bits 11:1, is the parameter ``MANUFACTURER`` of ``fogbank_top``, which
+is 0 by default. Chip integration sets it to its JEDEC code, and the top is
+then rebuilt, because the value is part of the top's netlist. The four engines
+of a controller carry the same IDCODE and are told apart by their place in the
+chip's TAP chain. ``tdo_en`` is high while ``tdo`` carries data, for a chip
+that shares a TDO line.
+
+4 MBIST through the TAP
+=======================
+
+MBIST tests all 16 macros and needs no core reset before or after it. The page
+source must finish the packet it is sending, and the host must keep taking
+beats until the engine has drained. Table 2 gives the TAP sequence.
+
+====  ============================================  ==========================================
+Step  TAP operation                                 Effect
+====  ============================================  ==========================================
+1     ``trst_n`` low, or 5 ``tck`` cycles with      Test-Logic-Reset, IDCODE selected
+      ``tms`` at 1
+2     Shift-IR ``1000``, Update-IR                  MBIST_CTRL selected
+3     Shift-DR ``1``, Update-DR                     request raised, MBIST_STAT cleared
+4     wait                                          ``page_ready`` falls after the current
+                                                    packet, the engine drains, then about
+                                                    2,600 ``clk`` cycles of MBIST run
+5     Shift-IR ``1001``, Update-IR                  MBIST_STAT selected
+6     Capture-DR and Shift-DR of 10 bits, repeated  done when bits 4:0 read ``11111``
+      until done
+7     read bits 9:5                                 0 for a pass, and a 1 names the failing
+                                                    controller (bit 5 the top, bits 6 to 9
+                                                    ``u_part0`` to ``u_part3``)
+8     Shift-IR ``1000``, Shift-DR ``0``,            request dropped, status kept
+      Update-DR
+====  ============================================  ==========================================
+
+Traffic resumes when the run ends, at step 6. Step 8 must not be left out,
+because a request that is still high starts MBIST again after every core
+reset. The run length is an estimate until the MBIST simulation on the final
+netlist has been run. At 25 MHz it is about 62 ``tck`` cycles after the engine
+has drained. Polling every 16 ``tck`` cycles is enough.
+
+5 Scan
+======
+
+Scan test uses ``test_mode`` at 1, which holds every synchronised reset
+released, and ``scan_en`` at 1 for shift and 0 for capture, both at 100 MHz on
+``clk``. Table 3 gives the chains.
+
+==========  =============  ===========================================
+Chains      Level          Ports
+==========  =============  ===========================================
+0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``
+4 to 7      ``u_part0``    ``scan_in[7:4]``, ``scan_out[7:4]``
+8 to 11     ``u_part1``    ``scan_in[11:8]``, ``scan_out[11:8]``
+12 to 15    ``u_part2``    ``scan_in[15:12]``, ``scan_out[15:12]``
+16 to 19    ``u_part3``    ``scan_in[19:16]``, ``scan_out[19:16]``
+==========  =============  ===========================================
+
+Each chain holds at most about 1,100 flops, which shift in 11 us. The final
+lengths come from the stitched netlist. The TAP flops and the reset
+synchronisers are not on the chains. Clock gates pass the clock while
+``scan_en`` is 1.
+
+6 Power and bumps
+=================
+
+The block has one supply, VDD and VSS, fed from a bump array over the block at
+50 um pitch. Table 4 gives the bumps, in um from the die's south-west corner.
+
+=========  ===================================================  ========
+Row        Columns                                              Bumps
+=========  ===================================================  ========
+y = 25     x = 25, 75 and on to 475, VDD and VSS alternating    10
+y = 75     x = 25, 75 and on to 475, the other rail first       10
+=========  ===================================================  ========
+
+Each bump lands a 20 um square on M9. The static IR limit of 3% at 1.25 times
+peak power counts from the bumps down. Drop in the package and in the chip
+above the bumps is outside it. The macros are charged 52 mW at peak (16 mW in
+the top region and 9 mW per partition), and the logic's share comes from the
+sustained run's activity.
+
+7 Pins
+======
+
+Table 5 gives the side of each interface. The die is about 500 x 100 um
+(Specification, section 11), with the top region at the west end.
+
+=============  ========================================================  =====  ============================
+Interface      Ports                                                     Pins   Side
+=============  ========================================================  =====  ============================
+Page           ``page_valid``, ``page_ready``, ``page_data[255:0]``,     259    north, over the top region
+               ``page_last``
+Selection      ``sel_valid``, ``sel_ready``, ``sel_data[127:0]``,        132    south, over the top region
+               ``sel_last``, ``sel_error``
+Clock          ``clk``                                                   1      north, middle of the strip
+Reset          ``rst_n``                                                 1      west
+TAP            ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``,           6      west
+               ``tdo_en``
+Scan           ``test_mode``, ``scan_en``, ``scan_in[19:0]``,            42     west
+               ``scan_out[19:0]``
+=============  ========================================================  =====  ============================

@@ -1,0 +1,710 @@
+.. ===========================================================================
+.. specification.rst
+.. fogbank-dfe design specification
+.. ===========================================================================
+
+=========================
+fogbank-dfe Specification
+=========================
+
+1 Design
+========
+
+fogbank-dfe is a columnar scan decode-and-filter engine. It sits in a
+computational-storage controller between the flash page fetch and the host
+DMA, decodes column pages and returns one selection bit per row. The host then
+receives no row that fails its predicate. Pages arrive on a 256-bit
+valid/ready page port. Frame-of-reference delta blocks and run-length blocks
+are decoded in four identical lane partitions, a range predicate is evaluated
+on every value, and the bitmaps leave on a 128-bit valid/ready selection port.
+The engine is built in ASAP7 at 1.06 GHz (period 0.943 ns) and sustains 32
+values per cycle, or 33.9 billion values per second, with 8 lanes per
+partition.
+
+The hierarchy has two levels. Table 1 gives the names that the RTL,
+constraints, scripts and limits use.
+
+======================  =====================================================
+Item                    Name
+======================  =====================================================
+Top level and module    ``fogbank_top``
+Partition               ``fogbank_part``, hardened once, instances
+                        ``u_part0`` to ``u_part3`` from west to east
+Clocks (SDC name)       ``clk`` (core), ``tck`` (TAP)
+Modes                   ``func``, ``shift``
+Resets                  ``rst_n`` (core), ``trst_n`` (TAP)
+Lanes per partition     parameter ``LANES`` of ``fogbank_part``, planned 8,
+                        allowed 6 to 10
+======================  =====================================================
+
+``LANES`` is set after the first synthesis to bring the partition nearest
+24,000 cells, and the throughput scales with it. The top instantiates the
+partition without a parameter override. The bit fields of packets, blocks,
+link words and selection beats are given in the chapter Packet, Block and Link
+Formats.
+
+2 Data flow
+===========
+
+A packet is landed whole in one of two page buffers. The distributor takes
+landed packets in stream order. It executes configuration packets on the
+column descriptor table and deals the blocks of data pages to the partitions
+in turn, each block preceded by its predicate word. A partition decodes a
+block into values, compares each value with the predicate and returns one
+bitmap word for every 64 rows. The merge writes the words into the page's
+selection buffer, and the selection drain sends finished pages in stream
+order.
+
+Table 2 lists the units in data-flow order. Every cell of the design belongs
+to one of them.
+
+==========================  =======  ==========================================
+Unit                        Level    Section
+==========================  =======  ==========================================
+Page receiver               top      3.1
+Configuration               top      3.2
+Distributor                 top      3.3
+Link                        both     3.4
+Block receiver              part     4.1
+Block FIFO                  part     4.2
+Unpacker                    part     4.3
+Prefix and running total    part     4.4
+Range predicate             part     4.5
+Run evaluator               part     4.6
+Bitmap sender               part     4.7
+Merge                       top      3.5
+Selection drain             top      3.6
+TAP                         top      3.7 and 9.2
+MBIST                       both     3.8, 4.8 and 9.1
+Wrappers                    both     3.9
+==========================  =======  ==========================================
+
+3 Top units
+===========
+
+3.1 Page receiver
+-----------------
+
+The page receiver registers ``page_valid``, ``page_data`` and ``page_last`` at
+the pins and frames packets by ``page_last``. It lands each packet in a free
+page buffer at one word per cycle and keeps at most 64 words. Words past the
+64th are dropped up to ``page_last`` and the packet is marked truncated.
+
+Word 0 is checked as it arrives (Packet, Block and Link Formats, section 1.1).
+A packet whose word 0 is not a header is discarded up to and including its
+``page_last``. It increments the discard count and enters the stream order as
+an error entry, which drains as one error beat. ``page_ready`` is low while
+both page buffers are held, while an MBIST request holds the port at a packet
+boundary (section 9.1), and in reset.
+
+3.2 Configuration
+-----------------
+
+The configuration unit holds the 16-entry column descriptor table, with
+``lo``, ``hi`` and the signed flag of each column. The distributor hands it
+each configuration packet when the packet's turn comes in the stream. The
+packet is checked as a whole (Packet, Block and Link Formats, section 1.2)
+before any descriptor is written, and its descriptors are then written in
+packet order. A packet that fails a check writes nothing and becomes an error
+entry. A core reset returns every descriptor to ``lo = 0``, ``hi =
+32'hFFFF_FFFF``, unsigned.
+
+3.3 Distributor
+---------------
+
+The distributor reads landed packets at one page word per cycle, in stream
+order. It latches a data page's descriptor when it starts the page. A
+configuration packet therefore changes the predicate of every later page and
+of no earlier one. It checks the page header and walks the block headers, and
+it stops at the first block that fails a check (Packet, Block and Link
+Formats, section 2.4).
+
+Blocks of nonzero value count are dealt to the partitions in turn, from
+``u_part0`` to ``u_part3`` and on across pages. Up to four blocks are sent at
+once, one on each link, and the page word reads are shared among them, so
+every link can carry one word per cycle. The blocks of the next landed page
+can be dealt while the last blocks of the current page are still being sent.
+An empty block is sent to no partition and is counted finished at the merge at
+once.
+
+A page takes one of the two selection buffers when the distributor starts it,
+and the distributor waits when both are held. An error entry takes a selection
+buffer in the same way, with no rows. For each page the distributor gives the
+merge the clipped row count, the number of blocks sent or retired, and whether
+the page is malformed. A page buffer is released after its last word has been
+read.
+
+3.4 Link
+--------
+
+Each partition has one 64-bit block link from the top and one 64-bit bitmap
+return to it. Both are valid/ready, registered at both ends, and follow the
+rule of Packet, Block and Link Formats, section 3.1, under which the receiver
+takes every word that is sent. A block crosses as its predicate word, its
+header word and its payload quarters.
+
+The longest link, to ``u_part3``, is about 420 um of wire and is repeated in
+the channels. One register stage in each direction may be added there if
+placed timing needs it. Such stages lengthen the ready loop by two cycles, and
+the rule must still hold at the partition's pins. Each receiver therefore
+lowers its ready while it has room for four words or fewer plus its input
+register. That covers the added stages, and it is needed from the start
+because the partition is hardened before the top's placed timing is known.
+
+3.5 Merge
+---------
+
+The merge registers each partition's bitmap return. It keeps a queue for each
+partition of the blocks dealt to it, because a partition returns its blocks in
+order. Every bitmap word is written at its row address (the block's first row
+divided by 64, plus the word's index) in the selection buffer of its page.
+
+A selection buffer takes one write per cycle. When several partitions return
+words of one page in the same cycle, they are written one after another and
+the others wait in their input registers. The merge counts finished blocks per
+page from ``bm_last`` and from the distributor's retired empty blocks, and ORs
+``bm_error`` into the page's error flag. A page is finished when its count
+reaches the number that the distributor gave. Each selection buffer word has a
+written flag, which is cleared as the page drains, and a word that no block
+wrote drains as 0.
+
+3.6 Selection drain
+-------------------
+
+The drain sends finished pages in stream order. A beat is two selection buffer
+words, with the lower row address in bits 63:0. A page drains at one beat per
+two cycles while ``sel_ready`` is high, because the buffer gives one word per
+cycle. A page of R clipped rows drains as ``max(1, ceil(R / 128))`` beats with
+``sel_last`` on the last. ``sel_error`` is set on that beat when the page is
+malformed (Packet, Block and Link Formats, section 4), and a page one of whose
+blocks returned ``bm_error`` is malformed too. An error entry drains as one
+error beat. The selection buffer is free for a new page once the page's last
+beat has been accepted.
+
+3.7 TAP
+-------
+
+The TAP is an IEEE 1149.1 controller on ``tck`` with a 4-bit instruction
+register. It holds BYPASS and IDCODE, an MBIST request register, an MBIST
+status register and a view of the discard count. There is no boundary-scan
+register. The instruction codes and data registers are given in Interface,
+section 5.
+
+3.8 MBIST controller
+--------------------
+
+The top's MBIST controller takes the request from the TAP, holds traffic, runs
+the March C- engines of the four top macros and sequences the four partitions'
+engines (section 9.1).
+
+3.9 Wrappers
+------------
+
+SRAMs, clock gates and synchronisers are instantiated only through the
+wrappers in Table 3.
+
+=========================  ===================================================
+Wrapper                    Content
+=========================  ===================================================
+``fogbank_sram_64x256``    ``fakeram7_64x256`` with the MBIST port mux
+``fogbank_sram_256x64``    ``fakeram_256x64`` with the MBIST port mux
+``fogbank_sram_128x64``    ``fakeram7_128x64`` with the MBIST port mux
+``fogbank_clock_gate``     ICG cell, test enable on ``scan_en``
+``fogbank_sync2``          two flops, no reset
+``fogbank_reset_sync``     reset synchroniser, both edges on ``clk``
+                           (section 8.3)
+=========================  ===================================================
+
+4 Partition units
+=================
+
+4.1 Block receiver
+------------------
+
+The block receiver takes each link word into the partition input register.
+Word 0 loads the block's predicate, and word 1 its header and signed flag.
+Delta payload goes to the block FIFO and run descriptors to the run buffer.
+``blk_ready`` comes from a flop and is lowered while the FIFO, counting its
+write queues, or the run buffer has no more room than section 3.4 requires.
+
+4.2 Block FIFO
+--------------
+
+The two encoded-block buffers form one FIFO of 512 64-bit words. Word n is
+held in bank n mod 2, and both writes and reads move from bank to bank. When
+the unpacker's read and a write meet on one bank, the read goes first and the
+write waits in that bank's write queue. Writes to the other bank go on
+meanwhile. A collision costs the unpacker nothing, and the FIFO keeps filling.
+When the FIFO and both queues are empty, the unpack window loads straight from
+the partition input register, which saves two cycles of latency.
+
+4.3 Unpacker
+------------
+
+The unpacker holds a 128-bit window of the payload stream and extracts
+``LANES`` fields of b bits per cycle by a funnel shift. Because the window
+takes one 64-bit word per cycle, a partition decodes ``LANES`` values per
+cycle while ``LANES x b <= 64`` and 64/b values per cycle on average above
+that. A block with b = 0 has no payload and gives zero deltas at ``LANES`` per
+cycle. A block's last group can hold fewer than ``LANES`` fields, and the next
+block starts on a fresh payload quarter.
+
+4.4 Prefix and running total
+----------------------------
+
+An inclusive prefix sum over the group's deltas gives each lane's offset and
+the group sum. Each lane's value is the prior total plus its offset, modulo
+2^32, where the prior total is the frame base at the block's start and the
+running total otherwise. The running total is updated as ``total <= (start ?
+base : total) + group_sum``. That one 32-bit add behind a 2:1 mux is the
+design's one-cycle loop, and it must close at 0.943 ns within the SLVT limit.
+
+4.5 Range predicate
+-------------------
+
+Each lane tests ``lo <= v <= hi``, as two's complement when the block's signed
+flag is set and as unsigned otherwise. A lane past the block's value count
+gives 0.
+
+4.6 Run evaluator
+-----------------
+
+The run evaluator reads one run descriptor at a time from the 128-word run
+buffer, tests the run's value once and expands the result over the run's
+length. It evaluates at most one run per two cycles, because the run buffer
+has a single port for the receiver's writes and its own reads. A run of length
+0 covers no row. When the run lengths do not add up to the block's value
+count, rows past their sum are 0, rows past the value count are dropped, and
+``bm_error`` is set with the block's ``bm_last``.
+
+4.7 Bitmap sender
+-----------------
+
+The bitmap sender packs the results into 64-bit words in row order, with bits
+past the value count at 0. It takes ``LANES`` results per cycle from the range
+predicate or a span of up to 64 rows from the run evaluator, and it sends each
+word on ``bm_data`` from its output register. ``bm_last`` marks the block's
+last word (Packet, Block and Link Formats, section 3.2).
+
+4.8 Partition MBIST
+-------------------
+
+The partition holds three March C- engines, one for each bank and one for the
+run buffer, which run in parallel while ``bist_run`` is high. ``bist_done`` is
+high when all three are done and ``bist_fail`` when any failed. Both come from
+flops.
+
+5 Memories
+==========
+
+The design holds 16 single-port macros, each behind a wrapper that adds the
+MBIST mux. Table 4 lists them.
+
+=====================  ===================  ===============  ==========  ======
+Memory                 Macro                Size (um)        Count       Level
+=====================  ===================  ===============  ==========  ======
+Page buffer            ``fakeram7_64x256``  33.25 x 46.80    2           top
+Selection buffer       ``fakeram_256x64``   16.72 x 42.00    2           top
+Encoded-block bank     ``fakeram_256x64``   16.72 x 42.00    2 per part  part
+Run-descriptor buffer  ``fakeram7_128x64``  16.72 x 21.60    1 per part  part
+=====================  ===================  ===============  ==========  ======
+
+All macro pins are on the macro's left edge on M4. The views give a
+clock-to-output of 218 ps and setup and hold of 50 ps. Because they are
+typical only, a 10% derate is applied, and any figure that rests on them is an
+estimate. ``fakeram7_64x256`` and ``fakeram7_128x64`` come with no simulation
+model, and the project writes its own. Read data is valid in the cycle after
+the read and is not held after it.
+
+A page buffer is read only after its packet has landed, and is written again
+only after the distributor has released it. Each page's bitmap fills at most
+one selection buffer (16,384 rows).
+
+6 Pipeline and latency
+======================
+
+Latency is counted for each bitmap word. It runs from the clock edge that
+reads the page word holding the word's last delta to the edge that writes the
+word into its selection buffer. It is measured on an idle engine with
+``sel_ready`` high, at the widest full-rate width (``LANES x b = 64``, b = 8
+at ``LANES = 8``). At narrower widths decode is slower than the link. A word
+then waits behind earlier groups of its own block, and that wait counts as
+contention (Design Review, DR-02). The limit is 16 cycles. Table 5 gives the
+pipeline.
+
+========  ==============================================================
+Edge      Stage
+========  ==============================================================
+0         page buffer read
+1 to 4    distributor link register, one 64-bit quarter per cycle, the
+          last at edge 4
+5         partition input register, at the end of the longest link
+6         unpack window, loaded through the block FIFO bypass
+7         lane fields (funnel shift and extract)
+8         prefix sums and group sum
+9         running total and lane values
+10        range compare
+11        bitmap word register (partition output)
+12        merge input register
+13        selection buffer write
+========  ==============================================================
+
+The count is 13 cycles. A channel register stage in each link direction gives
+15. Without the FIFO bypass the count would be 15, and 17 with the channel
+stages, which is why the bypass is part of the design. The count becomes a
+measured figure with the latency simulation, which probes the SRAM wrappers
+and reports every bitmap word of a block at b = 8.
+
+7 Throughput
+============
+
+7.1 Sustained rate
+------------------
+
+A partition evaluates ``LANES`` values per cycle when ``LANES x b <= 64``,
+because the block FIFO gives one 64-bit word per cycle. The four partitions
+give ``4 x LANES`` values per cycle, which is 32 at ``LANES = 8`` (33.9
+billion per second). The distributor reads one page word per cycle and can
+feed all four links at 64 bits per cycle each.
+
+The sustained workload uses pages of four equal blocks of 768 five-bit deltas.
+Each block is 1 header quarter and 60 payload quarters. With its header word a
+page is 62 words and 3,072 values, and the four partitions finish their blocks
+together. For another ``LANES`` the block size is a multiple of both 64 and
+``LANES``. The bench prints ``FIGURE values_per_cycle`` (rows drained over the
+cycles between the ``sel_last`` of the second page and that of the second-last
+page) and ``FIGURE lanes``. The limit is a ratio of at least 0.99 to ``4 x
+LANES``. A one-cycle bubble per 768-value block would cost 1%, so only the
+window's edges fit in that margin.
+
+At ``LANES x b = 64`` the page port and each link are full, and the block and
+page headers take their share. A 3,072-value page of four blocks at b = 8 is
+98 page words and 98 link words per block, which gives 31.3 values per cycle.
+
+7.2 Rate by page shape
+----------------------
+
+The rate of ``4 x LANES`` holds for pages whose blocks are equal and a
+multiple of four in number. A page holds a selection buffer from the cycle the
+distributor starts it until its last beat is accepted, and only two pages can
+hold one. For a 3,072-row page at b = 5 and ``LANES = 8`` the holding time is
+the decode time of its longest partition queue, plus 15 cycles of pipeline and
+drain start, plus 48 cycles of drain (24 beats at two cycles each), a fixed 63
+cycles in all.
+
+With one block per page, two partitions work at a time, and two pages take 384
++ 63 = 447 cycles. With two blocks per page, two pages take 192 + 63 = 255
+cycles. With three, the blocks of each page queue behind those of the page
+before it, and four pages take 3 x 128 + 63 = 447 cycles. With four equal
+blocks, the next page's blocks reach the block FIFOs before the partitions
+finish, and no partition waits. Table 6 gives the resulting rates. They are
+estimates from this count, and the bench's page-shape run measures them.
+
+================  =============  ====================  =====================
+Blocks per page   Block values   Cycles per period     Values per cycle
+================  =============  ====================  =====================
+1                 3,072          447 for 2 pages       13.7
+2                 1,536          255 for 2 pages       24.1
+3                 1,024          447 for 4 pages       27.5
+4                 768            96 for 1 page         32.0
+================  =============  ====================  =====================
+
+With four blocks per page the same count keeps the full rate down to blocks of
+256 values at b = 5 (1,024-row pages). Run blocks are evaluated at up to one
+run per two cycles, and a run block's bitmap leaves at most one word per
+cycle.
+
+8 Clocks, modes and resets
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+Table 7 gives the clocks of each mode.
+
+=========  ========  ==========  ================================================
+Clock      func      shift       Domain
+=========  ========  ==========  ================================================
+``clk``    0.943 ns  10 ns       datapath, MBIST, scan chains
+``tck``    40 ns     40 ns       TAP only, asynchronous to ``clk``
+=========  ========  ==========  ================================================
+
+Uncertainty is 30 ps for setup and 8 ps for hold on both clocks, with 5% OCV
+early and late. Setup and hold are checked at SS (0.63 V, 100 C) and hold also
+at FF. In ``func``, ``scan_en`` and ``test_mode`` are 0 by case analysis. In
+``shift``, ``test_mode`` is 1 and ``scan_en`` is left free, so shift and
+capture paths are both timed at 100 MHz.
+
+8.2 Crossings
+-------------
+
+Only three kinds of signal cross between ``tck`` and ``clk``. Each crossing is
+bounded by a maximum delay of one ``clk`` period. Table 8 lists them.
+
+=====================  ==========  ==============================================
+Signal                 Direction   Method
+=====================  ==========  ==============================================
+MBIST request          tck to clk  ``fogbank_sync2``
+MBIST done and fail    clk to tck  ``all_done`` through ``fogbank_sync2``, the
+                                   done and fail bits held stable while it is
+                                   high and read only when it is seen high
+Discard count          clk to tck  request and acknowledge, each through
+                                   ``fogbank_sync2``, into a holding register
+=====================  ==========  ==============================================
+
+The discard count handshake runs continuously. The clk side copies the counter
+into a stable register when it sees a request, and the TAP side loads its
+holding register when it sees the acknowledge. The TAP thus reads only a value
+that the counter held.
+
+8.3 Resets
+----------
+
+``rst_n`` is asynchronous at the port. ``fogbank_reset_sync`` takes it through
+two flops with an asynchronous clear and then one plain flop, and the
+synchronised reset changes only on a ``clk`` edge in both directions. No flop,
+ready output, clock gate enable or synchronous reset sees a reset edge between
+``clk`` edges. The top synchronises ``rst_n``, drives each partition's
+``rst_n`` from a flop of its synchronised reset, and holds its own logic in
+reset for 8 more cycles after the release. The partitions synchronise it
+again. The top and the partitions are thus in reset together, and the
+partitions leave reset first.
+
+All other core flops reset synchronously, because ASAP7 has no scan flop with
+an asynchronous reset. Every ready and valid output of the top is forced low
+through the synchronised reset. The partition's ready and valid outputs come
+from flops that are reset at the same edge as the logic behind them. No port
+therefore accepts a transfer while the logic behind it is in reset. Every
+clock gate's enable includes the synchronised reset, which lets gated flops
+see the reset. ``test_mode = 1`` holds the synchronised resets released to
+keep a scan shift undisturbed. The TAP flops keep the asynchronous ``trst_n``
+of IEEE 1149.1.
+
+A core reset alone (``rst_n``) empties every buffer and discards every page in
+flight, including a packet partly received and a page partly drained. It
+returns the descriptor table to its reset values, clears the discard count and
+the MBIST status of the ``clk`` domain, and stops a running MBIST. The TAP and
+its registers are unchanged. After the release ``page_ready`` stays low until
+the MBIST request synchroniser has been sampled, at least 3 cycles after the
+top leaves reset. A request that is still high then starts MBIST again before
+traffic resumes.
+
+A TAP reset alone (``trst_n``) returns the TAP to Test-Logic-Reset, selects
+IDCODE, clears the MBIST status held in the TAP and drops the MBIST request. A
+running MBIST then ends and the memories return to the datapath with no core
+reset. Traffic is not otherwise affected.
+
+The port behaviour during and after each reset, with cycle counts, is given in
+Interface, section 7.
+
+9 MBIST and TAP
+===============
+
+9.1 MBIST sequence
+------------------
+
+There are five MBIST controllers. Controller 0 is the top's, with four
+engines, and controllers 1 to 4 are those of ``u_part0`` to ``u_part3``, with
+three engines each. Every engine runs March C- with a solid background:
+up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
+
+A rising request, or a request that is still high when the core leaves reset,
+sets a hold. The page receiver lowers ``page_ready`` at the next packet
+boundary. When nothing is in flight in the top or the partitions and both
+selection buffers have drained, the top raises ``bist_run`` to its own engines
+and to the four partitions. When all five controllers are done, it latches
+done and fail for each, drops ``bist_run`` and raises ``all_done``, which
+stays high until a new request or a core reset. The wrappers are then back on
+the datapath and the hold drops. ``page_ready`` can then rise with no core
+reset.
+
+If the request falls while MBIST runs, the engines stop at once, the memories
+return to the datapath and no status is kept. The 256-word macros set the
+length of a run at about 10 x 256 = 2,560 ``clk`` cycles, or about 2.4 us
+after the engine has drained (an estimate until the MBIST simulation runs).
+
+9.2 TAP status capture
+----------------------
+
+The TAP captures done and fail on the rising edge of the synchronised
+``all_done`` and holds them until Test-Logic-Reset or a new request. A core
+reset therefore cannot turn a failed run into a pass. The discard count that
+the TAP shows is the holding register of section 8.2. It saturates at 65,535
+and is cleared by a core reset.
+
+10 Test
+=======
+
+Every flop is on a scan chain except the TAP's, which keep the asynchronous
+``trst_n``, and the reset synchronisers. Chains use SDFH flops and are
+stitched by location after global placement. There are four chains in each
+partition and four in the top, 20 at the top's ports, each of at most about
+1,100 flops. A chain of that length shifts in 11 us at 100 MHz.
+
+Clock gates are ICG cells behind ``fogbank_clock_gate``. They are placed at
+each pipeline stage's valid, at each unit that can be idle and at the MBIST
+controllers. Their test enable is ``scan_en``, and their enable includes the
+synchronised reset (section 8.3).
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a strip of about 5:1 in a single row. The top region is at the
+west end beside the TAP pins, and the four partitions follow it from west to
+east with channels between them. The page port is on the north edge and the
+selection port on the south edge, both over the top region. The figures in
+this section are first estimates, to be replaced by those that the floorplan
+script derives from the synthesized areas. The macro halo is 2 um, and each
+macro pin edge keeps a routing channel of at least 5 um. ``clk`` enters on the
+north edge at the middle of the strip, and ``rst_n``, the TAP and the scan
+ports are on the west edge.
+
+11.2 Top region
+---------------
+
+The top region is sized from its macros first. The page buffers stand side by
+side along the north edge under the page pins, and the selection buffers along
+the south edge over the selection pins, with their pins facing the logic
+between them. The TAP, MBIST and scan logic sit against the west edge. Table 9
+derives the region.
+
+==========================================  =================================
+Item                                        Estimate
+==========================================  =================================
+Page buffers with halos                     2 x 37.25 x 50.80 = 3,785 um2
+Selection buffers with halos                2 x 20.72 x 46.00 = 1,906 um2
+Macros with halos                           5,691 um2
+Region height (page buffer over selection)  50.80 + 46.00 = 96.8, taken as 97 um
+Top cells (16,000, before hold buffers)     about 2,350 um2
+Free area for the cells at 52%              2,350 / 0.52 = 4,519 um2
+Region area                                 5,691 + 4,519 = 10,210 um2
+Region                                      about 105 x 97 um
+==========================================  =================================
+
+Utilization is reported for the top region and for the whole top, because the
+channels and margins are further top area, used by repeaters and clock
+buffers.
+
+11.3 Partition
+--------------
+
+In a partition the two banks are stacked against the east edge with their pins
+facing west, and the run buffer stands beside them in the north-east. The
+lanes fill the middle between the west pins and the banks. Table 10 derives
+the partition core.
+
+==========================================  =================================
+Item                                        Estimate
+==========================================  =================================
+Banks with halos                            2 x 20.72 x 46.00 = 1,906 um2
+Run buffer with halo                        20.72 x 25.60 = 530 um2
+Partition cells (24,000, with scan flops)   about 3,100 um2
+Free area for the cells at 52%              3,100 / 0.52 = 5,962 um2
+Core area                                   8,398 um2, at 97 um high
+                                            86.6 um wide before the pin
+                                            channel
+Core                                        about 90 x 97 um
+==========================================  =================================
+
+11.4 Die and channels
+---------------------
+
+The channels are about 8 um wide, against the limit of 12 um. The die is 105 +
+4 x 90 + 4 x 8 = 497 um of core along the strip. With the core margin it is
+about 500 x 100 um, which keeps the outline at 5:1.
+
+Top-level link and return wires cross the partitions on M6 between the
+partition's straps and drop to the partition pins in the channels, where their
+repeaters stand. Over ``u_part0`` the links and returns of the three other
+partitions (3 x 137 wires) with their MBIST, reset and scan wires come to
+about 450 wires. M6 runs east to west at a pitch of 64 nm, which gives 1,515
+tracks over 97 um, and some 1,300 are left free by the straps. The partition
+abstract is written by the project's own script, which keeps only the strap
+shapes on M6, because a stock abstract blocks every layer that holds a shape.
+
+12 Power
+========
+
+Bumps at 50 um pitch form two rows along the strip at y = 25 and 75 um, with
+10 columns from x = 25 to 475 um. VDD and VSS alternate along both rows and
+columns. The die has 10 bumps of each rail, and each partition has about two
+of each over it. Each bump lands a 20 um square on M9. Under each square M9
+carries only that bump's rail, as a segment that ends short of the other
+rail's square. M8 carries VDD and VSS strap pairs along the bump rows, each
+joined by vias to its own rail's M9 segments only. M7 straps carry the current
+down to the partitions' M6 pins and to the top's M5 and M6 grid. Partitions
+have M1 and M2 rails, M5 and M6 straps, and macro grids from M4 to M5.
+
+The static limit is 3% at 1.25 times peak power, which is 2.4% at peak, since
+static drop scales with current. Peak is the sustained workload's power. Table
+11 shares the limit between the levels, because their drops add. A partition
+fed on all its M6 straps drops far less than the path from two bump rows.
+
+=================  ============================  ==========  =================
+Level              Path                          At peak     mV at 0.63 V
+=================  ============================  ==========  =================
+``fogbank_top``    bumps to partition pins       1.8%        11.3
+``fogbank_part``   partition pins to its cells   0.6%        3.8
+Sum                                              2.4%        15.1
+=================  ============================  ==========  =================
+
+The IR sources are the points of each rail's M9 under its bumps. Each 256x64
+and 128x64 macro is charged 3 mW and each 64x256 macro 5 mW on top of its
+Liberty power. The charges come to 16 mW in the top region and 9 mW in each
+partition. The Liberty power comes from the typical-only views and is an
+estimate. The
+logic's power comes from the sustained run's activity.
+
+13 Timing budgets
+=================
+
+Port budgets are counted from the mean clock arrival at the port flops. Table
+12 gives them with the time left inside at the 0.943 ns period after the 30 ps
+uncertainty, before setup, clock-to-output and OCV.
+
+==========================  ===================  ===========  ===============
+Ports                       Budget outside       Inside       Note
+==========================  ===================  ===========  ===============
+``page_*`` inputs           input delay 380 ps   533 ps       flop at pin
+``page_ready``              output delay 420 ps  493 ps       flop at pin
+``sel_*`` outputs           output delay 420 ps  493 ps       flop at pin
+``sel_ready``               input delay 380 ps   533 ps       flop at pin
+Partition ports             60%, 566 ps          347 ps       flop at pin
+TAP ports                   25% of 40 ns         30 ns
+Scan ports                  2 ns of 10 ns        8 ns
+==========================  ===================  ===========  ===============
+
+``page_ready`` takes the selection port's output delay and ``sel_ready`` the
+page port's input delay, since the statement of work gives none for them. The
+566 ps outside a partition leaves the top about 530 ps for a link wire of
+about 420 um, which needs about 225 ps with repeaters. Hold inside a partition
+keeps 6 ps in reserve beyond the 8 ps uncertainty, because flat timing reads
+it worse than the partition alone.
+
+14 Sizes and limits
+===================
+
+Table 13 gives the sign-off levels. Each level's cell limit is twice its
+estimate.
+
+================  ========================  =========  ========  =========  ============
+Level             Cells (estimate)          Signal     Supply    IR drop    Goal
+                                            layers     layers    at peak
+================  ========================  =========  ========  =========  ============
+``fogbank_part``  24,000                    M2 to M5   M5, M6    0.6%       none
+``fogbank_top``   16,000 and 4 partitions   M2 to M7   M7 to M9  1.8%       throughput
+                                                                            ratio >= 0.99
+================  ========================  =========  ========  =========  ============
+
+The other limits are those of the statement of work. Utilization starts at 52%
+in the partitions and the top region, channels are at most 12 um, SLVT cells
+are at most 28% of the cells, static drop is at most 3% per rail at 1.25 times
+peak power, and latency is at most 16 cycles. The project's own scripts
+measure what the sign-off command does not: utilization of each partition, of
+the top region and of the whole top, channel width, SLVT share, latency, flat
+timing across the hierarchy, skew and insertion delay, every scan chain's
+shift, the four-state check that no control output is unknown after reset, and
+the free M6 tracks over the partitions.

@@ -6,6 +6,6 @@
 package fogbank_pkg;
 
   // lanes per partition, set from the first synthesis
-  localparam int LANES = 8;
+  localparam int LANES = 10;
 
 endpackage

@@ -22,7 +22,7 @@ PART_EQCHECK := $(BUILD)/fogbank_part/eqcheck
 
 SYNTH_WORDS = threads=$(THREADS) lanes=$(LANES) effort=$(SYNTH_EFFORT) "vts=$(SYNTH_VTS)"
 
-.PHONY: synth-part synth-top eqcheck-part eqcheck-placed-part
+.PHONY: synth-part synth-top equiv-part equiv-placed-part
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -78,7 +78,7 @@ EQ_LIBERTY = $(call quoted,$(EQ_LIBS))
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real folder with its inputs in in/. The scan outputs are tied low in the RTL
 # and driven by the chains in a stitched netlist, so both sides lose them.
-eqcheck-part: $(EQ_NETLIST)
+equiv-part: $(EQ_NETLIST)
 	rm -rf $(PART_EQCHECK)
 	mkdir -p $(PART_EQCHECK)/in
 	gatesyn ref --top fogbank_part $(addprefix --lib ,$(EQ_LIBS)) $(if $(LANES),-G LANES=$(LANES)) \
@@ -94,7 +94,7 @@ eqcheck-part: $(EQ_NETLIST)
 # keeps the synthesis stages as hints and a run folder of its own.
 PART_PLACED_NETLIST ?=
 
-eqcheck-placed-part:
+equiv-placed-part:
 	$(if $(PART_PLACED_NETLIST),,$(error PART_PLACED_NETLIST names no placed netlist))
-	$(MAKE) eqcheck-part EQ_NETLIST=$(PART_PLACED_NETLIST) PART_EQCHECK=$(BUILD)/fogbank_part/eqcheck_placed \
+	$(MAKE) equiv-part EQ_NETLIST=$(PART_PLACED_NETLIST) PART_EQCHECK=$(BUILD)/fogbank_part/eqcheck_placed \
 	    EQ_IGNORED_CELLS="TAPCELL_* FILLER* DECAP*"

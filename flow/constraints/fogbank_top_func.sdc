@@ -69,11 +69,13 @@ set_output_delay {*}$outside -min 0              $selection_outputs
 set_input_delay  {*}$outside -max $input_budget  [get_ports sel_ready]
 set_input_delay  {*}$outside -min 0              [get_ports sel_ready]
 
-# Scan, at the core budgets while scan_en is held at 0
-set_input_delay  {*}$outside -max $input_budget  [get_ports scan_in[*]]
-set_input_delay  {*}$outside -min 0              [get_ports scan_in[*]]
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0              [get_ports scan_out[*]]
+# Scan ports carry nothing while scan_en is held at 0, so they take a
+# nominal 100 ps outside. Their real budget is the shift mode's.
+set scan_budget 100
+set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in[*]]
+set_input_delay  {*}$outside -min 0            [get_ports scan_in[*]]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0            [get_ports scan_out[*]]
 
 # -----------------------------------------------------------------------------
 # TAP port budgets

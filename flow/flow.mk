@@ -1,0 +1,186 @@
+# =============================================================================
+# flow.mk
+# Floorplan, placement and pictures of partition and top
+# =============================================================================
+
+BUILD   ?= build
+THREADS ?= 4
+
+PYTHON             ?= python3
+OPENROAD_EXE       ?= openroad
+LAYOUT_PICTURE_EXE ?= openroad
+
+LAYOUT_SCRIPTS := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
+LAYOUT_BUILD    = $(abspath $(BUILD))
+LAYOUT_PART     = $(LAYOUT_BUILD)/fogbank_part
+LAYOUT_TOP      = $(LAYOUT_BUILD)/fogbank_top
+LAYOUT_IMAGES   = $(abspath $(LAYOUT_SCRIPTS)/../doc/images)
+LAYOUT_LEF_DIR  = $(FLOW_HOME)/platforms/asap7/lef
+
+# Platform bars, and flops without a scan twin. SDFH and ICG stay free, so
+# that repair can size the scan flops and clock gates.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL*
+
+LAYOUT_CELL_LEFS = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef \
+                   $(LAYOUT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(LAYOUT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(LAYOUT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+LAYOUT_PART_LEFS = $(LAYOUT_CELL_LEFS) \
+                   $(LAYOUT_LEF_DIR)/fakeram_256x64.lef \
+                   $(LAYOUT_LEF_DIR)/fakeram7_128x64.lef
+LAYOUT_TOP_LEFS  = $(LAYOUT_CELL_LEFS) \
+                   $(LAYOUT_LEF_DIR)/fakeram_256x64.lef \
+                   $(LAYOUT_LEF_DIR)/fakeram7_64x256.lef \
+                   $(LAYOUT_PART)/abstract/fogbank_part.lef
+
+# Spelled as the synthesis rules spell them, so that make finds those rules
+LAYOUT_PART_NETLIST = $(BUILD)/fogbank_part/synth/fogbank_part.v
+LAYOUT_TOP_NETLIST  = $(BUILD)/fogbank_top/synth/fogbank_top.v
+
+LAYOUT_FLOORPLAN_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn
+LAYOUT_PLACE_STAGES     = 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+# Placed views that checks elsewhere read
+PART_PLACED_DEF     = $(LAYOUT_PART)/3_5_place_dp.def
+PART_PLACED_NETLIST = $(LAYOUT_PART)/3_5_place_dp.v
+TOP_PLACED_DEF      = $(LAYOUT_TOP)/3_5_place_dp.def
+TOP_PLACED_NETLIST  = $(LAYOUT_TOP)/3_5_place_dp.v
+
+# -----------------------------------------------------------------------------
+# Flow calls
+# -----------------------------------------------------------------------------
+
+# The flow's make for one level. Synthesis is done elsewhere, so its netlist
+# and constraints are copied in and kept from being remade.
+level_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(LAYOUT_SCRIPTS)/$(1)/config.mk \
+  BUILD=$(LAYOUT_BUILD) \
+  WORK_HOME=$(LAYOUT_BUILD)/$(1) \
+  RESULTS_DIR=$(LAYOUT_BUILD)/$(1) \
+  LOG_DIR=$(LAYOUT_BUILD)/$(1)/logs \
+  REPORTS_DIR=$(LAYOUT_BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(LAYOUT_BUILD)/$(1)/objects \
+  NUM_CORES=$(THREADS) \
+  OPENROAD_EXE=$(OPENROAD_EXE) \
+  DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
+  -o $(LAYOUT_BUILD)/$(1)/1_2_yosys.v \
+  -o $(LAYOUT_BUILD)/$(1)/1_2_yosys.sdc
+
+# A DEF beside each stage's database that is newer than its DEF
+stage_defs = for stage in $(2); do \
+    if [ ! $(LAYOUT_BUILD)/$(1)/$$stage.def -nt $(LAYOUT_BUILD)/$(1)/$$stage.odb ]; then \
+      $(call level_make,$(1)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/write_def.tcl STAGE=$$stage \
+        RUN_LOG_NAME_STEM=write_def_$$stage || exit 1; \
+    fi; \
+  done
+
+# A netlist beside the last placed stage's database
+stage_netlist = if [ ! $(LAYOUT_BUILD)/$(1)/$(2).v -nt $(LAYOUT_BUILD)/$(1)/$(2).odb ]; then \
+    $(call level_make,$(1)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/write_netlist.tcl STAGE=$(2) \
+      RUN_LOG_NAME_STEM=write_netlist_$(2); \
+  fi
+
+# Netlist and constraints of a level; a new netlist restarts the flow
+$(LAYOUT_PART)/1_2_yosys.v: $(LAYOUT_PART_NETLIST)
+	mkdir -p $(LAYOUT_PART)
+	cp $< $@
+	rm -f $(LAYOUT_PART)/1_synth.odb
+
+$(LAYOUT_PART)/1_2_yosys.sdc: $(LAYOUT_SCRIPTS)/constraints/fogbank_part_func.sdc
+	mkdir -p $(LAYOUT_PART)
+	cp $< $@
+	rm -f $(LAYOUT_PART)/1_synth.odb
+
+$(LAYOUT_TOP)/1_2_yosys.v: $(LAYOUT_TOP_NETLIST)
+	mkdir -p $(LAYOUT_TOP)
+	cp $< $@
+	rm -f $(LAYOUT_TOP)/1_synth.odb
+
+$(LAYOUT_TOP)/1_2_yosys.sdc: $(LAYOUT_SCRIPTS)/constraints/fogbank_top_func.sdc
+	mkdir -p $(LAYOUT_TOP)
+	cp $< $@
+	rm -f $(LAYOUT_TOP)/1_synth.odb
+
+# -----------------------------------------------------------------------------
+# Partition
+# -----------------------------------------------------------------------------
+
+$(LAYOUT_PART)/floorplan/floorplan.mk: $(LAYOUT_PART_NETLIST) $(wildcard $(LAYOUT_TOP_NETLIST)) $(LAYOUT_SCRIPTS)/floorplan.py
+	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan.py --level fogbank_part --netlist $(LAYOUT_PART_NETLIST) \
+	  $(if $(wildcard $(LAYOUT_TOP_NETLIST)),--top-netlist $(LAYOUT_TOP_NETLIST)) \
+	  --lef $(LAYOUT_PART_LEFS) $(LAYOUT_LEF_DIR)/fakeram7_64x256.lef --out $(LAYOUT_PART)/floorplan
+	touch $@
+
+.PHONY: floorplan-part
+floorplan-part: $(LAYOUT_PART)/floorplan/floorplan.mk $(LAYOUT_PART)/1_2_yosys.v $(LAYOUT_PART)/1_2_yosys.sdc
+	$(call level_make,fogbank_part) floorplan
+	$(call stage_defs,fogbank_part,$(LAYOUT_FLOORPLAN_STAGES))
+
+.PHONY: place-part
+place-part: floorplan-part
+	$(call level_make,fogbank_part) place
+	$(call stage_defs,fogbank_part,$(LAYOUT_PLACE_STAGES))
+	$(call stage_netlist,fogbank_part,3_5_place_dp)
+
+# Own abstract: M6 keeps only the straps, so top wires cross between them
+.PHONY: abstract-part
+# Both views are remade only for a new placement, since the top redoes every
+# stage when they change
+abstract-part: place-part
+	mkdir -p $(LAYOUT_PART)/abstract
+	if [ ! $(LAYOUT_PART)/abstract/fogbank_part.lef -nt $(PART_PLACED_DEF) ]; then \
+	  $(PYTHON) $(LAYOUT_SCRIPTS)/abstract.py --def $(PART_PLACED_DEF) \
+	    --tech-lef $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef --out $(LAYOUT_PART)/abstract/fogbank_part.lef; \
+	fi
+	if [ ! $(LAYOUT_PART)/abstract/fogbank_part.lib -nt $(LAYOUT_PART)/3_5_place_dp.odb ]; then \
+	  $(call level_make,fogbank_part) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/timing_model.tcl \
+	    STAGE=3_5_place_dp ABSTRACT_DIR=$(LAYOUT_PART)/abstract RUN_LOG_NAME_STEM=timing_model; \
+	fi
+
+.PHONY: check-part
+check-part:
+	$(PYTHON) $(LAYOUT_SCRIPTS)/check_floorplan.py --def $(PART_PLACED_DEF) \
+	  --plan $(LAYOUT_PART)/floorplan/plan.json --config $(LAYOUT_SCRIPTS)/fogbank_part/config.mk \
+	  --limits $(LAYOUT_SCRIPTS)/../signoff/fogbank_part.limits.toml --lef $(LAYOUT_PART_LEFS)
+
+# -----------------------------------------------------------------------------
+# Top
+# -----------------------------------------------------------------------------
+
+$(LAYOUT_TOP)/floorplan/floorplan.mk: $(LAYOUT_TOP_NETLIST) $(LAYOUT_PART)/abstract/fogbank_part.lef $(LAYOUT_SCRIPTS)/floorplan.py
+	$(PYTHON) $(LAYOUT_SCRIPTS)/floorplan.py --level fogbank_top --netlist $(LAYOUT_TOP_NETLIST) \
+	  --lef $(LAYOUT_TOP_LEFS) --out $(LAYOUT_TOP)/floorplan
+	touch $@
+
+.PHONY: floorplan-top
+floorplan-top: $(LAYOUT_TOP)/floorplan/floorplan.mk $(LAYOUT_TOP)/1_2_yosys.v $(LAYOUT_TOP)/1_2_yosys.sdc
+	$(call level_make,fogbank_top) floorplan
+	$(call stage_defs,fogbank_top,$(LAYOUT_FLOORPLAN_STAGES))
+
+.PHONY: place-top
+place-top: floorplan-top
+	$(call level_make,fogbank_top) place
+	$(call stage_defs,fogbank_top,$(LAYOUT_PLACE_STAGES))
+	$(call stage_netlist,fogbank_top,3_5_place_dp)
+
+.PHONY: check-top
+check-top:
+	$(PYTHON) $(LAYOUT_SCRIPTS)/check_floorplan.py --def $(TOP_PLACED_DEF) \
+	  --plan $(LAYOUT_TOP)/floorplan/plan.json --config $(LAYOUT_SCRIPTS)/fogbank_top/config.mk \
+	  --limits $(LAYOUT_SCRIPTS)/../signoff/fogbank_top.limits.toml --lef $(LAYOUT_TOP_LEFS)
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+.PHONY: picture-part
+picture-part:
+	mkdir -p $(LAYOUT_IMAGES)
+	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_PART_LEFS)' DEF=$(PART_PLACED_DEF) \
+	  IMAGE=$(LAYOUT_IMAGES)/fogbank_part_place.png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl
+
+.PHONY: picture-top
+picture-top:
+	mkdir -p $(LAYOUT_IMAGES)
+	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_TOP_LEFS)' DEF=$(TOP_PLACED_DEF) \
+	  IMAGE=$(LAYOUT_IMAGES)/fogbank_top_place.png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl

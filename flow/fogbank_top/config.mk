@@ -1,0 +1,53 @@
+# =============================================================================
+# config.mk
+# Top layout settings
+# =============================================================================
+
+LEVEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR  := $(patsubst %/,%,$(dir $(LEVEL_DIR)))
+
+export DESIGN_NAME     = fogbank_top
+export DESIGN_NICKNAME = fogbank_top
+export PLATFORM        = asap7
+
+# -----------------------------------------------------------------------------
+# Netlist and constraints
+# -----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(BUILD)/fogbank_top/synth/fogbank_top.v
+export SDC_FILE            = $(FLOW_DIR)/constraints/fogbank_top_func.sdc
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+export CORNER          = WC
+export ASAP7_USE_VT    = RVT LVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(BUILD)/fogbank_part/abstract/fogbank_part.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(BUILD)/fogbank_part/abstract/fogbank_part.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+include $(BUILD)/fogbank_top/floorplan/floorplan.mk
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PLACE_DENSITY         = 0.62
+export DONT_BUFFER_PORTS     = 1
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl

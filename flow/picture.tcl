@@ -1,0 +1,14 @@
+# =============================================================================
+# picture.tcl
+# Layout picture of a placed level
+# =============================================================================
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# About 1,200 pixels along the die's longer side
+set die  [[ord::get_db_block] getDieArea]
+set side [ord::dbu_to_microns [expr { max([$die dx], [$die dy]) }]]
+save_image -resolution [expr { $side / 1200.0 }] $::env(IMAGE)

@@ -1,0 +1,90 @@
+# =============================================================================
+# fogbank_part.toml
+# Lane partition sign-off configuration
+# =============================================================================
+
+include = "signoff/fogbank_part.limits.toml"
+design  = "designs/fogbank_part.json"
+
+[files]
+synth = "build/fogbank_part/synth/fogbank_part.v"
+def   = "build/fogbank_part/final/fogbank_part.def"
+gds   = "build/fogbank_part/final/fogbank_part.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/fogbank_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/fogbank_part_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+
+# 60% of the period outside the partition leaves about 350 ps inside
+[[timing.port]]
+name      = ["blk_*", "bm_*", "bist_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Scan ports carry no function in func and take the same share there
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.566]
+output_ns = [0.0, 0.566]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# 60% of the shift period outside the partition
+[[timing.port]]
+name      = ["blk_*", "bm_*", "bist_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clock and reset are driven like every other input
+[[timing.port]]
+name   = ["clk", "rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fogbank_fault_pkg.sv", "rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/fogbank_fault_pkg.sv", "rtl/models/fakeram7_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement"

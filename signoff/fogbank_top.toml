@@ -1,0 +1,77 @@
+# =============================================================================
+# fogbank_top.toml
+# Top-level sign-off configuration
+# =============================================================================
+
+include = "signoff/fogbank_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/fogbank_top/synth/fogbank_top.v"
+def   = "build/fogbank_top/final/fogbank_top.def"
+gds   = "build/fogbank_top/final/fogbank_top.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/fogbank_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/fogbank_top_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# -----------------------------------------------------------------------------
+
+# The page and selection budgets hold in shift too, where they are easy
+[[timing.port]]
+name      = ["page_*", "sel_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.380]
+output_ns = [0.0, 0.420]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Scan ports carry no function in func, where a nominal budget holds them
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clocks and resets are driven like every other input
+[[timing.port]]
+name   = ["clk", "tck", "rst_n", "trst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/fogbank_fault_pkg.sv", "rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/fogbank_fault_pkg.sv", "rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["tb/fogbank_fault_pkg.sv", "rtl/models/fakeram7_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched by location after global placement"

@@ -274,17 +274,22 @@ Table 8 gives what the top's ports show.
 ============================  =======================  ========================================
 Port                          While ``rst_n`` is low   After ``rst_n`` rises
 ============================  =======================  ========================================
-``page_ready``                0 from A1                0 through R13, 1 from R14 when no
-                                                       MBIST request is pending
-other page port inputs        not taken from A2        first word accepted at R15 at the
-                                                       earliest, and taken as a word 0
-``sel_valid``                 0 from A1                0 until the first output is ready
-``sel_last``, ``sel_error``   0 from A2                0 until the first output is ready
+``page_ready``                0 from A3                0 through R16, then 1 by R20 at the
+                                                       latest when no MBIST request is pending
+other page port inputs        not taken from A3        the first word accepted is taken as a
+                                                       word 0
+``sel_valid``                 0 from A4                0 until the first output is ready
+``sel_last``, ``sel_error``   0 from A4                0 until the first output is ready
 ``sel_ready``                 ignored                  ignored while ``sel_valid`` is 0
 TAP ports                     unaffected               unaffected
 ============================  =======================  ========================================
 
-A word accepted at edge A1 or before, and every packet, page or beat still in
+Both edges of ``rst_n`` pass through the reset synchroniser before they reach
+any port flop, so a neighbour that is not in reset sees every port change only
+at a rising edge of ``clk``. Words accepted at edges A1 and A2 are accepted by
+logic that is not yet in reset and are then lost with the rest.
+
+A word accepted at edge A2 or before, and every packet, page or beat still in
 flight, is lost. A page that was partly drained does not finish. The
 descriptor table returns to its reset values, the discard count is cleared,
 and a running MBIST stops. MBIST_STAT keeps the status that the TAP holds.
@@ -314,12 +319,12 @@ accepted before the request keep their outputs.
 
 In the hierarchy each partition's ``rst_n`` comes from a flop of the top's
 synchronised reset, and the top holds its own logic in reset for 8 cycles
-longer, so a partition is never out of reset while the top is in it. Edge P1
+longer, so the top never sends on a link while a partition is in reset. Edge P1
 is the first rising edge of ``clk`` after the partition's ``rst_n`` changes.
 ``blk_ready``, ``bm_valid``, ``bm_last``, ``bm_error``, ``bist_done`` and
-``bist_fail`` are 0 from P2 after ``rst_n`` falls. Link words that arrive from
-P2 on, while the partition is in reset, are dropped. After ``rst_n`` rises,
-``blk_ready`` is 1 from P4 and the first link word can arrive under the rule
+``bist_fail`` are 0 from P3 after ``rst_n`` falls. Link words that arrive from
+P3 on, while the partition is in reset, are dropped. After ``rst_n`` rises,
+``blk_ready`` is 1 from P5 and the first link word can arrive under the rule
 of section 3.3.
 
 8 MBIST against traffic

@@ -286,10 +286,11 @@ TAP ports                     unaffected               unaffected
 
 Both edges of ``rst_n`` pass through the reset synchroniser before they reach
 any port flop, so a neighbour that is not in reset sees every port change only
-at a rising edge of ``clk``. Words accepted at edges A1 and A2 are accepted by
-logic that is not yet in reset and are then lost with the rest.
+at a rising edge of ``clk``. Words accepted at edges A1 to A3, and beats taken
+at edges A1 to A4, are transferred by logic that is not yet in reset. The
+words are then lost with the rest of the packets in flight.
 
-A word accepted at edge A2 or before, and every packet, page or beat still in
+A word accepted at edge A3 or before, and every packet, page or beat still in
 flight, is lost. A page that was partly drained does not finish. The
 descriptor table returns to its reset values, the discard count is cleared,
 and a running MBIST stops. MBIST_STAT keeps the status that the TAP holds.

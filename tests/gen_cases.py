@@ -1,0 +1,680 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Writes the testbench's input and expected files
+# ============================================================================
+
+import argparse
+import pathlib
+import random
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import fogbank_model as model  # noqa: E402
+from fogbank_model import MASK32, SIGNATURE  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+PACKAGE = ROOT / "rtl" / "fogbank_pkg.sv"
+
+# ----------------------------------------------------------------------------
+# File codes, shared with tb/fogbank_tb.sv
+# ----------------------------------------------------------------------------
+
+# packets.hex: flags nibble above the 256-bit word
+WORD_LAST = 0x1
+WORD_PAUSE = 0x2
+WORD_EVENT = 0x4
+WORD_END = 0x8
+
+# expected.hex: 32-bit control word above the 128-bit beat
+BEAT_LAST = 0x1
+BEAT_ERROR = 0x2
+BEAT_MARKER = 0x4
+BEAT_END = 0x8
+
+MARKER_CUT = 1
+MARKER_SYNC = 2
+
+QUARTER_LIMIT = 4 * model.MAX_WORDS
+
+
+# ----------------------------------------------------------------------------
+# Field encoders
+# ----------------------------------------------------------------------------
+
+def header_word(kind, column=0, blocks=0, rows=0, signature=SIGNATURE, extra=0):
+    return signature | kind << 32 | column << 36 | blocks << 40 | rows << 64 | extra
+
+
+def descriptor_word(column, lo, hi, signed=False, extra=0):
+    return column | int(signed) << 4 | (lo & MASK32) << 64 | (hi & MASK32) << 96 | extra
+
+
+def block_header(kind, values, width, base=0, reserved=0):
+    return (base & MASK32) | values << 32 | width << 48 | kind << 56 | reserved << 60
+
+
+def delta_block(base, width, deltas, header_width=None):
+    count = len(deltas)
+    stream = 0
+    for index, delta in enumerate(deltas):
+        stream |= delta << (index * width)
+    quarters = (count * width + 63) // 64
+    payload = [(stream >> (64 * index)) & model.MASK64 for index in range(quarters)]
+    width_field = width if header_width is None else header_width
+    return [block_header(model.BLOCK_DELTA, count, width_field, base)] + payload
+
+
+def run_block(values, runs):
+    payload = [(value & MASK32) | length << 32 for value, length in runs]
+    return [block_header(model.BLOCK_RUN, values, len(runs))] + payload
+
+
+def words_from_quarters(quarters):
+    quarters = quarters + [0] * (-len(quarters) % 4)
+    return [sum(quarters[4 * w + q] << (64 * q) for q in range(4)) for w in range(len(quarters) // 4)]
+
+
+def data_page(column, blocks, rows=None, count=None, fill_words=0):
+    """A data page from blocks (lists of quarters); rows and count default to the true ones."""
+    if rows is None:
+        rows = sum(model.BlockHeader.read(block[0]).values for block in blocks)
+    if count is None:
+        count = len(blocks)
+    quarters = [0, 0, 0, 0] + [quarter for block in blocks for quarter in block]
+    words = words_from_quarters(quarters)
+    words[0] = header_word(model.KIND_DATA, column, count, rows)
+    return words + [0] * fill_words
+
+
+def config_packet(descriptors, count=None):
+    count = len(descriptors) if count is None else count
+    return [header_word(model.KIND_CONFIG, blocks=count)] + list(descriptors)
+
+
+# ----------------------------------------------------------------------------
+# Random content
+# ----------------------------------------------------------------------------
+
+def random_deltas(rng, count, width):
+    return [rng.getrandbits(width) if width else 0 for _ in range(count)]
+
+
+def straddling_base(rng, descriptor, count, width):
+    """A base that puts one of the range's edges inside the block's values."""
+    span = count * ((1 << width) - 1) // 2
+    edge = rng.choice([descriptor.lo, descriptor.hi])
+    return (edge - int(span * rng.uniform(0.2, 0.8))) & MASK32
+
+
+def run_values(rng, descriptor):
+    edges = [descriptor.lo, descriptor.hi]
+    candidates = [edge + offset for edge in edges for offset in (-1, 0, 1)]
+    candidates += [rng.getrandbits(32) for _ in range(2)]
+    candidates += [edge + rng.randint(-50, 50) for edge in edges]
+    return rng.choice(candidates) & MASK32
+
+
+def random_runs(rng, descriptor, values, count, mismatch=0):
+    """count runs covering values + mismatch rows, some of length 0."""
+    total = max(0, values + mismatch)
+    cuts = sorted(rng.randint(0, total) for _ in range(count - 1))
+    lengths = [high - low for low, high in zip([0] + cuts, cuts + [total])]
+    return [(run_values(rng, descriptor), length) for length in lengths]
+
+
+DELTA_WIDTHS = [0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 13, 16, 17, 20, 24, 29, 31, 32]
+
+
+def random_page(rng, column, descriptor, max_blocks=6, run_errors=False):
+    """A legal page of mixed delta and run blocks that fits in one packet."""
+    while True:
+        block_count = rng.randint(1, max_blocks)
+        budget = QUARTER_LIMIT - 4
+        blocks = []
+        for index in range(block_count):
+            last = index == block_count - 1
+            if rng.random() < 0.35:
+                runs = rng.randint(1, min(128, max(1, budget - 1)))
+                values = 64 * rng.randint(1, 12) if not last else rng.randint(1, 700)
+                mismatch = 0
+                if run_errors and rng.random() < 0.3:
+                    mismatch = rng.choice([-1, 1]) * rng.randint(1, 40)
+                block = run_block(values, random_runs(rng, descriptor, values, runs, mismatch))
+            else:
+                width = rng.choice(DELTA_WIDTHS)
+                limit = (budget - 1) * 64 // width if width else 4096
+                groups = min(12, limit // 64)
+                if groups < 1:
+                    break
+                values = 64 * rng.randint(1, groups) if not last else rng.randint(1, min(700, limit))
+                base = straddling_base(rng, descriptor, values, width) if width < 24 else rng.getrandbits(32)
+                block = delta_block(base, width, random_deltas(rng, values, width))
+            if len(block) > budget:
+                break
+            budget -= len(block)
+            blocks.append(block)
+        if len(blocks) == block_count:
+            return data_page(column, blocks)
+
+
+def half_descriptor(rng, signed):
+    if signed:
+        low = -rng.randint(1000, 100000)
+        return model.Descriptor(lo=low & MASK32, hi=(low + rng.randint(2000, 200000)) & MASK32, signed=True)
+    low = rng.randint(0, 0xC000_0000)
+    return model.Descriptor(lo=low, hi=low + rng.randint(0x1000, 0x3FFF_FFFF), signed=False)
+
+
+def descriptor_packet(entries):
+    return config_packet([descriptor_word(column, d.lo, d.hi, d.signed) for column, d in entries])
+
+
+# ----------------------------------------------------------------------------
+# Run builder
+# ----------------------------------------------------------------------------
+
+class Run:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.engine = model.Engine()
+        self.words = []
+        self.lines = []
+        self.notes = {}
+
+    # stream
+
+    def send(self, words, event_at=None):
+        outcome = self.engine.packet(words)
+        for index, word in enumerate(words):
+            flags = WORD_LAST if index == len(words) - 1 else 0
+            if index == event_at:
+                flags |= WORD_EVENT
+            self.words.append((flags, word))
+        for beat in outcome.beats:
+            self.beat(beat, outcome)
+        self.notes[outcome.kind] = self.notes.get(outcome.kind, 0) + 1
+        return outcome
+
+    def beat(self, beat, outcome):
+        control = (BEAT_LAST if beat.last else 0) | (BEAT_ERROR if beat.error else 0)
+        if beat.last and outcome.page is not None:
+            control |= outcome.page.clipped << 16
+        self.lines.append((control, beat.data))
+
+    def pause(self):
+        flags, word = self.words[-1]
+        self.words[-1] = (flags | WORD_PAUSE, word)
+
+    def sync(self):
+        self.lines.append((BEAT_MARKER, MARKER_SYNC | self.engine.discards << 16))
+
+    def stop(self):
+        self.pause()
+        self.sync()
+
+    def cut(self):
+        """Core reset: what is in flight is lost and the model starts afresh."""
+        self.engine.reset()
+        self.lines.append((BEAT_MARKER, MARKER_CUT))
+
+    # files
+
+    def write(self, lanes):
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        packet_lines = [f"{flags:01x}{word:064x}" for flags, word in self.words]
+        packet_lines.append(f"{WORD_END:01x}{0:064x}")
+        expected_lines = [f"{control:08x}{data:032x}" for control, data in self.lines]
+        expected_lines.append(f"{BEAT_END:08x}{lanes | self.engine.discards << 16:032x}")
+        write_hex(folder / "packets.hex", "page words and flags", packet_lines)
+        write_hex(folder / "expected.hex", "expected beats and markers", expected_lines)
+        beats = sum(1 for control, _ in self.lines if not control & BEAT_MARKER)
+        summary = ", ".join(f"{count} {kind}" for kind, count in sorted(self.notes.items()))
+        print(f"{self.name:14s} {len(self.words):5d} words {beats:5d} beats  ({summary})")
+
+
+def write_hex(path, description, lines):
+    rule = "// " + "=" * 76
+    banner = [rule, f"// {path.name}", f"// Generated by tests/gen_cases.py: {description}", rule]
+    path.write_text("\n".join(banner + lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Sustained workload
+# ----------------------------------------------------------------------------
+
+def block_size(lanes, width, blocks_per_page):
+    """Largest block that is a multiple of 64 and LANES and fits the page."""
+    step = 64 * lanes // gcd(64, lanes)
+    fits = ((QUARTER_LIMIT - 4) // blocks_per_page - 1) * 64 // width
+    size = fits // step * step
+    return size if size else fits // 64 * 64
+
+
+def gcd(a, b):
+    while b:
+        a, b = b, a % b
+    return a
+
+
+def workload(lanes):
+    run = Run("workload", 1)
+    descriptor = model.Descriptor(lo=-3000 & MASK32, hi=3000, signed=True)
+    run.send(descriptor_packet([(3, descriptor)]))
+    size = block_size(lanes, 5, 4)
+    for _ in range(24):
+        blocks = []
+        for _ in range(4):
+            base = run.rng.randint(-8900, -3100) & MASK32
+            blocks.append(delta_block(base, 5, random_deltas(run.rng, size, 5)))
+        run.send(data_page(3, blocks))
+    run.stop()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Run and mixed blocks
+# ----------------------------------------------------------------------------
+
+def blocks_run():
+    run = Run("blocks", 2)
+    rng = run.rng
+    table = [(column, half_descriptor(rng, signed=column % 2 == 1)) for column in range(8)]
+    run.send(descriptor_packet(table))
+
+    for group in range(3):
+        for _ in range(10):
+            column, descriptor = rng.choice(table)
+            run.send(random_page(rng, column, descriptor, run_errors=group > 0))
+        run.stop()
+
+    # directed: run lengths short, long, zero-length runs, values at the bounds
+    column, descriptor = table[1]
+    lo, hi = descriptor.lo, descriptor.hi
+    bounds = [(lo, 3), (lo - 1 & MASK32, 2), (hi, 0), (hi, 5), (hi + 1 & MASK32, 4), (lo, 0), (lo, 50)]
+    run.send(data_page(column, [run_block(64, bounds)]))
+    run.send(data_page(column, [run_block(128, bounds), run_block(64, [(lo, 64)])]))
+    run.send(data_page(column, [run_block(192, [(hi, 100), (hi + 1 & MASK32, 100)])]))
+    run.send(data_page(column, [run_block(64, [(lo, 64)]), run_block(100, [(hi, 60), (lo, 2)])]))
+    run.send(data_page(column, [run_block(64, [])]))
+
+    # directed: b = 32 wrapping modulo 2^32, b = 0, b = 1
+    deltas = [MASK32, 1, 0x8000_0000, 0x8000_0000, 2] + random_deltas(rng, 59, 32)
+    run.send(data_page(0, [delta_block(0xFFFF_FFF0, 32, deltas)]))
+    run.send(data_page(2, [delta_block(table[2][1].lo, 0, [0] * 640), delta_block(table[2][1].lo - 1, 0, [0] * 65)]))
+    run.send(data_page(4, [delta_block(table[4][1].lo - 40, 1, random_deltas(rng, 100, 1))]))
+    run.stop()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Configuration packets between pages
+# ----------------------------------------------------------------------------
+
+def config_run():
+    run = Run("config", 3)
+    rng = run.rng
+
+    def page(column):
+        return signed_page(rng, column, 256)
+
+    # defaults select every row
+    run.send(page(2))
+    run.send(page(9))
+
+    # change between back-to-back pages, unsigned then signed
+    run.send(descriptor_packet([(2, model.Descriptor(lo=0, hi=0x7FFF_FFFF))]))
+    run.send(page(2))
+    for _ in range(3):
+        run.send(page(4))
+    run.send(descriptor_packet([(4, model.Descriptor(lo=-100 & MASK32, hi=100, signed=True))]))
+    for _ in range(3):
+        run.send(page(4))
+    run.send(descriptor_packet([(4, model.Descriptor(lo=-100 & MASK32, hi=100, signed=False))]))
+    run.send(page(4))
+    run.stop()
+
+    # later write wins, empty range, single value, zero descriptors
+    run.send(descriptor_packet([(6, model.Descriptor(lo=5, hi=10)),
+                                (7, model.Descriptor(lo=10, hi=5)),
+                                (6, model.Descriptor(lo=-5 & MASK32, hi=5, signed=True)),
+                                (8, model.Descriptor(lo=77, hi=77))]))
+    run.send(page(6))
+    run.send(page(7))
+    run.send(data_page(8, [run_block(64, [(76, 10), (77, 20), (78, 34)])]))
+    run.send(config_packet([]))
+    run.send(page(6))
+    run.stop()
+
+    # bad configuration packets leave the table alone
+    good = descriptor_word(6, 0, MASK32)
+    run.send(config_packet([good, good], count=3))
+    run.send(config_packet([good, good, good], count=1))
+    run.send(config_packet([descriptor_word(6, 0, MASK32, extra=1 << 5)]))
+    run.send(config_packet([descriptor_word(6, 0, MASK32, extra=1 << 63)]))
+    run.send(config_packet([descriptor_word(6, 0, MASK32, extra=1 << 128)]))
+    run.send(config_packet([good, descriptor_word(6, 0, MASK32, extra=1 << 255)]))
+    run.send(page(6))
+
+    # header faults of a configuration packet are discards
+    run.send([header_word(model.KIND_CONFIG, column=6, blocks=1), good])
+    run.send([header_word(model.KIND_CONFIG, rows=1, blocks=1), good])
+    run.send([header_word(model.KIND_CONFIG, blocks=1, extra=1 << 48), good])
+    run.send(page(6))
+    run.stop()
+
+    # every column with a fresh table, then pages over all of them
+    table = [(column, half_descriptor(rng, signed=rng.random() < 0.5)) for column in range(16)]
+    run.send(descriptor_packet(table))
+    for column in rng.sample(range(16), 16):
+        run.send(signed_page(rng, column, 320, table[column][1]))
+    run.stop()
+    return run
+
+
+def signed_page(rng, column, count, descriptor=None):
+    """Run and delta blocks with values around zero and the descriptor's bounds."""
+    if descriptor is None:
+        descriptor = model.Descriptor(lo=-100 & MASK32, hi=100, signed=True)
+    around = random_runs(rng, descriptor, 128, 20)
+    zero = model.Descriptor(lo=-60 & MASK32, hi=60)
+    signs = random_runs(rng, zero, 64, 10)
+    width = 8
+    delta = delta_block(straddling_base(rng, descriptor, count - 192, width), width,
+                        random_deltas(rng, count - 192, width))
+    return data_page(column, [run_block(128, around), run_block(64, signs), delta])
+
+
+# ----------------------------------------------------------------------------
+# Malformed, empty and extreme packets
+# ----------------------------------------------------------------------------
+
+def malformed_run():
+    run = Run("malformed", 4)
+    rng = run.rng
+    descriptor = model.Descriptor(lo=0x1000, hi=0x8000_0000)
+    run.send(descriptor_packet([(1, descriptor)]))
+
+    def delta(count, width=6):
+        return delta_block(straddling_base(rng, descriptor, count, width), width, random_deltas(rng, count, width))
+
+    def runs(count, number=8):
+        return run_block(count, random_runs(rng, descriptor, count, number))
+
+    # empty pages and empty blocks
+    run.send(data_page(1, []))
+    run.send(data_page(1, [delta(64), delta(0), delta(64), run_block(0, []), delta(64)]))
+    run.send(data_page(1, [delta(0), run_block(0, [])]))
+    run.send(data_page(1, [delta(64), delta(0, width=0), runs(64), run_block(0, [])]))
+    run.send(data_page(1, [delta(64)], rows=0))
+    run.send(data_page(1, [], rows=5))
+    run.stop()
+
+    # extreme widths and sizes
+    run.send(data_page(1, [delta_block(0x1000, 0, [0] * 16384)]))
+    big = [delta_block(0x0FFF, 0, [0] * 4096), run_block(8192, random_runs(rng, descriptor, 8192, 100)),
+           delta(4096, width=1)]
+    run.send(data_page(1, big))
+    run.send(data_page(1, big, rows=20000))
+    run.send(data_page(1, big + [delta(64)], rows=16448))
+    run.send(data_page(1, [delta(64, width=32), delta(33, width=32)]))
+    run.stop()
+
+    # block faults: the walk stops at the failing block
+    good = delta(128)
+    faults = [
+        data_page(1, [good, delta_block(0, 5, [0] * 64, header_width=33)]),
+        data_page(1, [good, run_block(64, [(0x2000, 1)] * 129)]),
+        data_page(1, [good, [block_header(3, 64, 2)] + [0] * 2, delta(64)]),
+        data_page(1, [good, [block_header(model.BLOCK_DELTA, 64, 2, reserved=8)] + [0] * 2]),
+        data_page(1, [good, [block_header(model.BLOCK_DELTA, 16385, 0)]], rows=16513),
+        data_page(1, [good, delta(100), delta(64)]),
+        data_page(1, [good, delta(64)], rows=150),
+        data_page(1, [good, delta(64)], rows=260),
+        data_page(1, [good, delta(64)], count=3),
+        data_page(1, [good, [block_header(model.BLOCK_DELTA, 640, 32)] + [rng.getrandbits(64)] * 4], rows=768),
+        data_page(1, [good, delta(64)])[:2],
+    ]
+    for words in faults:
+        run.send(words)
+    run.stop()
+
+    # 64 words kept whole, 65 truncated, and longer packets
+    edge = data_page(1, [delta(128)])
+    run.send(edge + [0] * (64 - len(edge)))
+    run.send(edge + [0] * (65 - len(edge)))
+    long_blocks = [delta(64, width=32) for _ in range(9)]
+    run.send(data_page(1, long_blocks))
+    run.send(data_page(1, [delta(64)], fill_words=70))
+    run.send(config_packet([descriptor_word(1, 0, 5)] * 70))
+    bad = data_page(1, [delta(64)], fill_words=70)
+    bad[0] ^= 1 << 7
+    run.send(bad)
+    run.send(data_page(1, [delta(128)]))
+    run.stop()
+
+    # discarded headers
+    page = data_page(1, [delta(64)])
+    for change in [1 << 0, 1 << 31, 1 << 48, 1 << 63, 1 << 80, 1 << 200, 1 << 255]:
+        run.send([page[0] ^ change] + page[1:])
+    for kind in (0, 3, 15):
+        run.send([page[0] & ~(0xF << 32) | kind << 32] + page[1:])
+    run.send([rng.getrandbits(256)])
+    run.send(page)
+    run.stop()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Backpressure, page shapes and streaming rate
+# ----------------------------------------------------------------------------
+
+def backpressure_run():
+    run = Run("backpressure", 5)
+    rng = run.rng
+    table = [(column, half_descriptor(rng, signed=column == 1)) for column in range(2)]
+    run.send(descriptor_packet(table))
+    for _ in range(3):
+        for _ in range(8):
+            column, descriptor = rng.choice(table)
+            run.send(random_page(rng, column, descriptor))
+        run.send(data_page(0, [run_block(16384, random_runs(rng, table[0][1], 16384, 120))]))
+        run.stop()
+    return run
+
+
+def shape_pages(run, column, descriptor, blocks_per_page, count, width=5, size=None):
+    size = size or 3072 // blocks_per_page
+    for _ in range(count):
+        blocks = [delta_block(straddling_base(run.rng, descriptor, size, width), width,
+                              random_deltas(run.rng, size, width)) for _ in range(blocks_per_page)]
+        run.send(data_page(column, blocks))
+    run.stop()
+
+
+def shapes_run():
+    run = Run("shapes", 6)
+    descriptor = model.Descriptor(lo=0x4000_0000, hi=0xC000_0000)
+    run.send(descriptor_packet([(1, descriptor)]))
+    for blocks_per_page in (1, 2, 3):
+        shape_pages(run, 1, descriptor, blocks_per_page, 8)
+    return run
+
+
+def stream_b8_run(lanes):
+    run = Run("stream_b8", 7)
+    descriptor = model.Descriptor(lo=-20000 & MASK32, hi=20000, signed=True)
+    run.send(descriptor_packet([(0, descriptor)]))
+    shape_pages(run, 0, descriptor, 4, 16, width=8, size=block_size(lanes, 8, 4))
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+
+RESET_WORD = 20
+
+
+def reset_packet(rng, descriptor):
+    """A 40-word data page whose words from 21 on read like a configuration packet."""
+    words = data_page(5, [delta_block(descriptor.lo, 32, random_deltas(rng, 64, 32))], fill_words=30)
+    for index in range(10, RESET_WORD + 1):
+        words[index] = rng.getrandbits(256)
+    descriptors = [descriptor_word(column, 0x10, 0x20) for column in (5, 9)] * 9
+    look_alike = header_word(model.KIND_CONFIG, blocks=len(descriptors), signature=SIGNATURE ^ 1)
+    words[RESET_WORD + 1:] = [look_alike] + descriptors
+    assert len(words) == 40
+    return words
+
+
+def check_tails(words):
+    """Whichever word the engine takes first after the reset, the rest is one discard."""
+    for start in range(10, len(words)):
+        engine = model.Engine()
+        outcome = engine.packet(words[start:])
+        assert outcome.kind == "discard" and engine.discards == 1, start
+
+
+def reset_in_packet(run, packet, flag):
+    """A packet that a core reset cuts after RESET_WORD; the rest arrives after the reset."""
+    check_tails(packet)
+    for index, word in enumerate(packet):
+        flags = WORD_LAST if index == len(packet) - 1 else 0
+        run.words.append((flags | (flag if index == RESET_WORD else 0), word))
+    run.cut()
+    tail = run.engine.packet(packet[RESET_WORD + 1:])
+    for beat in tail.beats:
+        run.beat(beat, tail)
+
+
+def core_reset_run():
+    run = Run("core_reset", 8)
+    rng = run.rng
+    narrow = model.Descriptor(lo=0x100, hi=0x1FF)
+    signed = model.Descriptor(lo=-5 & MASK32, hi=300, signed=True)
+    wide = model.Descriptor(lo=0x4000_0000, hi=0xBFFF_FFFF)
+
+    def pages(columns, max_blocks=6):
+        for column in columns:
+            run.send(random_page(rng, column, narrow if column == 5 else signed, max_blocks=max_blocks))
+
+    run.send(descriptor_packet([(5, narrow), (9, signed)]))
+    pages((5, 9, 5))
+    run.send([rng.getrandbits(256)])
+    run.send([header_word(model.KIND_DATA, 5, 1, 64, signature=0)])
+    run.stop()
+
+    # source stops after word 20 and goes on with word 21 as the reset ends
+    pages((5, 9, 5), max_blocks=3)
+    reset_in_packet(run, reset_packet(rng, narrow), WORD_PAUSE)
+    pages((5, 9, 5, 9))
+    run.stop()
+
+    # source goes on through the reset
+    run.send(descriptor_packet([(5, narrow), (9, signed)]))
+    pages((9, 5), max_blocks=3)
+    reset_in_packet(run, reset_packet(rng, narrow), WORD_EVENT)
+    pages((5, 9))
+    run.stop()
+
+    # reset at a packet boundary with pages in flight
+    run.send(descriptor_packet([(5, wide)]))
+    for _ in range(4):
+        run.send(random_page(rng, 5, wide))
+    run.pause()
+    run.cut()
+    for column in (5, 9):
+        run.send(random_page(rng, column, wide))
+    run.send(descriptor_packet([(9, wide)]))
+    for _ in range(3):
+        run.send(random_page(rng, 9, wide))
+    run.stop()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# TAP reset and MBIST
+# ----------------------------------------------------------------------------
+
+def traffic(run, descriptor, count, column=0, event_page=None, dense=False):
+    for index in range(count):
+        if dense:
+            blocks = [delta_block(straddling_base(run.rng, descriptor, 768, 5), 5, random_deltas(run.rng, 768, 5))
+                      for _ in range(4)]
+            words = data_page(column, blocks)
+        else:
+            words = random_page(run.rng, column, descriptor, max_blocks=4)
+        run.send(words, event_at=len(words) // 2 if index == event_page else None)
+
+
+def tap_reset_run():
+    run = Run("tap_reset", 9)
+    descriptor = half_descriptor(run.rng, signed=False)
+    run.send(descriptor_packet([(0, descriptor)]))
+    traffic(run, descriptor, 16, event_page=3, dense=True)
+    run.stop()
+    return run
+
+
+def mbist_run():
+    run = Run("mbist", 10)
+    descriptor = half_descriptor(run.rng, signed=True)
+    run.send(descriptor_packet([(0, descriptor)]))
+    traffic(run, descriptor, 16, event_page=2, dense=True)
+    run.stop()
+    traffic(run, descriptor, 4)
+    run.stop()
+    run.cut()
+    run.send(descriptor_packet([(0, descriptor)]))
+    traffic(run, descriptor, 4)
+    run.stop()
+    return run
+
+
+def mbist_resets_run():
+    run = Run("mbist_resets", 11)
+    descriptor = half_descriptor(run.rng, signed=False)
+    run.send(descriptor_packet([(0, descriptor)]))
+    traffic(run, descriptor, 4)
+    run.stop()
+    traffic(run, descriptor, 4)
+    run.stop()
+    run.cut()
+    run.send(descriptor_packet([(0, descriptor)]))
+    traffic(run, descriptor, 4)
+    run.stop()
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def package_lanes():
+    text = PACKAGE.read_text()
+    match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", text)
+    if not match:
+        sys.exit(f"no LANES in {PACKAGE}")
+    return int(match[1])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write tests/cases from the reference model")
+    parser.add_argument("--lanes", type=int, help="override the LANES read from the package")
+    lanes = parser.parse_args().lanes or package_lanes()
+    runs = [workload(lanes), blocks_run(), config_run(), malformed_run(), backpressure_run(),
+            shapes_run(), stream_b8_run(lanes), core_reset_run(), tap_reset_run(), mbist_run(),
+            mbist_resets_run()]
+    for run in runs:
+        run.write(lanes)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,702 @@
+// ============================================================================
+// fogbank_distributor.sv
+// Page walker, block dealing and partition link senders
+// ============================================================================
+
+module fogbank_distributor (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              scan_en,
+
+    // Landed packet record
+    output logic              record_buffer,
+    input  logic              record_landed,
+    input  logic              record_config,
+    input  logic              record_discard,
+    input  logic [3:0]        record_column,
+    input  logic [7:0]        record_blocks,
+    input  logic [15:0]       record_rows,
+    input  logic [5:0]        record_last_word,
+    input  logic              record_truncated,
+    input  logic              record_config_ok,
+    output logic [1:0]        release_buffers,
+
+    // Page buffer read
+    output logic              read_enable,
+    output logic              read_buffer,
+    output logic [5:0]        read_address,
+    input  logic [255:0]      read_data0,
+    input  logic [255:0]      read_data1,
+
+    // Descriptor table
+    output logic [3:0]        descriptor_column,
+    input  logic              descriptor_signed,
+    input  logic [31:0]       descriptor_low,
+    input  logic [31:0]       descriptor_high,
+    output logic              config_write,
+    output logic [3:0]        config_column,
+    output logic              config_signed,
+    output logic [31:0]       config_low,
+    output logic [31:0]       config_high,
+
+    // Merge
+    input  logic [1:0]        selection_busy,
+    output logic              open_valid,
+    output logic              open_buffer,
+    output logic [6:0]        open_final_beat,
+    output logic              open_error,
+    output logic              close_valid,
+    output logic              close_buffer,
+    output logic [8:0]        close_limit,
+    output logic              close_error,
+    output logic [3:0]        tag_push,
+    output logic              tag_buffer,
+    output logic [7:0]        tag_word,
+    input  logic [3:0]        tag_space,
+
+    // Output order
+    output logic              order_push,
+    output logic              order_error,
+    output logic              order_buffer,
+    input  logic              order_space,
+
+    // Partition links
+    output logic [3:0]        blk_valid,
+    input  logic [3:0]        blk_ready,
+    output logic [3:0][63:0]  blk_data,
+    output logic [3:0]        blk_first,
+    output logic [3:0]        blk_last,
+
+    output logic              idle
+);
+
+    localparam int           LINKS      = 4;
+    localparam logic [15:0]  MAX_ROWS   = 16'd16384;
+    localparam logic [3:0]   KIND_DELTA = 4'd1;
+    localparam logic [3:0]   KIND_RUN   = 4'd2;
+
+    typedef enum logic [2:0] {
+        START,
+        WALK,
+        FINISH,
+        CONFIG_READ,
+        CONFIG_WAIT,
+        RELEASE
+    } state_t;
+
+    typedef enum logic [1:0] {
+        FETCH_READ,
+        FETCH_WAIT,
+        FETCH_NEXT,
+        FETCH_DONE
+    } fetch_t;
+
+    state_t        state;
+    state_t        next_state;
+    logic          record_ready;
+
+    // Packet figures
+    logic [14:0]   rows_clipped;
+    logic [7:0]    page_blocks;
+    logic [15:0]   page_rows;
+    logic [14:0]   page_clipped;
+    logic [7:0]    page_limit;
+    logic          selection_next;
+    logic          selection_page;
+
+    // Page buffer reads
+    logic [255:0]  read_data;
+    logic          read_select;
+    logic          walker_read;
+    logic [5:0]    walker_address;
+    logic [1:0]    read_turn;
+    logic [3:0]    link_request;
+    logic [3:0]    link_grant;
+    logic [3:0]    link_blocked;
+    logic [3:0][5:0] link_address;
+    logic [3:0]    link_buffer;
+    logic [3:0]    link_pending;
+    logic [3:0]    link_ready;
+    logic [3:0]    link_idle;
+    logic [5:0]    granted_address;
+    logic          granted_buffer;
+    logic [1:0]    buffer_reads;
+    logic [1:0]    reading;
+
+    // Header fetch
+    fetch_t        fetch;
+    logic [16:0]   fetch_quarter;
+    logic [7:0]    fetch_index;
+    logic [16:0]   fetch_rows;
+    logic          fetch_stop;
+    logic [63:0]   header_read;
+
+    // Fetched header
+    logic [62:0]   header;
+    logic          header_reserved_ok;
+    logic          header_terminal;
+    logic          header_past_end;
+    logic [15:0]   header_values;
+    logic [7:0]    header_width;
+    logic          header_delta;
+    logic          header_run;
+    logic [11:0]   header_part;
+    logic [16:0]   position_sum;
+    logic [16:0]   position_carry;
+    logic [16:0]   fetch_quarter_next;
+    logic [5:0][16:0] groups;
+    logic [33:0]   reduce_low;
+    logic [33:0]   reduce_high;
+    logic [33:0]   reduce_joint;
+    logic [33:0]   reduce_skip;
+    logic [33:0]   reduce_next;
+    logic [17:0]   rows_sum;
+    logic [16:0]   rows_next;
+    logic          header_fail;
+
+    // Checked block
+    logic          check_valid;
+    logic          check_move;
+    logic [62:0]   check_header;
+    logic          check_terminal;
+    logic          check_past_end;
+    logic          check_fail;
+    logic          check_empty;
+    logic          check_payload;
+    logic [7:0]    check_quarter;
+    logic [16:0]   check_sum;
+    logic [16:0]   check_carry;
+    logic [5:0]    check_part;
+    logic [14:0]   check_rows;
+    logic [16:0]   end_quarter;
+
+    // Block at the dealer
+    logic          deal_valid;
+    logic          deal_take;
+    logic [62:0]   deal_block;
+    logic          deal_terminal;
+    logic          deal_fail;
+    logic          deal_empty;
+    logic          deal_payload;
+    logic [7:0]    deal_first_quarter;
+    logic [7:0]    deal_last_quarter;
+    logic [14:0]   deal_row_end;
+    logic          deal;
+    logic [63:0]   deal_predicate;
+    logic [63:0]   deal_header;
+    logic [14:0]   row_sum;
+    logic          malformed;
+    logic [1:0]    turn;
+
+    // Configuration
+    logic [7:0]    config_index;
+    logic          config_arrive;
+
+    // One level of carry-save addition: sum in the low half, carry above
+    function automatic logic [33:0] carry_save(input logic [16:0] first,
+                                               input logic [16:0] second,
+                                               input logic [16:0] third);
+        logic [16:0] sum;
+        logic [16:0] carry;
+        sum   = first ^ second ^ third;
+        carry = ((first & second) | (first & third) | (second & third)) << 1;
+        return {carry, sum};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Packet sequencing
+    // ------------------------------------------------------------------------
+
+    assign read_data = read_select ? read_data1 : read_data0;
+
+    assign rows_clipped = (record_rows > MAX_ROWS) ? 15'(MAX_ROWS) : record_rows[14:0];
+
+    always_ff @(posedge clk) begin
+        if (state == START) begin
+            page_blocks  <= record_blocks;
+            page_rows    <= record_rows;
+            page_clipped <= rows_clipped;
+            page_limit   <= {record_last_word, 2'b11};
+        end
+    end
+
+    // A landed packet waits while its buffer still holds the page before
+    assign record_ready = record_landed && !reading[record_buffer];
+
+    always_comb begin
+        next_state = state;
+        case (state)
+            START: begin
+                if (!record_ready) begin
+                    next_state = START;
+                end else if (record_discard || (record_config && !record_config_ok)) begin
+                    if (order_space) begin
+                        next_state = RELEASE;
+                    end
+                end else if (record_config) begin
+                    if (record_blocks == 8'd0) begin
+                        next_state = RELEASE;
+                    end else begin
+                        next_state = CONFIG_READ;
+                    end
+                end else if (order_space && !selection_busy[selection_next]) begin
+                    next_state = WALK;
+                end
+            end
+            WALK: begin
+                if (deal_valid && (deal_terminal || deal_fail)) begin
+                    next_state = FINISH;
+                end
+            end
+            FINISH: begin
+                next_state = START;
+            end
+            CONFIG_READ: begin
+                if (config_index == page_blocks) begin
+                    next_state = CONFIG_WAIT;
+                end
+            end
+            CONFIG_WAIT: begin
+                if (!config_arrive && !config_write) begin
+                    next_state = RELEASE;
+                end
+            end
+            default: begin
+                next_state = START;
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state <= START;
+        end else begin
+            state <= next_state;
+        end
+    end
+
+    // The walker moves on to the other buffer once a page is walked. Its
+    // buffer goes back to the receiver when the links have read their last
+    // word from it, which may be while the next page is walked.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            record_buffer <= 1'b0;
+        end else if ((state == FINISH) || (state == RELEASE)) begin
+            record_buffer <= !record_buffer;
+        end
+    end
+
+    always_comb begin
+        buffer_reads = 2'b00;
+        for (int link = 0; link < LINKS; link++) begin
+            if (link_pending[link]) begin
+                buffer_reads[link_buffer[link]] = 1'b1;
+            end
+        end
+    end
+
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_release
+
+        assign release_buffers[buffer] = (reading[buffer] && !buffer_reads[buffer])
+                                         || ((state == RELEASE) && (record_buffer == 1'(buffer)));
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                reading[buffer] <= 1'b0;
+            end else if ((state == FINISH) && (record_buffer == 1'(buffer))) begin
+                reading[buffer] <= 1'b1;
+            end else if (release_buffers[buffer]) begin
+                reading[buffer] <= 1'b0;
+            end
+        end
+
+    end
+
+    // Error beat for a discarded or failing packet
+    assign order_push = (state == START)
+                        && record_ready
+                        && order_space
+                        && (record_discard
+                            || (record_config && !record_config_ok)
+                            || (!record_config && !selection_busy[selection_next]));
+
+    assign order_error = record_discard || record_config;
+
+    assign order_buffer = selection_next;
+
+    // ------------------------------------------------------------------------
+    // Page open and close
+    // ------------------------------------------------------------------------
+
+    // A page drains max(1, ceil(rows / 128)) beats
+    assign open_valid      = order_push && !order_error;
+    assign open_buffer     = selection_next;
+    assign open_final_beat = (rows_clipped == 15'd0) ? 7'd0 : 7'((rows_clipped - 15'd1) >> 7);
+    assign open_error      = record_truncated || (record_rows > MAX_ROWS);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            selection_next <= 1'b0;
+            selection_page <= 1'b0;
+        end else if (open_valid) begin
+            selection_next <= !selection_next;
+            selection_page <= selection_next;
+        end
+    end
+
+    assign close_valid  = state == FINISH;
+    assign close_buffer = selection_page;
+    assign close_limit  = 9'((16'(row_sum) + 16'd63) >> 6);
+    assign close_error  = malformed || ({1'b0, row_sum} != page_rows);
+
+    // ------------------------------------------------------------------------
+    // Header fetch
+    // ------------------------------------------------------------------------
+
+    // The next header is found from this one alone, in three cycles a
+    // block. Every block but a page's last covers a multiple of 64 rows, so
+    // its payload is values / 64 * b quarters. A block that breaks this rule
+    // fails at the dealer, which then ignores every header fetched after it.
+    // The position is kept in carry-save form, and the carry chain is paid in
+    // the read cycle, so the loop holds one product and one add.
+    assign fetch_quarter_next = position_sum + position_carry + 17'd1;
+
+    assign fetch_stop = (fetch_index == page_blocks) || (fetch_quarter_next > {9'd0, page_limit});
+
+    always_ff @(posedge clk) begin
+        if (state != WALK) begin
+            fetch <= FETCH_READ;
+        end else begin
+            case (fetch)
+                FETCH_READ: begin
+                    fetch <= fetch_stop ? FETCH_NEXT : FETCH_WAIT;
+                end
+                FETCH_WAIT: begin
+                    fetch <= FETCH_NEXT;
+                end
+                FETCH_NEXT: begin
+                    if (check_move) begin
+                        fetch <= header_terminal ? FETCH_DONE : FETCH_READ;
+                    end
+                end
+                default: begin
+                    fetch <= FETCH_DONE;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fetch == FETCH_READ) begin
+            fetch_quarter   <= fetch_quarter_next;
+            header_terminal <= fetch_stop;
+            header_past_end <= fetch_index != page_blocks;
+        end
+    end
+
+    assign header_read = read_data[64*fetch_quarter[1:0] +: 64];
+
+    always_ff @(posedge clk) begin
+        if (fetch == FETCH_WAIT) begin
+            header             <= header_read[62:0];
+            header_reserved_ok <= header_read[63:60] == 4'd0;
+            header_values      <= header_read[47:32];
+            header_width       <= header_read[55:48];
+            header_delta       <= header_read[59:56] == KIND_DELTA;
+            header_run         <= header_read[59:56] == KIND_RUN;
+        end
+    end
+
+    // Shifted 64-row group counts, one for each bit of b, with the run count
+    // in the first
+    always_comb begin
+        for (int position = 0; position < 6; position++) begin
+            if (header_delta && header_width[position]) begin
+                groups[position] = 17'(header_values[15:6]) << position;
+            end else begin
+                groups[position] = 17'd0;
+            end
+        end
+        if (header_run) begin
+            groups[0] = 17'(header_width);
+        end
+    end
+
+    assign reduce_low   = carry_save(groups[0], groups[1], groups[2]);
+    assign reduce_high  = carry_save(groups[3], groups[4], groups[5]);
+    assign reduce_joint = carry_save(reduce_low[16:0], reduce_low[33:17], reduce_high[16:0]);
+    assign reduce_skip  = carry_save(reduce_joint[16:0], reduce_joint[33:17], reduce_high[33:17]);
+    assign reduce_next  = carry_save(reduce_skip[16:0], reduce_skip[33:17], fetch_quarter);
+
+    // Quarters of the last partial group
+    assign header_part = header_values[5:0] * header_width[5:0];
+
+    assign rows_sum = {1'b0, fetch_rows} + {2'b00, header_values};
+
+    assign rows_next = rows_sum[17] ? 17'h1FFFF : rows_sum[16:0];
+
+    assign header_fail = !(header_delta || header_run)
+                         || !header_reserved_ok
+                         || (header_delta && (header_width > 8'd32))
+                         || (header_run && (header_width > 8'd128))
+                         || (header_values > MAX_ROWS)
+                         || ((fetch_index + 8'd1 != page_blocks) && (header_values[5:0] != 6'd0))
+                         || (rows_next > {2'b00, page_clipped});
+
+    // Position 4 is carried as 3 plus the one added in the read cycle
+    always_ff @(posedge clk) begin
+        if (state == START) begin
+            position_sum   <= 17'd3;
+            position_carry <= 17'd0;
+            fetch_index    <= 8'd0;
+            fetch_rows     <= 17'd0;
+        end else if ((fetch == FETCH_NEXT) && check_move && !header_terminal) begin
+            position_sum   <= reduce_next[16:0];
+            position_carry <= reduce_next[33:17];
+            fetch_index    <= fetch_index + 8'd1;
+            fetch_rows     <= rows_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Block checks
+    // ------------------------------------------------------------------------
+
+    assign check_move = (fetch == FETCH_NEXT) && (!check_valid || deal_take || !deal_valid);
+
+    always_ff @(posedge clk) begin
+        if (state != WALK) begin
+            check_valid <= 1'b0;
+        end else if (check_move) begin
+            check_valid <= 1'b1;
+        end else if (!deal_valid || deal_take) begin
+            check_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (check_move) begin
+            check_header   <= header;
+            check_terminal <= header_terminal;
+            check_past_end <= header_past_end;
+            check_fail     <= header_fail;
+            check_empty    <= header_values == 16'd0;
+            check_payload  <= (header_width != 8'd0) && (header_run || (header_values != 16'd0));
+            check_quarter  <= fetch_quarter[7:0];
+            check_sum      <= reduce_next[16:0];
+            check_carry    <= reduce_next[33:17];
+            check_part     <= header_delta ? 6'(({4'd0, header_part} + 16'd63) >> 6) : 6'd0;
+            check_rows     <= rows_next[14:0];
+        end
+    end
+
+    // The carry-save pair holds the block's last quarter of whole 64-row
+    // groups, and the last block may add a part group.
+    assign end_quarter = check_sum + check_carry + {11'd0, check_part};
+
+    // ------------------------------------------------------------------------
+    // Dealer
+    // ------------------------------------------------------------------------
+
+    assign deal_take = deal_valid && !deal_terminal && !deal_fail && (deal_empty || deal);
+
+    always_ff @(posedge clk) begin
+        if (state != WALK) begin
+            deal_valid <= 1'b0;
+        end else if (check_valid && (!deal_valid || deal_take)) begin
+            deal_valid <= 1'b1;
+        end else if (deal_take) begin
+            deal_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (check_valid && (!deal_valid || deal_take)) begin
+            deal_block         <= check_header;
+            deal_terminal      <= check_terminal;
+            deal_fail          <= check_terminal ? check_past_end
+                                                 : check_fail || (end_quarter > {9'd0, page_limit});
+            deal_empty         <= check_empty;
+            deal_payload       <= check_payload;
+            deal_first_quarter <= check_quarter + 8'd1;
+            deal_last_quarter  <= end_quarter[7:0];
+            deal_row_end       <= check_rows;
+        end
+    end
+
+    assign deal = (state == WALK)
+                  && deal_valid
+                  && !deal_terminal
+                  && !deal_fail
+                  && !deal_empty
+                  && link_ready[turn]
+                  && tag_space[turn];
+
+    always_ff @(posedge clk) begin
+        if (state == START) begin
+            row_sum   <= 15'd0;
+            malformed <= 1'b0;
+        end else if (state == WALK) begin
+            if (deal_valid && deal_fail) begin
+                malformed <= 1'b1;
+            end
+            if (deal_take) begin
+                row_sum <= deal_row_end;
+            end
+        end
+    end
+
+    // Partitions take blocks in turn, across pages
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            turn <= 2'd0;
+        end else if (deal) begin
+            turn <= turn + 2'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Block tags
+    // ------------------------------------------------------------------------
+
+    always_comb begin
+        tag_push = 4'd0;
+        tag_push[turn] = deal;
+    end
+
+    assign tag_buffer = selection_page;
+
+    assign tag_word = row_sum[13:6];
+
+    // ------------------------------------------------------------------------
+    // Configuration packets
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (state == START) begin
+            config_index <= 8'd1;
+        end else if (state == CONFIG_READ) begin
+            config_index <= config_index + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            config_arrive <= 1'b0;
+            config_write  <= 1'b0;
+        end else begin
+            config_arrive <= state == CONFIG_READ;
+            config_write  <= config_arrive;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (config_arrive) begin
+            config_column <= read_data[3:0];
+            config_signed <= read_data[4];
+            config_low    <= read_data[95:64];
+            config_high   <= read_data[127:96];
+        end
+    end
+
+    assign descriptor_column = record_column;
+
+    // ------------------------------------------------------------------------
+    // Page buffer read port
+    // ------------------------------------------------------------------------
+
+    // The walker goes first, links share the rest in turn
+    // A header read past the packet end is harmless and keeps the read
+    // grant clear of the walk checks.
+    assign walker_read = ((state == WALK) && (fetch == FETCH_READ)) || (state == CONFIG_READ);
+
+    assign walker_address = (state == CONFIG_READ) ? config_index[5:0] : fetch_quarter_next[7:2];
+
+    always_comb begin
+        for (int link = 0; link < LINKS; link++) begin
+            link_blocked[link] = walker_read;
+            for (int other = 0; other < LINKS; other++) begin
+                if ((2'(other - int'(read_turn)) < 2'(link - int'(read_turn))) && link_request[other]) begin
+                    link_blocked[link] = 1'b1;
+                end
+            end
+            link_grant[link] = link_request[link] && !link_blocked[link];
+        end
+    end
+
+    always_comb begin
+        granted_address = 6'd0;
+        granted_buffer  = 1'b0;
+        for (int link = 0; link < LINKS; link++) begin
+            if (link_grant[link]) begin
+                granted_address = link_address[link];
+                granted_buffer  = link_buffer[link];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_turn <= 2'd0;
+        end else begin
+            for (int link = 0; link < LINKS; link++) begin
+                if (link_grant[link]) begin
+                    read_turn <= 2'(link + 1);
+                end
+            end
+        end
+    end
+
+    assign read_enable = walker_read || (link_grant != 4'd0);
+
+    assign read_address = walker_read ? walker_address : granted_address;
+
+    assign read_buffer = walker_read ? record_buffer : granted_buffer;
+
+    // Read data comes from the buffer read in the cycle before
+    always_ff @(posedge clk) begin
+        if (read_enable) begin
+            read_select <= read_buffer;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Link senders
+    // ------------------------------------------------------------------------
+
+    assign deal_predicate     = {descriptor_high, descriptor_low};
+    assign deal_header        = {descriptor_signed, deal_block};
+
+    for (genvar link = 0; link < LINKS; link++) begin : g_link
+
+        fogbank_link_tx u_link (
+            .clk                 (clk),
+            .rst                 (rst),
+            .scan_en             (scan_en),
+            .block_ready         (link_ready[link]),
+            .block_valid         (deal && (turn == 2'(link))),
+            .block_buffer        (record_buffer),
+            .block_predicate     (deal_predicate),
+            .block_header        (deal_header),
+            .block_payload       (deal_payload),
+            .block_first_quarter (deal_first_quarter),
+            .block_last_quarter  (deal_last_quarter),
+            .read_request        (link_request[link]),
+            .read_address        (link_address[link]),
+            .read_buffer         (link_buffer[link]),
+            .read_grant          (link_grant[link]),
+            .read_data           (read_data),
+            .read_pending        (link_pending[link]),
+            .blk_valid           (blk_valid[link]),
+            .blk_ready           (blk_ready[link]),
+            .blk_data            (blk_data[link]),
+            .blk_first           (blk_first[link]),
+            .blk_last            (blk_last[link]),
+            .idle                (link_idle[link])
+        );
+
+    end
+
+    assign idle = (state == START) && !record_landed && (link_idle == 4'hF) && (reading == 2'b00);
+
+endmodule

@@ -432,8 +432,6 @@ def check_chains(layout, plan, figures):
         errors.append(f"{len(scan_flops) - len(on_chain)} scan flops on no chain")
     if lengths and max(lengths) - min(lengths) > 1:
         errors.append(f"chain lengths {lengths} differ by more than one")
-    if lengths and max(lengths) > plan["limits"]["chain_max"]:
-        errors.append(f"a chain holds {max(lengths)} flops, over {plan['limits']['chain_max']}")
     figures["chains"] = lengths
 
     # partition chains on the top's later scan ports, in name order
@@ -451,6 +449,28 @@ def check_chains(layout, plan, figures):
     if partitions:
         figures["partition_chains"] = port - chains
     return errors
+
+
+def check_chain_length(plan, figures):
+    lengths = figures.get("chains")
+    if not isinstance(lengths, list) or not lengths:
+        return []
+    if max(lengths) > plan["limits"]["chain_max"]:
+        return [f"a chain holds {max(lengths)} flops, over {plan['limits']['chain_max']}"]
+    return []
+
+
+def read_pending(path):
+    """Own keys from the pending list: rows whose key holds no colon"""
+    keys = set()
+    for line in read_text(path, "pending list").splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        key = line.split()[0]
+        if ":" not in key:
+            keys.add(key)
+    return keys
 
 
 def check_channels(layout, plan, masters, figures):
@@ -525,6 +545,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--pending", help="pending list whose own rows mark known misses")
     args = parser.parse_args()
 
     figures = {}
@@ -535,6 +556,7 @@ def main():
         limits = read_limits(args.limits)
         masters = read_lef(args.lef)
         layout = read_def(args.def_file)
+        pending = read_pending(args.pending) if args.pending else set()
 
         results.append(("placement", check_placed(layout, masters)))
         results.append(("macros", check_macros(layout, plan, masters)))
@@ -543,6 +565,7 @@ def main():
         results.append(("pins", check_pins(layout, plan)))
         results.append(("layers", check_layers(layout, settings, limits)))
         results.append(("chains", check_chains(layout, plan, figures)))
+        results.append(("chain length", check_chain_length(plan, figures)))
         if plan["level"] == "fogbank_top":
             results.append(("channels", check_channels(layout, plan, masters, figures)))
             results.append(("m6 tracks", check_m6_tracks(layout, masters, figures)))
@@ -553,12 +576,21 @@ def main():
         print(f"FAIL  unreadable input: {error!r}")
         return 1
 
+    # A miss listed as pending is reported and does not fail the check, and a
+    # pending row under which nothing fails is itself a failure.
     failed = False
     for name, errors in results:
-        print(f"{'FAIL' if errors else 'pass'}  {name}")
+        key = f"floorplan_{plan['level']}_{name.replace(' ', '_')}"
+        if errors and key in pending:
+            print(f"pend  {name} (pending as {key})")
+        elif key in pending:
+            print(f"FAIL  {name}: nothing fails under the pending row {key}")
+            failed = True
+        else:
+            print(f"{'FAIL' if errors else 'pass'}  {name}")
+            failed |= bool(errors)
         for error in errors:
             print(f"      {error}")
-        failed |= bool(errors)
     for key, value in figures.items():
         print(f"      {key:<24} {value}")
     return 1 if failed else 0

@@ -141,7 +141,8 @@ abstract-part: place-part
 check-part:
 	$(PYTHON) $(LAYOUT_SCRIPTS)/check_floorplan.py --def $(PART_PLACED_DEF) \
 	  --plan $(LAYOUT_PART)/floorplan/plan.json --config $(LAYOUT_SCRIPTS)/fogbank_part/config.mk \
-	  --limits $(LAYOUT_SCRIPTS)/../signoff/fogbank_part.limits.toml --lef $(LAYOUT_PART_LEFS)
+	  --limits $(LAYOUT_SCRIPTS)/../signoff/fogbank_part.limits.toml --lef $(LAYOUT_PART_LEFS) \
+	  --pending $(LAYOUT_SCRIPTS)/../signoff/pending
 
 # -----------------------------------------------------------------------------
 # Top
@@ -167,7 +168,8 @@ place-top: floorplan-top
 check-top:
 	$(PYTHON) $(LAYOUT_SCRIPTS)/check_floorplan.py --def $(TOP_PLACED_DEF) \
 	  --plan $(LAYOUT_TOP)/floorplan/plan.json --config $(LAYOUT_SCRIPTS)/fogbank_top/config.mk \
-	  --limits $(LAYOUT_SCRIPTS)/../signoff/fogbank_top.limits.toml --lef $(LAYOUT_TOP_LEFS)
+	  --limits $(LAYOUT_SCRIPTS)/../signoff/fogbank_top.limits.toml --lef $(LAYOUT_TOP_LEFS) \
+	  --pending $(LAYOUT_SCRIPTS)/../signoff/pending
 
 # -----------------------------------------------------------------------------
 # Pictures

@@ -54,6 +54,13 @@ driver = "BUFx2_ASAP7_75t_R"
 # Memories
 # -----------------------------------------------------------------------------
 
+# The partition, hardened once. Its Liberty comes from the placed partition
+# with ideal clocks until the routed views exist.
+[[macro]]
+name = "fogbank_part"
+lef  = "build/fogbank_part/abstract/fogbank_part.lef"
+lib  = { slow = "build/fogbank_part/abstract/fogbank_part.lib", typical = "build/fogbank_part/abstract/fogbank_part.lib", fast = "build/fogbank_part/abstract/fogbank_part.lib" }
+
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/fogbank_fault_pkg.sv", "rtl/models/fakeram7_64x256.sv"]

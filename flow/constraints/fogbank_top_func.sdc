@@ -31,6 +31,15 @@ set_timing_derate -late  1.10 -cell_delay $memories
 set_timing_derate -early 1.10 -cell_check $memories
 set_timing_derate -late  1.10 -cell_check $memories
 
+# The partition's timing view is one estimate from its placed database, used
+# at every corner, so it takes the same 10% until views of the routed
+# partition are written for each corner.
+set partitions [get_lib_cells */fogbank_part]
+set_timing_derate -early 0.90 -cell_delay $partitions
+set_timing_derate -late  1.10 -cell_delay $partitions
+set_timing_derate -early 1.10 -cell_check $partitions
+set_timing_derate -late  1.10 -cell_check $partitions
+
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------

@@ -38,11 +38,33 @@ function-part:
 early-part: place-part
 	signoff run signoff/fogbank_part.toml --early $(PART_PLACED_DEF) --out $(SIGNOFF_OUT)/early_part
 
-early-top: synth-top
+early-top: synth-top abstract-part
 	signoff run signoff/fogbank_top.toml --early $(TOP_SYNTH)/fogbank_top.v --out $(SIGNOFF_OUT)/early_top
+
+# -----------------------------------------------------------------------------
+# Own checks on bad inputs
+# -----------------------------------------------------------------------------
+
+# Each own check must fail here, on a copy broken on purpose.
+BAD := $(BUILD)/bad-inputs
+
+.PHONY: checks-fail-on-bad-input
+checks-fail-on-bad-input: place-part
+	rm -rf $(BAD) && mkdir -p $(BAD)
+	head -c 200000 $(PART_PLACED_DEF) > $(BAD)/truncated.def
+	! $(MAKE) --no-print-directory check-part PART_PLACED_DEF=$(BAD)/truncated.def > $(BAD)/truncated.log 2>&1
+	echo "floorplan_fogbank_part_macros  deliberate row under which nothing fails" > $(BAD)/pending
+	! $(PYTHON) flow/check_floorplan.py --def $(PART_PLACED_DEF) --plan $(LAYOUT_PART)/floorplan/plan.json \
+	    --config flow/fogbank_part/config.mk --limits signoff/fogbank_part.limits.toml \
+	    --lef $(LAYOUT_PART_LEFS) --pending $(BAD)/pending > $(BAD)/pending.log 2>&1
+	sed -e 's/- VDD ( PIN VDD ) ( \* VDD )/- VDD ( PIN VDD )/' $(PART_PLACED_DEF) > $(BAD)/unpowered.def
+	env LEFS='$(LAYOUT_PART_LEFS)' DEF=$(PART_PLACED_DEF) openroad -no_init -exit flow/check_supply_def.tcl > $(BAD)/supply_good.log 2>&1
+	! env LEFS='$(LAYOUT_PART_LEFS)' DEF=$(BAD)/unpowered.def openroad -no_init -exit flow/check_supply_def.tcl > $(BAD)/supply.log 2>&1
+	@echo "every own check failed on its bad input"
 
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: lock function-top function-part place-part check-part equiv-placed-part early-part early-top
+ci: lock function-top function-part place-part check-part equiv-placed-part early-part \
+    early-top place-top check-top checks-fail-on-bad-input

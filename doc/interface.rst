@@ -294,8 +294,8 @@ A word accepted at edge A3 or before, and every packet, page or beat still in
 flight, is lost. A page that was partly drained does not finish. The
 descriptor table returns to its reset values, the discard count is cleared,
 and a running MBIST stops. MBIST_STAT keeps the status that the TAP holds.
-DISCARDS keeps its last value until the core leaves reset, and reads the
-cleared count 16 ``tck`` cycles after that. If MBIST_CTRL is still 1 when the
+DISCARDS follows the cleared count within 16 ``tck`` cycles of the clear, as
+the crossing keeps copying the count while the core is in reset. If MBIST_CTRL is still 1 when the
 core leaves reset, MBIST runs again, and ``page_ready`` stays low until it has
 finished (section 8).
 

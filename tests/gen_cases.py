@@ -29,11 +29,15 @@ WORD_PAUSE = 0x2
 WORD_EVENT = 0x4
 WORD_END = 0x8
 
-# expected.hex: 32-bit control word above the 128-bit beat
+# expected.hex: 32-bit control word above the 128-bit beat, with a data
+# page's packet length from bit 4 and its clipped rows from bit 16 on its
+# last beat
 BEAT_LAST = 0x1
 BEAT_ERROR = 0x2
 BEAT_MARKER = 0x4
 BEAT_END = 0x8
+BEAT_WORDS_SHIFT = 4
+BEAT_ROWS_SHIFT = 16
 
 MARKER_CUT = 1
 MARKER_SYNC = 2
@@ -197,14 +201,14 @@ class Run:
                 flags |= WORD_EVENT
             self.words.append((flags, word))
         for beat in outcome.beats:
-            self.beat(beat, outcome)
+            self.beat(beat, outcome, len(words))
         self.notes[outcome.kind] = self.notes.get(outcome.kind, 0) + 1
         return outcome
 
-    def beat(self, beat, outcome):
+    def beat(self, beat, outcome, words=0):
         control = (BEAT_LAST if beat.last else 0) | (BEAT_ERROR if beat.error else 0)
         if beat.last and outcome.page is not None:
-            control |= outcome.page.clipped << 16
+            control |= min(words, 0xFFF) << BEAT_WORDS_SHIFT | outcome.page.clipped << BEAT_ROWS_SHIFT
         self.lines.append((control, beat.data))
 
     def pause(self):
@@ -279,6 +283,180 @@ def workload(lanes):
 
 
 # ----------------------------------------------------------------------------
+# Exact-value blocks
+# ----------------------------------------------------------------------------
+
+# With lo = hi the predicate selects a single value, so a row that decodes
+# off by any amount reads 0 where 1 was expected. These blocks land on that
+# value at chosen rows.
+TARGET = 0x5A3C_96E1
+EXACT = model.Descriptor(lo=TARGET, hi=TARGET)
+
+
+def landing_base(deltas, row):
+    """Base that puts the given row of a delta block exactly on TARGET."""
+    return (TARGET - sum(deltas[:row + 1])) & MASK32
+
+
+def dense_deltas(rng, count):
+    """Deltas at b = 32 whose values land on TARGET at about half the rows."""
+    deltas = []
+    value = TARGET
+    for _ in range(count):
+        following = TARGET if rng.random() < 0.5 else rng.getrandbits(32)
+        deltas.append((following - value) & MASK32)
+        value = following
+    return deltas
+
+
+def wrap_deltas(rng, width, count):
+    """Wide deltas that pass 2^32 and come back to TARGET every few rows."""
+    deltas = []
+    while len(deltas) < count:
+        left = 1 << 32
+        while left >= 1 << width:
+            step = rng.randint(1 << (width - 1), (1 << width) - 1)
+            deltas.append(step)
+            left -= step
+        deltas.append(left)
+    return deltas[:count]
+
+
+def exact_block(rng, width, count, pattern):
+    """A delta block whose rows land on TARGET where the pattern puts them."""
+    if pattern == "zero" or width == 0:
+        return delta_block(TARGET, width, [0] * count)
+    if pattern == "ones":
+        deltas = [(1 << width) - 1] * count
+        return delta_block(landing_base(deltas, count - 1), width, deltas)
+    if width == 32:
+        return delta_block(TARGET, width, dense_deltas(rng, count))
+    if width >= 28:
+        return delta_block(TARGET, width, wrap_deltas(rng, width, count))
+    deltas = random_deltas(rng, count, width)
+    if pattern == "late":
+        row = rng.randint(count // 2, count - 1)
+    else:
+        row = rng.randint(0, count // 2)
+    return delta_block(landing_base(deltas, row), width, deltas)
+
+
+def exact_runs(rng, total, count):
+    """count runs over total rows, most of them on TARGET."""
+    cuts = sorted(rng.randint(0, total) for _ in range(count - 1))
+    lengths = [high - low for low, high in zip([0] + cuts, cuts + [total])]
+    values = [TARGET if rng.random() < 0.8 else rng.choice([TARGET - 1, TARGET + 1, rng.getrandbits(32)])
+              for _ in lengths]
+    return [(value & MASK32, length) for value, length in zip(values, lengths)]
+
+
+def quarters(blocks):
+    return sum(len(block) for block in blocks)
+
+
+# Every page here holds a multiple of four blocks of nonzero value count, so
+# each partition gets the same share of every page.
+
+EXACT_PATTERNS = ["late", "zero", "early", "ones"]
+
+
+def width_sweep(run, column):
+    """Four pages at every width, each pattern reaching every partition."""
+    rng = run.rng
+    for width in range(33):
+        words = max(1, min(4, 62 // width)) if width else 4
+        for turn in range(4):
+            blocks = []
+            for index in range(4):
+                pattern = EXACT_PATTERNS[(index + turn) % 4]
+                count = 64 * (words if pattern in ("late", "early") else 1)
+                if index == 3:
+                    count -= rng.randint(0, 63)
+                blocks.append(exact_block(rng, width, count, pattern))
+            run.send(data_page(column, blocks))
+    for _ in range(4):
+        run.send(data_page(column, [exact_block(rng, 32, 64, "late") for _ in range(4)]))
+
+
+SHORT_PATTERNS = ["none", "zero length", "inside", "boundary", "far", "over", "trailing", "exact"]
+
+
+def short_run_block(rng, pattern, values):
+    """A run block whose lengths fall short of, pass or meet its value count."""
+    number = rng.randint(3, 40)
+    if pattern == "none":
+        return run_block(values, [])
+    if pattern == "zero length":
+        return run_block(values, [(TARGET, 0)] * number)
+    if pattern == "inside":
+        total = values - rng.randint(1, (values - 1) % 64 + 1)
+    elif pattern == "boundary":
+        total = 64 * rng.randint(0, (values - 1) // 64)
+    elif pattern == "far":
+        total = rng.randint(1, 40)
+    elif pattern == "over":
+        total = values + rng.randint(65, 300)
+    else:
+        total = values
+    runs = exact_runs(rng, total, number)
+    if pattern == "trailing":
+        runs += [(TARGET, 0)] * rng.randint(1, 5)
+    return run_block(values, runs)
+
+
+def short_runs(run, column):
+    """Run blocks that end short, long and exact, each kind in every partition."""
+    rng = run.rng
+    for turn in range(len(SHORT_PATTERNS)):
+        blocks = []
+        for index in range(4):
+            values = 64 * rng.randint(2, 6)
+            if index == 3:
+                values -= rng.randint(0, 63)
+            blocks.append(short_run_block(rng, SHORT_PATTERNS[(index + turn) % len(SHORT_PATTERNS)], values))
+        run.send(data_page(column, blocks))
+
+
+def slow_block(rng):
+    """A block that decodes far slower than the link brings it."""
+    kind = rng.random()
+    if kind < 0.4:
+        return exact_block(rng, 0, 64 * rng.randint(8, 24), "zero")
+    if kind < 0.7:
+        return exact_block(rng, 1, 64 * rng.randint(8, 16), rng.choice(["late", "early"]))
+    count = 64 * rng.randint(2, 4)
+    return run_block(count, exact_runs(rng, count, rng.randint(24, 40)))
+
+
+def middle_block(rng):
+    """A short block with a payload of several quarters, or a few runs."""
+    if rng.random() < 0.2:
+        count = 64 * rng.randint(1, 2)
+        return run_block(count, exact_runs(rng, count, rng.randint(1, 4)))
+    return exact_block(rng, rng.choice([0, 3, 5, 8, 13, 32]), 64, rng.choice(EXACT_PATTERNS))
+
+
+def tiny_block(rng):
+    """One or two payload quarters, few enough to follow a falling blk_ready."""
+    return exact_block(rng, rng.choice([1, 2]), 64, rng.choice(EXACT_PATTERNS))
+
+
+# Each partition gets a slow block and two short ones behind it on every
+# page, and the short ones arrive whole while the slow one still decodes.
+def queued_blocks(run, column):
+    """Short blocks whose headers and payload counts wait behind a slow block."""
+    rng = run.rng
+    for _ in range(12):
+        while True:
+            blocks = [slow_block(rng) for _ in range(4)]
+            blocks += [middle_block(rng) for _ in range(4)]
+            blocks += [tiny_block(rng) for _ in range(4)]
+            if quarters(blocks) <= QUARTER_LIMIT - 4:
+                break
+        run.send(data_page(column, blocks))
+
+
+# ----------------------------------------------------------------------------
 # Run and mixed blocks
 # ----------------------------------------------------------------------------
 
@@ -309,6 +487,15 @@ def blocks_run():
     run.send(data_page(0, [delta_block(0xFFFF_FFF0, 32, deltas)]))
     run.send(data_page(2, [delta_block(table[2][1].lo, 0, [0] * 640), delta_block(table[2][1].lo - 1, 0, [0] * 65)]))
     run.send(data_page(4, [delta_block(table[4][1].lo - 40, 1, random_deltas(rng, 100, 1))]))
+    run.stop()
+
+    # exact values at every width, short runs and queued small blocks
+    run.send(descriptor_packet([(12, EXACT)]))
+    width_sweep(run, 12)
+    run.stop()
+    short_runs(run, 12)
+    run.stop()
+    queued_blocks(run, 12)
     run.stop()
     return run
 
@@ -507,11 +694,20 @@ def shapes_run():
     return run
 
 
-def stream_b8_run(lanes):
+def stream_size(width, blocks_per_page):
+    """Largest equal blocks, each a multiple of 64 values, that fit one packet."""
+    payload = (QUARTER_LIMIT - 4) // blocks_per_page - 1
+    return payload * 64 // width // 64 * 64
+
+
+# At b = 8 a partition is held to 64 / b values a cycle from LANES = 8 up,
+# so the blocks need not be a multiple of LANES. Four blocks of 448 values
+# make a 58-word page.
+def stream_b8_run():
     run = Run("stream_b8", 7)
     descriptor = model.Descriptor(lo=-20000 & MASK32, hi=20000, signed=True)
     run.send(descriptor_packet([(0, descriptor)]))
-    shape_pages(run, 0, descriptor, 4, 16, width=8, size=block_size(lanes, 8, 4))
+    shape_pages(run, 0, descriptor, 4, 16, width=8, size=stream_size(8, 4))
     return run
 
 
@@ -551,7 +747,7 @@ def reset_in_packet(run, packet, flag):
     run.cut()
     tail = run.engine.packet(packet[RESET_WORD + 1:])
     for beat in tail.beats:
-        run.beat(beat, tail)
+        run.beat(beat, tail, len(packet) - RESET_WORD - 1)
 
 
 def core_reset_run():
@@ -670,7 +866,7 @@ def main():
     parser.add_argument("--lanes", type=int, help="override the LANES read from the package")
     lanes = parser.parse_args().lanes or package_lanes()
     runs = [workload(lanes), blocks_run(), config_run(), malformed_run(), backpressure_run(),
-            shapes_run(), stream_b8_run(lanes), core_reset_run(), tap_reset_run(), mbist_run(),
+            shapes_run(), stream_b8_run(), core_reset_run(), tap_reset_run(), mbist_run(),
             mbist_resets_run()]
     for run in runs:
         run.write(lanes)

@@ -26,7 +26,7 @@ lock:
 	signoff lock
 
 function-top:
-	signoff run signoff/fogbank_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function_top
+	signoff run signoff/fogbank_top.toml --only lock,design,bench,mutants,goals --out $(SIGNOFF_OUT)/function_top
 
 function-part:
 	signoff run signoff/fogbank_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/function_part

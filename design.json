@@ -91,7 +91,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "fogbank_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -82,3 +82,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after global placement"
+
+# -----------------------------------------------------------------------------
+# Goals
+# -----------------------------------------------------------------------------
+
+# The stream at b = 8 must not bubble in decode: rows drained per cycle
+# against the smaller of the decode bound and the page port's bound for its
+# page shape, as the testbench's stream_b8 run computes them
+[[goal]]
+figure = "bench_b8_ratio"
+min    = 0.97

@@ -48,9 +48,10 @@ host must do the following:
   page whose bitmap the host has not received in full.
 - The host drops the beats of any page whose ``sel_last`` it had not seen
   when ``rst_n`` fell.
-- The source may drive ``page_valid`` at any time. ``page_ready`` first
-  rises at the 14th rising edge of ``clk`` after ``rst_n`` rises (Interface,
-  section 7.1), or later when an MBIST request is still pending.
+- The source may drive ``page_valid`` at any time. ``page_ready`` stays low
+  through the 16th rising edge of ``clk`` after ``rst_n`` rises and is high
+  by the 20th (Interface, section 7.1), or later when an MBIST request is
+  still pending.
 
 A source that goes on sending the rest of a packet after ``rst_n`` rises loses
 that packet. The engine finds its next packet by the header signature,
@@ -137,8 +138,9 @@ Chains      Level          Ports
 16 to 19    ``u_part3``    ``scan_in[19:16]``, ``scan_out[19:16]``
 ==========  =============  ===========================================
 
-Each chain holds at most about 1,100 flops, which shift in 11 us. The final
-lengths come from the stitched netlist. The TAP flops and the reset
+In the placed design each top chain holds 1,234 or 1,235 flops and each
+partition chain 828 or 829, so a shift takes at most 12.4 us. These are the
+lengths as stitched after placement. The TAP flops and the reset
 synchronisers are not on the chains. Clock gates pass the clock while
 ``scan_en`` is 1.
 
@@ -151,8 +153,8 @@ The block has one supply, VDD and VSS, fed from a bump array over the block at
 =========  ===================================================  ========
 Row        Columns                                              Bumps
 =========  ===================================================  ========
-y = 25     x = 25, 75 and on to 475, VDD and VSS alternating    10
-y = 75     x = 25, 75 and on to 475, the other rail first       10
+y = 25     x = 25, 75 and on to 425, VDD and VSS alternating    9
+y = 75     x = 25, 75 and on to 425, the other rail first       9
 =========  ===================================================  ========
 
 Each bump lands a 20 um square on M9. The static IR limit of 3% at 1.25 times
@@ -164,7 +166,7 @@ sustained run's activity.
 7 Pins
 ======
 
-Table 5 gives the side of each interface. The die is about 500 x 100 um
+Table 5 gives the side of each interface. The die is 469.368 x 97.200 um
 (Specification, section 11), with the top region at the west end.
 
 =============  ========================================================  =====  ============================

@@ -153,8 +153,8 @@ Throughput figures for other shapes are in the Specification, section 7.
 Figure                                           Value
 ===============================================  =============================
 Latency per bitmap word, b = 8, idle engine      13 cycles planned, limit 16
-Sustained rate, four 768-value blocks at b = 5   ``4 x LANES`` values per
-                                                 cycle, ratio at least 0.99
+Sustained rate, four 640-value blocks at b = 5   ``4 x LANES`` = 40 values
+                                                 per cycle, ratio at least 0.99
 Selection port                                   at most one beat per 2 cycles
 Run evaluation                                   at most one run per 2 cycles
 ===============================================  =============================
@@ -295,9 +295,9 @@ flight, is lost. A page that was partly drained does not finish. The
 descriptor table returns to its reset values, the discard count is cleared,
 and a running MBIST stops. MBIST_STAT keeps the status that the TAP holds.
 DISCARDS follows the cleared count within 16 ``tck`` cycles of the clear, as
-the crossing keeps copying the count while the core is in reset. If MBIST_CTRL is still 1 when the
-core leaves reset, MBIST runs again, and ``page_ready`` stays low until it has
-finished (section 8).
+the crossing keeps copying the count while the core is in reset. If
+MBIST_CTRL is still 1 when the core leaves reset, MBIST runs again, and
+``page_ready`` stays low until it has finished (section 8).
 
 7.2 TAP reset alone
 -------------------

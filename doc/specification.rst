@@ -17,8 +17,8 @@ receives no row that fails its predicate. Pages arrive on a 256-bit
 valid/ready page port. Frame-of-reference delta blocks and run-length blocks
 are decoded in four identical lane partitions, a range predicate is evaluated
 on every value, and the bitmaps leave on a 128-bit valid/ready selection port.
-The engine is built in ASAP7 at 1.06 GHz (period 0.943 ns) and sustains 32
-values per cycle, or 33.9 billion values per second, with 8 lanes per
+The engine is built in ASAP7 at 1.06 GHz (period 0.943 ns) and sustains 40
+values per cycle, or 42.4 billion values per second, with 10 lanes per
 partition.
 
 The hierarchy has two levels. Table 1 gives the names that the RTL,
@@ -33,15 +33,16 @@ Partition               ``fogbank_part``, hardened once, instances
 Clocks (SDC name)       ``clk`` (core), ``tck`` (TAP)
 Modes                   ``func``, ``shift``
 Resets                  ``rst_n`` (core), ``trst_n`` (TAP)
-Lanes per partition     parameter ``LANES`` of ``fogbank_part``, planned 8,
-                        allowed 6 to 10
+Lanes per partition     parameter ``LANES`` of ``fogbank_part``, 10
+                        (allowed 6 to 10)
 ======================  =====================================================
 
-``LANES`` is set after the first synthesis to bring the partition nearest
-24,000 cells, and the throughput scales with it. The top instantiates the
-partition without a parameter override. The bit fields of packets, blocks,
-link words and selection beats are given in the chapter Packet, Block and Link
-Formats.
+``LANES`` was set by the first synthesis to bring the partition nearest its
+estimate of 24,000 cells. The partition had 12,098, 13,442 and 14,361 cells
+at 6, 8 and 10 lanes, so ``LANES`` is 10. The throughput scales with it. The
+top instantiates the partition without a parameter override. The bit fields
+of packets, blocks, link words and selection beats are given in the chapter
+Packet, Block and Link Formats.
 
 2 Data flow
 ===========
@@ -326,11 +327,11 @@ one selection buffer (16,384 rows).
 Latency is counted for each bitmap word. It runs from the clock edge that
 reads the page word holding the word's last delta to the edge that writes the
 word into its selection buffer. It is measured on an idle engine with
-``sel_ready`` high, at the widest full-rate width (``LANES x b = 64``, b = 8
-at ``LANES = 8``). At narrower widths decode is slower than the link. A word
-then waits behind earlier groups of its own block, and that wait counts as
-contention (Design Review, DR-02). The limit is 16 cycles. Table 5 gives the
-pipeline.
+``sel_ready`` high, at b = 8, where a partition decodes one payload quarter
+per cycle and so keeps pace with the link (``LANES x b >= 64``). At
+narrower widths decode is slower than the link. A word then waits behind
+earlier groups of its own block, and that wait counts as contention (Design
+Review, DR-02). The limit is 16 cycles. Table 5 gives the pipeline.
 
 ========  ==============================================================
 Edge      Stage
@@ -363,23 +364,34 @@ and reports every bitmap word of a block at b = 8.
 
 A partition evaluates ``LANES`` values per cycle when ``LANES x b <= 64``,
 because the block FIFO gives one 64-bit word per cycle. The four partitions
-give ``4 x LANES`` values per cycle, which is 32 at ``LANES = 8`` (33.9
+give ``4 x LANES`` values per cycle, which is 40 at ``LANES = 10`` (42.4
 billion per second). The distributor reads one page word per cycle and can
 feed all four links at 64 bits per cycle each.
 
-The sustained workload uses pages of four equal blocks of 768 five-bit deltas.
-Each block is 1 header quarter and 60 payload quarters. With its header word a
-page is 62 words and 3,072 values, and the four partitions finish their blocks
-together. For another ``LANES`` the block size is a multiple of both 64 and
-``LANES``. The bench prints ``FIGURE values_per_cycle`` (rows drained over the
-cycles between the ``sel_last`` of the second page and that of the second-last
-page) and ``FIGURE lanes``. The limit is a ratio of at least 0.99 to ``4 x
-LANES``. A one-cycle bubble per 768-value block would cost 1%, so only the
-window's edges fit in that margin.
+The sustained workload uses pages of four equal blocks of 640 five-bit deltas.
+Each block is 1 header quarter and 50 payload quarters. The four blocks take
+51 words, so with its header word a page is 52 words and 2,560 values, and
+the four partitions finish their blocks together. For another ``LANES`` the
+block size is the largest multiple of both 64 and ``LANES`` for which four
+blocks fit in one packet (768 at ``LANES = 8``). The bench prints ``FIGURE
+values_per_cycle`` (rows drained over the cycles between the ``sel_last`` of
+the second page and that of the second-last page) and ``FIGURE lanes``. The
+limit is a ratio of at least 0.99 to ``4 x LANES``. A block decodes in 64
+cycles, so a one-cycle bubble per block would cost 1.6%, and only the
+window's edges fit in the margin. The workload run measures 40 values per
+cycle on the RTL, a ratio of 1.000.
 
-At ``LANES x b = 64`` the page port and each link are full, and the block and
-page headers take their share. A 3,072-value page of four blocks at b = 8 is
-98 page words and 98 link words per block, which gives 31.3 values per cycle.
+Above ``LANES x b = 64`` a partition is held to 64/b values per cycle, and
+the page port, which carries one word per cycle, can be the tighter limit.
+The bound for a stream of equal pages is the smaller of ``4 x min(LANES,
+64/b)`` and the values per page over the words per page. At b = 8 the largest
+four equal blocks that fit in a packet hold 448 values each, in 1 header
+quarter and 56 payload quarters. A page is then 1 + 57 = 58 words and 1,792
+values, and the bound is the smaller of 32 and 1,792 / 58 = 30.9 values per
+cycle. The goal for the b = 8 stream is a ratio of at least 0.97 to that
+bound. The testbench's stream_b8 run measures 25.5 values per cycle, a ratio
+of 0.826, because the page port is idle for about 16 cycles of each page.
+This miss is an open sign-off item.
 
 7.2 Rate by page shape
 ----------------------
@@ -387,32 +399,35 @@ page headers take their share. A 3,072-value page of four blocks at b = 8 is
 The rate of ``4 x LANES`` holds for pages whose blocks are equal and a
 multiple of four in number. A page holds a selection buffer from the cycle the
 distributor starts it until its last beat is accepted, and only two pages can
-hold one. For a 3,072-row page at b = 5 and ``LANES = 8`` the holding time is
-the decode time of its longest partition queue, plus 15 cycles of pipeline and
-drain start, plus 48 cycles of drain (24 beats at two cycles each), a fixed 63
-cycles in all.
+hold one. For a 3,072-row page at b = 5 and ``LANES = 10`` the holding time
+is the decode time of its longest partition queue, plus 15 cycles of pipeline
+and drain start, plus 48 cycles of drain (24 beats at two cycles each), a
+fixed 63 cycles in all.
 
-With one block per page, two partitions work at a time, and two pages take 384
-+ 63 = 447 cycles. With two blocks per page, two pages take 192 + 63 = 255
+With one block per page, two partitions work at a time, and two pages take 308
++ 63 = 371 cycles. With two blocks per page, two pages take 154 + 63 = 217
 cycles. With three, the blocks of each page queue behind those of the page
-before it, and four pages take 3 x 128 + 63 = 447 cycles. With four equal
+before it, and four pages take 3 x 103 + 63 = 372 cycles. With four equal
 blocks, the next page's blocks reach the block FIFOs before the partitions
-finish, and no partition waits. Table 6 gives the resulting rates. They are
-estimates from this count, and the bench's page-shape run measures them.
+finish, and no partition waits. Table 6 gives the resulting estimates and the
+rates that the testbench measures. The shapes run measures the first three
+rows, and the workload run the fourth.
 
-================  =============  ====================  =====================
-Blocks per page   Block values   Cycles per period     Values per cycle
-================  =============  ====================  =====================
-1                 3,072          447 for 2 pages       13.7
-2                 1,536          255 for 2 pages       24.1
-3                 1,024          447 for 4 pages       27.5
-4                 768            96 for 1 page         32.0
-================  =============  ====================  =====================
+================  =============  ====================  ==========  ==========
+Blocks per page   Block values   Cycles per period     Estimate    Measured
+================  =============  ====================  ==========  ==========
+1                 3,072          371 for 2 pages       16.6        16.6
+2                 1,536          217 for 2 pages       28.3        29.0
+3                 1,024          372 for 4 pages       33.0        35.6
+4                 640            64 for 1 page         40.0        40.0
+================  =============  ====================  ==========  ==========
 
-With four blocks per page the same count keeps the full rate down to blocks of
-256 values at b = 5 (1,024-row pages). Run blocks are evaluated at up to one
-run per two cycles, and a run block's bitmap leaves at most one word per
-cycle.
+The rates are in values per cycle. With four blocks per page the same count
+keeps the full rate while a block's decode time is at least the 15 cycles of
+pipeline and drain start plus the page's drain time. At b = 5 and ``LANES =
+10`` that holds for blocks of about 400 values or more (pages of about 1,600
+rows). Run blocks are evaluated at up to one run per two cycles, and a run
+block's bitmap leaves at most one word per cycle.
 
 8 Clocks, modes and resets
 ==========================
@@ -472,21 +487,26 @@ partitions leave reset first.
 
 All other core flops reset synchronously, because ASAP7 has no scan flop with
 an asynchronous reset. Every ready and valid output of the top is forced low
-through the synchronised reset. The partition's ready and valid outputs come
-from flops that are reset at the same edge as the logic behind them. No port
-therefore accepts a transfer while the logic behind it is in reset. Every
-clock gate's enable includes the synchronised reset, which lets gated flops
-see the reset. ``test_mode = 1`` holds the synchronised resets released to
-keep a scan shift undisturbed. The TAP flops keep the asynchronous ``trst_n``
-of IEEE 1149.1.
+through the synchronised reset, so ``page_ready`` and ``sel_valid`` fall a
+few ``clk`` edges after ``rst_n``, once the assertion has passed the
+synchroniser. A word or beat transferred before then is taken by logic that
+is not yet in reset and is lost with the rest of the stream in flight. The
+partition's ready and valid outputs come from flops that are reset at the
+same edge as the logic behind them. No port therefore accepts a transfer
+while the logic behind it is in reset. Every clock gate's enable includes the
+synchronised reset, which lets gated flops see the reset. ``test_mode = 1``
+holds the synchronised resets released to keep a scan shift undisturbed. The
+TAP flops keep the asynchronous ``trst_n`` of IEEE 1149.1.
 
 A core reset alone (``rst_n``) empties every buffer and discards every page in
 flight, including a packet partly received and a page partly drained. It
 returns the descriptor table to its reset values, clears the discard count and
-the MBIST status of the ``clk`` domain, and stops a running MBIST. The TAP and
-its registers are unchanged. After the release ``page_ready`` stays low until
-the MBIST request synchroniser has been sampled, at least 3 cycles after the
-top leaves reset. A request that is still high then starts MBIST again before
+the MBIST status of the ``clk`` domain, and stops a running MBIST. The TAP
+keeps its state, instruction and MBIST status. Its view of the discard count
+follows the cleared count, because the crossing goes on copying the count
+during the reset. After the release ``page_ready`` stays low until the MBIST
+request synchroniser has been sampled, at least 3 cycles after the top leaves
+reset. A request that is still high then starts MBIST again before
 traffic resumes.
 
 A TAP reset alone (``trst_n``) returns the TAP to Test-Logic-Reset, selects
@@ -530,7 +550,7 @@ The TAP captures done and fail on the rising edge of the synchronised
 ``all_done`` and holds them until Test-Logic-Reset or a new request. A core
 reset therefore cannot turn a failed run into a pass. The discard count that
 the TAP shows is the holding register of section 8.2. It saturates at 65,535
-and is cleared by a core reset.
+and follows the count to 0 during a core reset.
 
 10 Test
 =======
@@ -538,8 +558,11 @@ and is cleared by a core reset.
 Every flop is on a scan chain except the TAP's, which keep the asynchronous
 ``trst_n``, and the reset synchronisers. Chains use SDFH flops and are
 stitched by location after global placement. There are four chains in each
-partition and four in the top, 20 at the top's ports, each of at most about
-1,100 flops. A chain of that length shifts in 11 us at 100 MHz.
+partition and four in the top, 20 at the top's ports. The plan allows about
+1,100 flops in a chain. The placed partition's chains hold 828 and 829 flops.
+The top has 4,937 scan flops, so its chains hold 1,234 and 1,235, and that
+excess is an open sign-off item. The longest chain shifts in 12.4 us at 100
+MHz.
 
 Clock gates are ICG cells behind ``fogbank_clock_gate``. They are placed at
 each pipeline stage's valid, at each unit that can be idle and at the MBIST
@@ -556,84 +579,94 @@ The outline is a strip of about 5:1 in a single row. The top region is at the
 west end beside the TAP pins, and the four partitions follow it from west to
 east with channels between them. The page port is on the north edge and the
 selection port on the south edge, both over the top region. The figures in
-this section are first estimates, to be replaced by those that the floorplan
-script derives from the synthesized areas. The macro halo is 2 um, and each
-macro pin edge keeps a routing channel of at least 5 um. ``clk`` enters on the
-north edge at the middle of the strip, and ``rst_n``, the TAP and the scan
-ports are on the west edge.
+this section are those that the floorplan script derives from the synthesized
+areas, and each utilization is the one at the floorplan. Each macro has a 2 um
+halo, widened to 5 um at its pin edge, and no halo is counted past a core edge
+against which the macro stands. ``clk`` enters on the north edge at the
+middle of the strip, and ``rst_n``, the TAP and the scan ports are on the west
+edge.
 
 11.2 Top region
 ---------------
 
-The top region is sized from its macros first. The page buffers stand side by
-side along the north edge under the page pins, and the selection buffers along
-the south edge over the selection pins, with their pins facing the logic
-between them. The TAP, MBIST and scan logic sit against the west edge. Table 9
-derives the region.
+The top region is sized from its macros first. The page buffers stand along
+the north edge under the page pins, and the selection buffers along the south
+edge over the selection pins, with their pins facing the logic between them.
+The TAP, MBIST and scan logic sit against the west edge. Table 9 derives the
+region.
 
 ==========================================  =================================
-Item                                        Estimate
+Item                                        Value
 ==========================================  =================================
-Page buffers with halos                     2 x 37.25 x 50.80 = 3,785 um2
-Selection buffers with halos                2 x 20.72 x 46.00 = 1,906 um2
-Macros with halos                           5,691 um2
-Region height (page buffer over selection)  50.80 + 46.00 = 96.8, taken as 97 um
-Top cells (16,000, before hold buffers)     about 2,350 um2
-Free area for the cells at 52%              2,350 / 0.52 = 4,519 um2
-Region area                                 5,691 + 4,519 = 10,210 um2
-Region                                      about 105 x 97 um
+Page buffers with halos                     2 x 40.25 x 48.80 = 3,928 um2
+Selection buffers with halos                2 x 23.72 x 44.00 = 2,087 um2
+Macros with halos                           6,016 um2
+Region height (page buffer over selection)  46.80 + 4.08 + 42.00 = 92.88 um
+Cells with scan flops (synthesized)         2,868 um2
+Free area for the cells at 52%              5,534 um2, after rounding the
+                                            width to the site grid
+Region area                                 6,016 + 5,534 = 11,550 um2
+Region                                      124.35 x 92.88 um, 51.8%
 ==========================================  =================================
 
-Utilization is reported for the top region and for the whole top, because the
-channels and margins are further top area, used by repeaters and clock
-buffers.
+The region's height is a multiple of 2.16 um, so that the page buffers'
+pins, flush with the north edge, fall on M4 tracks. Utilization is reported
+for the top region and for the whole top, because the channels and margins
+are further top area, used by repeaters and clock buffers.
 
 11.3 Partition
 --------------
 
-In a partition the two banks are stacked against the east edge with their pins
-facing west, and the run buffer stands beside them in the north-east. The
-lanes fill the middle between the west pins and the banks. Table 10 derives
-the partition core.
+In a partition the two banks are stacked against the east edge in R0, with
+their pins facing west, and the run buffer stands beside them in the
+north-east. The lanes fill the middle between the west pins and the banks.
+Table 10 derives the partition, whose die is its core.
 
 ==========================================  =================================
-Item                                        Estimate
+Item                                        Value
 ==========================================  =================================
-Banks with halos                            2 x 20.72 x 46.00 = 1,906 um2
-Run buffer with halo                        20.72 x 25.60 = 530 um2
-Partition cells (24,000, with scan flops)   about 3,100 um2
-Free area for the cells at 52%              3,100 / 0.52 = 5,962 um2
-Core area                                   8,398 um2, at 97 um high
-                                            86.6 um wide before the pin
-                                            channel
-Core                                        about 90 x 97 um
+Banks with halos                            2 x 21.72 x 44.00 = 1,911 um2
+Run buffer with halo                        23.72 x 23.60 = 560 um2, of which
+                                            47 um2 is shared with a bank's
+                                            halo
+Macros with halos                           2,424 um2
+Cells with scan flops (synthesized)         2,460 um2
+Free area for the cells at 52%              4,738 um2, after rounding the
+                                            width to the site grid
+Core area                                   7,162 um2 at 92.88 um high
+Core                                        77.112 x 92.880 um, 51.9%
 ==========================================  =================================
 
 11.4 Die and channels
 ---------------------
 
-The channels are about 8 um wide, against the limit of 12 um. The die is 105 +
-4 x 90 + 4 x 8 = 497 um of core along the strip. With the core margin it is
-about 500 x 100 um, which keeps the outline at 5:1.
+The channels are 8.0 um wide, against the limit of 12 um. Along the strip the
+core holds the top region, the four partitions and the four channels, 465.05
+um in all. With the core margin of 2.16 um the die is 469.368 x 97.200 um, or
+4.83 to 1. The height is set by the top region's macro stack, and the
+partitions match it.
 
 Top-level link and return wires cross the partitions on M6 between the
 partition's straps and drop to the partition pins in the channels, where their
 repeaters stand. Over ``u_part0`` the links and returns of the three other
-partitions (3 x 137 wires) with their MBIST, reset and scan wires come to
-about 450 wires. M6 runs east to west at a pitch of 64 nm, which gives 1,515
-tracks over 97 um, and some 1,300 are left free by the straps. The partition
-abstract is written by the project's own script, which keeps only the strap
-shapes on M6, because a stock abstract blocks every layer that holds a shape.
+partitions (3 x 137 wires) with their MBIST, reset and scan wires come to 449
+wires in the placed top. M6 runs east to west at a pitch of 64 nm, which gives
+1,451 tracks over the partition's 92.88 um, and 1,231 are left free by the
+straps. The CI floorplan check holds the crossing wires to at most half of the
+free tracks. The partition abstract is written by the project's own script,
+which keeps only the strap shapes on M6, because a stock abstract blocks every
+layer that holds a shape.
 
 12 Power
 ========
 
 Bumps at 50 um pitch form two rows along the strip at y = 25 and 75 um, with
-10 columns from x = 25 to 475 um. VDD and VSS alternate along both rows and
-columns. The die has 10 bumps of each rail, and each partition has about two
-of each over it. Each bump lands a 20 um square on M9. Under each square M9
-carries only that bump's rail, as a segment that ends short of the other
-rail's square. M8 carries VDD and VSS strap pairs along the bump rows, each
+a column every 50 um from x = 25 um. Nine columns fit on the die, the last at
+x = 425 um. VDD and VSS alternate along both rows and columns. The die has 9
+bumps of each rail, and each partition has one or two of each over it. Each
+bump lands a 20 um square on M9. Under each square M9 carries only that
+bump's rail, as a segment that ends short of the other rail's square. M8
+carries VDD and VSS strap pairs along the bump rows, each
 joined by vias to its own rail's M9 segments only. M7 straps carry the current
 down to the partitions' M6 pins and to the top's M5 and M6 grid. Partitions
 have M1 and M2 rails, M5 and M6 straps, and macro grids from M4 to M5.
@@ -655,8 +688,7 @@ The IR sources are the points of each rail's M9 under its bumps. Each 256x64
 and 128x64 macro is charged 3 mW and each 64x256 macro 5 mW on top of its
 Liberty power. The charges come to 16 mW in the top region and 9 mW in each
 partition. The Liberty power comes from the typical-only views and is an
-estimate. The
-logic's power comes from the sustained run's activity.
+estimate. The logic's power comes from the sustained run's activity.
 
 13 Timing budgets
 =================

@@ -31,11 +31,10 @@ partition nearest 24,000 cells. Every width falls well short of that
 estimate, so ``LANES`` is set to 10 (14,361 cells, 60% of the estimate). The
 sustained rate is then 40 values per cycle, 42.4 billion values per second.
 
-The cell estimate of the plan overstates the partition, while its area
-estimate understates it: 4,180 um2 with scan flops against 3,100 um2 planned,
-because the prefix, compare and funnel logic use larger cells than the
-estimate assumed. The floorplan is therefore sized from synthesized area, not
-from cell counts.
+The areas in Table 1 include the macros (1,766 um2 in the partition). The
+partition's cells with scan flops take about 2,414 um2 against the plan's
+3,100 um2, so the plan's estimates overstate the partition in count and in
+area alike. The floorplan is sized from the synthesized area.
 
 The top has 17,355 cells against its estimate of 16,000. Its worst path at
 synthesis runs from the merge's skid state into a clock gate enable

@@ -172,6 +172,21 @@ check-top:
 	  --pending $(LAYOUT_SCRIPTS)/../signoff/pending
 
 # -----------------------------------------------------------------------------
+# Named paths for the run records
+# -----------------------------------------------------------------------------
+
+.PHONY: paths-part paths-top
+paths-part:
+	$(call level_make,fogbank_part) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/named_paths.tcl STAGE=3_5_place_dp \
+	  RUN_LOG_NAME_STEM=named_paths
+	cat $(LAYOUT_PART)/reports/named_paths.rpt
+
+paths-top:
+	$(call level_make,fogbank_top) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/named_paths.tcl STAGE=3_5_place_dp \
+	  RUN_LOG_NAME_STEM=named_paths
+	cat $(LAYOUT_TOP)/reports/named_paths.rpt
+
+# -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
 

@@ -3,8 +3,10 @@
 // Behavioural model of the fakeram7_64x256 macro
 // ============================================================================
 
-// Read data is undefined in a cycle without ce_in, as in the kit's models.
-// A stuck-at cell from fogbank_fault_pkg overrides one stored bit on read.
+// Read data is undefined after a cycle without a read, a write cycle
+// included. The model drives all ones then, so that a design which uses such
+// data is seen to fail. A stuck-at cell from fogbank_fault_pkg overrides one
+// stored bit on read.
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -27,13 +29,13 @@ module fakeram7_64x256 (
   end
 
   always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-      end
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
       rd_out <= stored;
     end else begin
-      rd_out <= 'x;
+      rd_out <= '1;
     end
   end
 

@@ -26,3 +26,4 @@ Records:
 
 - Run 001: First Synthesis and Choice of LANES
 - Run 002: Placement of Both Levels
+- Run 003: Mutants and the Tests They Led To

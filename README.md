@@ -81,8 +81,10 @@ its testbench, and both levels placed at the real clock.
 - The top's four scan chains hold up to 1,248 flops against about 1,100,
   because the top has 4,999 scan flops and four of the twenty scan ports
   (`signoff/pending`).
-- Surviving mutants and why no port-level test reaches them are listed in the
-  CI's mutant notes and in the review table.
+- Two mutants survive (29 of 30 and 19 of 20 are caught): the discard
+  count crossing's acknowledge, which no zero-delay simulation can show, and
+  the drain's high-word capture, whose escape is not yet understood. Run 003
+  in `runs/` has both.
 - Not built yet: clock trees, hold repair, routing, GDS, per-corner views of
   the routed partition, the bump array and M9, IR analysis, the latency
   simulation, the scan shift simulation, the four-state check, flat timing

@@ -69,10 +69,17 @@ on a broken input. Tool versions and which tool runs each step are in
 | `signoff/` | sign-off configurations, locked limits, pending list |
 | `runs/` | table of runs and a record of each deciding run |
 
-## Open
+## Closed
 
-This is the state after the first large piece of work: a full-size RTL with
-its testbench, and both levels placed at the real clock.
+- Specification, formats, interface and integration notes, review table.
+- Reference model, generated cases, self-checking testbench of 11 runs,
+  passing on both levels, with mutants in CI.
+- Full-size RTL at 10 lanes, constraints by mode and level, synthesis, a
+  floorplan derived from the synthesized area, power grid, scan, and both
+  levels placed at 0.943 ns within the slow corner's timing.
+- CI in about 16 minutes from a clean checkout.
+
+## Open
 
 - The stream at b = 8 reaches 0.826 of its bound against 0.97: the page port
   stands idle about 16 cycles of each 58-word page. It is the goal

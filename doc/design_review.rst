@@ -8,8 +8,8 @@ fogbank-dfe Design Review
 =========================
 
 The plan was reviewed against the statement of work before design work
-began, by readers who had no part in it. They worked concrete cases through
-it and recomputed its budgets. Rows DR-01 to DR-12 hold the faults found in
+began, by working concrete cases through it and recomputing its budgets.
+Rows DR-01 to DR-12 hold the faults found in
 the first plan, and rows R2-1 to R2-5 those found in the revised plan. The
 failing cases were worked at the planned ``LANES = 8``. Later work that
 changes the architecture is reviewed in the same way and adds rows.

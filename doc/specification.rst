@@ -771,16 +771,29 @@ it worse than the partition alone.
 ===================
 
 Table 14 gives the sign-off levels. Each level's cell limit is twice its
-estimate.
+estimate in the plan, which was 24,000 cells for a partition and 16,000 for
+the top's own logic.
 
 ================  ========================  =========  ========  =========  ============
-Level             Cells (estimate)          Signal     Supply    IR drop    Goal
+Level             Planned cells             Signal     Supply    IR drop    Goal
                                             layers     layers    at peak
 ================  ========================  =========  ========  =========  ============
-``fogbank_part``  24,000                    M2 to M5   M5, M6    0.6%       none
-``fogbank_top``   16,000 and 4 partitions   M2 to M7   M7 to M9  1.8%       throughput
-                                                                            ratio >= 0.99
+``fogbank_part``  14,400 at synthesis,      M2 to M5   M5, M6    0.6%       none
+                  16,500 placed
+``fogbank_top``   18,100 at synthesis,      M2 to M7   M7 to M9  1.8%       throughput
+                  30,400 placed, and 4                                      ratio >= 0.99,
+                  partitions                                                b = 8 ratio
+                                                                            >= 0.97
 ================  ========================  =========  ========  =========  ============
+
+The planned sizes are those at ``LANES = 10``, the top of its allowed range
+(section 1). The design then holds about 96,000 placed cells in all (four
+partitions of 16,500 and a top of 30,400, of which about 12,300 were added
+in layout as tap cells and repair, hold and clock buffers), against the statement of work's
+estimate of 112,000. The estimate is not reached because a partition at its
+largest allowed lane count synthesizes to 14,400 cells against the 24,000
+estimated, and the units of section 2 hold no other function that would add
+cells. Nothing was added to reach the estimate.
 
 The other limits are those of the statement of work. Utilization starts at 52%
 in the partitions and the top region, channels are at most 12 um, SLVT cells

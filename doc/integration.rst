@@ -129,22 +129,22 @@ Scan test uses ``test_mode`` at 1, which holds every synchronised reset
 released, and ``scan_en`` at 1 for shift and 0 for capture, both at 100 MHz on
 ``clk``. Table 3 gives the chains.
 
-==========  =============  ===========================================
-Chains      Level          Ports
-==========  =============  ===========================================
-0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``
-4 to 7      ``u_part0``    ``scan_in[7:4]``, ``scan_out[7:4]``
-8 to 11     ``u_part1``    ``scan_in[11:8]``, ``scan_out[11:8]``
-12 to 15    ``u_part2``    ``scan_in[15:12]``, ``scan_out[15:12]``
-16 to 19    ``u_part3``    ``scan_in[19:16]``, ``scan_out[19:16]``
-==========  =============  ===========================================
+==========  =============  ===========================================  ===========
+Chains      Level          Ports                                        Flops
+==========  =============  ===========================================  ===========
+0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``          832 or 833
+4 to 7      ``u_part0``    ``scan_in[7:4]``, ``scan_out[7:4]``          828 or 829
+8 to 11     ``u_part1``    ``scan_in[11:8]``, ``scan_out[11:8]``        828 or 829
+12 to 15    ``u_part2``    ``scan_in[15:12]``, ``scan_out[15:12]``      828 or 829
+16 to 19    ``u_part3``    ``scan_in[19:16]``, ``scan_out[19:16]``      828 or 829
+20 and 21   top            ``scan_in[21:20]``, ``scan_out[21:20]``      832 or 833
+==========  =============  ===========================================  ===========
 
-In the routed design each top chain holds 1,248 or 1,249 flops and each
-partition chain 828 or 829, so a shift takes at most 12.5 us. These are the
-lengths as stitched after global placement, which the netlist scan shift
-run (``make netlist-sims``) measures through every chain. The TAP flops and the reset
-synchronisers are not on the chains. Clock gates pass the clock while
-``scan_en`` is 1.
+A shift through the longest chain takes 833 cycles, or 8.3 us. The lengths
+are those of the routed design as stitched after global placement, which the
+netlist scan shift run (``make netlist-sims``) measures through every chain.
+The TAP flops and the reset synchronisers are not on the chains. Clock gates
+pass the clock while ``scan_en`` is 1.
 
 6 Power and bumps
 =================
@@ -186,6 +186,6 @@ Clock          ``clk``                                                   1      
 Reset          ``rst_n``                                                 1      west
 TAP            ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``,           6      west
                ``tdo_en``
-Scan           ``test_mode``, ``scan_en``, ``scan_in[19:0]``,            42     west
-               ``scan_out[19:0]``
+Scan           ``test_mode``, ``scan_en``, ``scan_in[21:0]``,            46     west
+               ``scan_out[21:0]``
 =============  ========================================================  =====  ============================

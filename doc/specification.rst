@@ -608,12 +608,12 @@ and follows the count to 0 during a core reset.
 
 Every flop is on a scan chain except the TAP's, which keep the asynchronous
 ``trst_n``, and the reset synchronisers. Chains use SDFH flops and are
-stitched by location after global placement. There are four chains in each
-partition and four in the top, 20 at the top's ports. The plan allows about
-1,100 flops in a chain. The routed partition's chains hold 828 and 829 flops.
-The top has 4,993 scan flops, so its chains hold 1,248 and 1,249, and that
-excess is an open sign-off item. The longest chain shifts in 12.5 us at 100
-MHz.
+stitched by location after global placement. Test time follows the longest
+chain, so the top's chains are kept about as long as the partition's. There are
+four chains in each partition and six in the top, 22 at the top's ports. The
+partition's 3,314 scan flops give chains of 828 and 829, and the top's 4,993
+give chains of 832 and 833. The floorplan check allows at most 840 flops in a
+chain. The longest chain shifts in 8.3 us at 100 MHz.
 
 Clock gates are ICG cells behind ``fogbank_clock_gate``. They are placed at
 each pipeline stage's valid, at each unit that can be idle and at the MBIST
@@ -629,13 +629,20 @@ synchronised reset (section 8.3).
 The outline is a strip of about 5:1 in a single row. The top region is at the
 west end beside the TAP pins, and the four partitions follow it from west to
 east with channels between them. The page port is on the north edge and the
-selection port on the south edge, both over the top region. The figures in
-this section are those that the floorplan script derives from the synthesized
-areas, and each utilization is the one at the floorplan. Each macro has a 2 um
-halo, widened to 5 um at its pin edge, and no halo is counted past a core edge
-against which the macro stands. ``clk`` enters on the north edge at the
+selection port on the south edge, both over the top region. Each macro has a
+2 um halo, widened to 5 um at its pin edge, and no halo is counted past a core
+edge against which the macro stands. ``clk`` enters on the north edge at the
 middle of the strip, and ``rst_n``, the TAP and the scan ports are on the west
 edge.
+
+The outline was sized at RTL freeze from the synthesized areas at 52%
+utilization, as Tables 10 and 11 derive it, and the floorplan script now takes
+it as fixed. The top region takes the width that the partitions and channels
+leave. A later change in cell count therefore shows as utilization in the
+floorplan report and the layout metrics. The floorplan script stops when the
+synthesized cells would fill more than 64% of a region's free area, and the
+floorplan check fails when the placed utilization of a partition or of the top
+region leaves the band of 46% to 64%.
 
 11.2 Top region
 ---------------
@@ -694,8 +701,8 @@ Core                                        77.328 x 92.880 um, 51.8%
 The channels are 8.0 um wide, against the limit of 12 um. Along the strip the
 core holds the top region, the four partitions and the four channels, 470.23
 um in all. With the core margin of 2.16 um the die is 474.552 x 97.200 um, or
-4.88 to 1. This is the outline at RTL freeze. The height is set by the top region's macro stack, and the
-partitions match it.
+4.88 to 1. This is the outline fixed at RTL freeze. The height is set by the
+top region's macro stack, and the partitions match it.
 
 Top-level link and return wires cross the partitions on M6 between the
 partition's straps and drop to the partition pins in the channels, where their

@@ -392,38 +392,43 @@ def check_chains(layout, plan, figures):
                     found += loads(out, seen + (inst,))
         return found
 
-    chains = plan["limits"]["chains"]
+    own_ports = plan["limits"]["chain_ports"]
+    part_ports = plan["limits"].get("partition_ports", [])
+    ports = sorted(int(found.group(1)) for name in layout["pins"]
+                   if (found := re.match(r"scan_in\[(\d+)\]$", name)))
+    if ports != sorted(own_ports + part_ports):
+        errors.append(f"scan_in ports {ports}, planned {sorted(own_ports + part_ports)}")
+
     lengths = []
     on_chain = set()
-    for chain in range(chains):
-        port = f"scan_in[{chain}]"
-        if port not in layout["pins"]:
-            errors.append(f"no port {port}")
+    for port in own_ports:
+        if f"scan_in[{port}]" not in layout["pins"]:
+            errors.append(f"no port scan_in[{port}]")
             continue
-        net = layout["pins"][port]["net"]
+        net = layout["pins"][f"scan_in[{port}]"]["net"]
         length = 0
         last = None
         while True:
-            following = [f for f in loads(net) if f[1] == "SI" or f == ("PIN", f"scan_out[{chain}]")]
+            following = [f for f in loads(net) if f[1] == "SI" or f == ("PIN", f"scan_out[{port}]")]
             if len(following) != 1:
-                errors.append(f"chain {chain} breaks after {length} flops at net {net}")
+                errors.append(f"chain {port} breaks after {length} flops at net {net}")
                 break
             inst, pin = following[0]
             if inst == "PIN":
                 break
             if inst in on_chain:
-                errors.append(f"chain {chain} loops at {inst}")
+                errors.append(f"chain {port} loops at {inst}")
                 break
             on_chain.add(inst)
             length += 1
             last = inst
             net = pin_net.get((inst, "QN"))
             if net is None:
-                errors.append(f"chain {chain} ends open at {inst}")
+                errors.append(f"chain {port} ends open at {inst}")
                 break
         lengths.append(length)
         if last and re.search(SYNCHRONISER, last):
-            errors.append(f"chain {chain} ends on synchroniser flop {last}")
+            errors.append(f"chain {port} ends on synchroniser flop {last}")
 
     synchronisers = [n for n in on_chain if re.search(SYNCHRONISER, n)]
     if synchronisers:
@@ -432,22 +437,26 @@ def check_chains(layout, plan, figures):
         errors.append(f"{len(scan_flops) - len(on_chain)} scan flops on no chain")
     if lengths and max(lengths) - min(lengths) > 1:
         errors.append(f"chain lengths {lengths} differ by more than one")
+    figures["chain_ports"] = own_ports
     figures["chains"] = lengths
 
-    # partition chains on the top's later scan ports, in name order
+    # partition chains on the ports that the top's own leave, in name order
     partitions = sorted((n for n, c in components.items() if c["master"] == "fogbank_part"), key=natural)
-    port = chains
-    for name in partitions:
-        for chain in range(chains):
+    per_partition = len(part_ports) // len(partitions) if partitions else 0
+    if per_partition * len(partitions) != len(part_ports):
+        errors.append(f"{len(part_ports)} partition scan ports for {len(partitions)} partitions")
+        return errors
+    for index, name in enumerate(partitions):
+        for chain in range(per_partition):
+            port = part_ports[index * per_partition + chain]
             net = layout["pins"].get(f"scan_in[{port}]", {}).get("net")
             if net is None or (name, f"scan_in[{chain}]") not in loads(net):
                 errors.append(f"scan_in[{port}] does not reach {name} scan_in[{chain}]")
             out = pin_net.get((name, f"scan_out[{chain}]"))
             if out is None or ("PIN", f"scan_out[{port}]") not in loads(out):
                 errors.append(f"{name} scan_out[{chain}] does not reach scan_out[{port}]")
-            port += 1
     if partitions:
-        figures["partition_chains"] = port - chains
+        figures["partition_chains"] = len(part_ports)
     return errors
 
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # floorplan.py
-# Floorplan of partition and top from synthesized area
+# Floorplan of partition and top in their fixed outlines
 # =============================================================================
 
 import argparse
@@ -15,24 +15,34 @@ import sys
 # Plan figures
 # -----------------------------------------------------------------------------
 
-UTILIZATION    = 0.52    # cells over the free area of a region
+# Outline fixed at RTL freeze, die width and height in um. It was sized then
+# for the synthesized cells at 52% of the free area, and a later change in
+# cell count shows as utilization.
+PART_OUTLINE   = (77.328, 92.880)
+TOP_OUTLINE    = (474.552, 97.200)
+
+UTILIZATION    = 0.52    # cells over the free area, for the top's west column
 HALO           = 2.0     # um kept free of cells around every macro
 PIN_CHANNEL    = 5.0     # um kept free at a macro's pin edge
 CHANNEL        = 8.0     # um between the top region and each partition
 CHANNEL_MAX    = 12.0
-ASPECT         = 5.0     # strip width over height
 TOP_MARGIN     = 2.16    # um between the top's die and core
 PART_HALO_WEST = 2.0     # um in front of the partition's pins
 PART_HALO_EAST = 1.0
-CHAINS         = 4       # scan chains per level
-CHAIN_MAX      = 1210    # flops in one chain, about 1,100 and a tenth over
+CHAIN_MAX      = 840     # flops in one chain, the partitions' 829 and a few over
 
 # Placed utilization may rise above the floorplan's figure by the repair
-# buffers and the resized cells, and must not fall far below it.
+# buffers and the resized cells, and must not fall far below it. A netlist
+# above the band at the floorplan no longer fits the outline.
 UTIL_BAND      = (0.46, 0.64)
 
-# Top cells before the top is synthesized, for the strip's height only
-TOP_AREA_ESTIMATE = 2350.0
+# Scan ports of each level's own chains. The top's fifth and sixth chains take
+# its two highest ports, so that the partitions keep ports 4 to 19.
+CHAIN_PORTS = {
+    "fogbank_part": [0, 1, 2, 3],
+    "fogbank_top":  [0, 1, 2, 3, 20, 21],
+}
+PARTITION_PORTS = list(range(4, 20))
 
 SITE_WIDTH = 0.054
 # Heights step by 2.16 um (eight rows), so that every macro flush with the
@@ -269,54 +279,48 @@ def top_region_fixed_width(masters):
     return HALO + page["width"] + PIN_CHANNEL + PIN_CHANNEL + page["width"] + HALO
 
 
-def partition_width(free_area, height, masters):
-    """Narrowest partition that holds its cells"""
-    bank = masters[BANK]
-    run = masters[RUN_BUFFER]
-    width = snap_up(bank["width"] + run["width"] + 2 * PIN_CHANNEL, WIDTH_STEP)
-    while True:
-        blocked = union_area([halo_box(m) for m in partition_macros(width, height, masters)],
-                             (0, 0, width, height))
-        if width * height - blocked >= free_area:
-            return width, blocked
-        width += WIDTH_STEP
+def partition_places(region_east, part_width):
+    """Partitions in a row east of the top region, and the core's east edge"""
+    x = snap_up(region_east + CHANNEL, SITE_WIDTH)
+    places = []
+    for _ in range(4):
+        places.append(x)
+        x = snap_up(x + part_width + CHANNEL, SITE_WIDTH)
+    return places, snap_up(x - CHANNEL + SITE_WIDTH, SITE_WIDTH)
 
 
-def top_region_width(free_area, west_area, height, masters):
-    """West column for TAP and MBIST, rest in the centre"""
+def top_region_width(west_area, core, part_width, masters):
+    """Widest top region that leaves the partitions room in the core"""
+    height = core[3] - core[1]
     fixed = top_region_fixed_width(masters)
     west_column = max(HEIGHT_STEP, snap_up(west_area / UTILIZATION / height, WIDTH_STEP))
     centre = 5.4
-    while True:
-        items = top_region_macros(0.0, west_column, centre, height, masters)
-        width = west_column + centre + fixed
-        blocked = union_area([halo_box(m) for m in items], (0, 0, width, height))
-        if width * height - blocked >= free_area:
-            return width, west_column, centre, blocked
+    if partition_places(core[0] + west_column + centre + fixed, part_width)[1] > core[2] + 1e-6:
+        sys.exit("floorplan.py: the top outline is too short for the top region's macros and the partitions")
+    while partition_places(core[0] + west_column + centre + WIDTH_STEP + fixed, part_width)[1] <= core[2] + 1e-6:
         centre += WIDTH_STEP
+    width = west_column + centre + fixed
+    items = top_region_macros(0.0, west_column, centre, height, masters)
+    blocked = union_area([halo_box(m) for m in items], (0, 0, width, height))
+    return width, west_column, centre, blocked
 
 
-def minimum_height(masters):
+def check_outline(masters):
+    """Partition height against the top's core and the macro stacks"""
     bank = masters[BANK]
     page = masters[PAGE_BUFFER]
     selection = masters[SELECTION_BUFFER]
-    return max(2 * bank["height"] + 2 * HALO, page["height"] + selection["height"] + 2 * HALO)
+    height = PART_OUTLINE[1]
+    if abs(TOP_OUTLINE[1] - 2 * TOP_MARGIN - height) > 1e-6:
+        sys.exit("floorplan.py: the partition is not as high as the top's core")
+    if height < max(2 * bank["height"] + 2 * HALO, page["height"] + selection["height"] + 2 * HALO):
+        sys.exit("floorplan.py: the outline is lower than the macro stacks")
 
 
-def strip_width(height, part_free, top_free, top_west, masters):
-    part_width, _ = partition_width(part_free, height, masters)
-    region_width, _, _, _ = top_region_width(top_free, top_west, height, masters)
-    return 2 * TOP_MARGIN + region_width + 4 * part_width + 4 * CHANNEL
-
-
-def strip_height(part_free, top_free, top_west, masters):
-    """Lowest height with the strip at most 5:1"""
-    height = snap_up(minimum_height(masters), HEIGHT_STEP)
-    while True:
-        width = strip_width(height, part_free, top_free, top_west, masters)
-        if width / (height + 2 * TOP_MARGIN) <= ASPECT:
-            return height
-        height += HEIGHT_STEP
+def check_fit(level, cells, free):
+    if cells / free > UTIL_BAND[1]:
+        sys.exit(f"floorplan.py: {level} cells take {cells / free:.1%} of the free area, over "
+                 f"{UTIL_BAND[1]:.0%}, and no longer fit the outline")
 
 
 # -----------------------------------------------------------------------------
@@ -478,28 +482,32 @@ def level_cells(netlist, level, masters):
 def plan_partition(args, masters):
     ports, _, area = level_cells(args.netlist, PARTITION, masters)
     part_cells = area["area"] + area["scan_extra"]
-    part_free = part_cells / UTILIZATION
-
-    if args.top_netlist:
-        _, _, top_area = level_cells(args.top_netlist, "fogbank_top", masters)
-        top_cells = top_area["area"] + top_area["scan_extra"]
-        top_west = top_area["west_area"]
-        top_source = "synthesized"
-    else:
-        top_cells = TOP_AREA_ESTIMATE
-        top_west = 0.0
-        top_source = "estimate"
-
-    height = strip_height(part_free, top_cells / UTILIZATION, top_west, masters)
-    width, blocked = partition_width(part_free, height, masters)
+    width, height = PART_OUTLINE
+    if width < masters[BANK]["width"] + masters[RUN_BUFFER]["width"] + 2 * PIN_CHANNEL:
+        sys.exit("floorplan.py: the partition is narrower than its macros")
     items = partition_macros(width, height, masters)
+    blocked = union_area([halo_box(m) for m in items], (0, 0, width, height))
+    free = width * height - blocked
+    check_fit(PARTITION, part_cells, free)
 
     # partition pins on the west edge, clear of the corners by a row step
     groups = pin_groups(PARTITION, ports)
     pins = [{"name": name, "side": "west", "layer": PIN_LAYER["west"], "x": 0.0, "y": y}
             for name, y in place_edge(groups[::-1], HEIGHT_STEP, height - HEIGHT_STEP, 1.08)]
 
-    free = width * height - blocked
+    figures = {
+        "cells": area["cells"],
+        "cell_area_um2": round(area["area"], 1),
+        "scan_flops": area["scan_flops"],
+        "scan_extra_um2": round(area["scan_extra"], 1),
+        "cell_area_with_scan_um2": round(part_cells, 1),
+        "macro_halo_area_um2": round(blocked, 1),
+        "free_area_um2": round(free, 1),
+        "utilization": round(part_cells / free, 4),
+    }
+    if args.top_netlist:
+        _, _, top_area = level_cells(args.top_netlist, "fogbank_top", masters)
+        figures["top_cell_area_um2"] = round(top_area["area"] + top_area["scan_extra"], 1)
     return {
         "level": PARTITION,
         "die": [0.0, 0.0, width, height],
@@ -507,18 +515,7 @@ def plan_partition(args, masters):
         "macros": items,
         "pins": pins,
         "sides": {name: side for side, _, members in groups for name in members},
-        "figures": {
-            "cells": area["cells"],
-            "cell_area_um2": round(area["area"], 1),
-            "scan_flops": area["scan_flops"],
-            "scan_extra_um2": round(area["scan_extra"], 1),
-            "cell_area_with_scan_um2": round(part_cells, 1),
-            "macro_halo_area_um2": round(blocked, 1),
-            "free_area_um2": round(free, 1),
-            "utilization": round(part_cells / free, 4),
-            "top_cell_area_um2": round(top_cells, 1),
-            "top_cell_area_source": top_source,
-        },
+        "figures": figures,
         "regions": {"partition": [0.0, 0.0, width, height]},
     }
 
@@ -529,32 +526,26 @@ def plan_top(args, masters):
     part = masters.get(PARTITION)
     if part is None:
         sys.exit("floorplan.py: the partition abstract is not among the LEF files")
-    height = part["height"]
-    part_width = part["width"]
+    if abs(part["width"] - PART_OUTLINE[0]) > 1e-6 or abs(part["height"] - PART_OUTLINE[1]) > 1e-6:
+        sys.exit("floorplan.py: the partition abstract is not the partition's outline")
+    part_width, height = PART_OUTLINE
+    die = [0.0, 0.0, *TOP_OUTLINE]
+    core = [TOP_MARGIN, TOP_MARGIN, die[2] - TOP_MARGIN, die[3] - TOP_MARGIN]
+    x0, y0 = core[0], core[1]
 
-    region_width, west_column, centre, blocked = top_region_width(
-        top_cells / UTILIZATION, area["west_area"], height, masters)
-
-    x0 = TOP_MARGIN
-    y0 = TOP_MARGIN
+    region_width, west_column, centre, blocked = top_region_width(area["west_area"], core, part_width, masters)
     region = [x0, y0, x0 + region_width, y0 + height]
     items = top_region_macros(x0, west_column, centre, height, masters)
     for item in items:
         item["y"] = round(item["y"] + y0, 3)
 
     # partitions in a row, west to east, pins facing west
-    x = snap_up(region[2] + CHANNEL, SITE_WIDTH)
-    channels = [x - region[2]]
-    for index in range(4):
-        item = {"master": PARTITION, "index": index, "x": round(x, 3), "y": y0, "orient": "R0",
-                "pins": "west", "width": part_width, "height": height,
-                "halo": [PART_HALO_WEST, 0.0, PART_HALO_EAST, 0.0]}
-        items.append(item)
-        x = snap_up(x + part_width + CHANNEL, SITE_WIDTH)
-        if index < 3:
-            channels.append(CHANNEL + (x - (item["x"] + part_width + CHANNEL)))
-    core = [x0, y0, snap_up(x - CHANNEL + SITE_WIDTH, SITE_WIDTH), y0 + height]
-    die = [0.0, 0.0, core[2] + TOP_MARGIN, core[3] + TOP_MARGIN]
+    places, _ = partition_places(region[2], part_width)
+    for index, x in enumerate(places):
+        items.append({"master": PARTITION, "index": index, "x": round(x, 3), "y": y0, "orient": "R0",
+                      "pins": "west", "width": part_width, "height": height,
+                      "halo": [PART_HALO_WEST, 0.0, PART_HALO_EAST, 0.0]})
+    channels = [places[0] - region[2]] + [east - west - part_width for west, east in zip(places, places[1:])]
 
     groups = pin_groups("fogbank_top", ports)
     pins = []
@@ -580,6 +571,7 @@ def plan_top(args, masters):
             sides[name] = "north" if side == "north_middle" else side
 
     free_region = region_width * height - blocked
+    check_fit("fogbank_top", top_cells, free_region)
     part_area = 4 * part_width * height
     top_free = (core[2] - core[0]) * height - part_area - blocked
     return {
@@ -626,15 +618,16 @@ def report(plan):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Derive a level's floorplan from its netlist.")
+    parser = argparse.ArgumentParser(description="Plan a level's floorplan in its fixed outline.")
     parser.add_argument("--level", required=True, choices=[PARTITION, "fogbank_top"])
     parser.add_argument("--netlist", required=True, nargs="+")
-    parser.add_argument("--top-netlist", nargs="+", help="top netlist, for the strip's height")
+    parser.add_argument("--top-netlist", nargs="+", help="top netlist, for the report only")
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
+    check_outline(masters)
     dbu = 1000
     plan = plan_partition(args, masters) if args.level == PARTITION else plan_top(args, masters)
     for key in ("die", "core"):
@@ -643,9 +636,11 @@ def main():
     plan["limits"] = {
         "utilization_band": list(UTIL_BAND),
         "channel_max_um": CHANNEL_MAX,
-        "chains": CHAINS,
+        "chain_ports": CHAIN_PORTS[args.level],
         "chain_max": CHAIN_MAX,
     }
+    if args.level == "fogbank_top":
+        plan["limits"]["partition_ports"] = PARTITION_PORTS
 
     os.makedirs(args.out, exist_ok=True)
     write_macros_tcl(os.path.join(args.out, "macros.tcl"), plan["macros"], dbu,

@@ -3,8 +3,16 @@
 # Stitch scan chains by placed location
 # =============================================================================
 
-set block  [ord::get_db_block]
-set chains 4
+set block [ord::get_db_block]
+
+# The top's fifth and sixth chains take its two highest scan ports, so that
+# the partitions keep ports 4 to 19
+set own_ports {0 1 2 3}
+if { [$block getName] eq "fogbank_top" } {
+  set own_ports {0 1 2 3 20 21}
+}
+set chains      [llength $own_ports]
+set part_chains 4
 
 set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
@@ -138,15 +146,16 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   set back  [lsort -integer -decreasing -index 0 [lrange $band $half end]]
   set order [concat $out $back]
 
-  set net [port_net $block "scan_in\[$chain\]"]
+  set port [lindex $own_ports $chain]
+  set net  [port_net $block "scan_in\[$port\]"]
   foreach entry $order {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $net
     set net [pin_net $block $inst QN]
   }
-  drive_port $block "scan_out\[$chain\]" $net $scan_buffer
+  drive_port $block "scan_out\[$port\]" $net $scan_buffer
 
-  puts $report [format "chain %2d  flops %5d  first %s  last %s" $chain [llength $order] \
+  puts $report [format "chain %2d  flops %5d  first %s  last %s" $port [llength $order] \
     [[lindex $order 0 2] getName] [[lindex $order end 2] getName]]
 }
 
@@ -154,17 +163,29 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
 # Partition chains
 # -----------------------------------------------------------------------------
 
-# Partitions, west to east, take the scan ports after the level's own
+# Partitions, west to east, take the scan ports that the level's own chains
+# leave, in port order
 set partitions {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "fogbank_part" } {
     lappend partitions [$inst getName]
   }
 }
-set port $chains
+set part_ports {}
+for { set port 0 } { [$block findBTerm "scan_in\[$port\]"] ne "NULL" } { incr port } {
+  if { [lsearch -exact $own_ports $port] < 0 } {
+    lappend part_ports $port
+  }
+}
+if { [llength $part_ports] != [llength $partitions] * $part_chains } {
+  utl::error FLW 924 "[llength $part_ports] scan ports left for [llength $partitions] partitions of $part_chains chains"
+}
+
+set next 0
 foreach name [lsort -dictionary $partitions] {
   set inst [$block findInst $name]
-  for { set chain 0 } { $chain < $chains } { incr chain } {
+  for { set chain 0 } { $chain < $part_chains } { incr chain } {
+    set port  [lindex $part_ports $next]
     set iterm [$inst findITerm "scan_in\[$chain\]"]
     set net   [port_net $block "scan_in\[$port\]"]
     set old   [$iterm getNet]
@@ -177,9 +198,9 @@ foreach name [lsort -dictionary $partitions] {
     }
     drive_port $block "scan_out\[$port\]" [pin_net $block $inst "scan_out\[$chain\]"] $scan_buffer
     puts $report [format "chain %2d  %s chain %d" $port $name $chain]
-    incr port
+    incr next
   }
 }
 close $report
 
-utl::info FLW 923 "Scan stitch: $count flops in $chains chains, [llength $partitions] partitions on ports $chains to [expr { $port - 1 }]"
+utl::info FLW 923 "Scan stitch: $count flops in $chains chains on ports [join $own_ports {, }], [llength $partitions] partitions on ports [join $part_ports {, }]"

@@ -30,14 +30,15 @@ finishing step now runs only for a new route. A clean `make signoff` of commit
 `1905a11` in a fresh clone then gave the same verdicts, with the command's
 record check passing at both levels, a byte-identical top DEF and the same
 own check figures. Figures that rest on the SRAMs' typical-only views are
-estimates. The runs are listed in
-[runs/](runs/runs.rst).
+estimates. The two scan rows come from the later layout with six top chains
+(section "RTL freeze"), whose partition is byte-identical to run 006's. The
+runs are listed in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
 | Core clock | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | partition +32.8 ps, top +56.1 ps with the partitions' views; flat across the hierarchy +27.8 ps | sign-off slack, `make flat-timing` |
 | Hold | met at SS and FF with 8 ps uncertainty | partition +8.8 ps, top +8.1 ps (FF); flat +8.0 ps | sign-off slack, `make flat-timing` |
-| Scan shift | 100 MHz | setup +911.9 ps (partition), +749.0 ps (top); all 20 chains shift | sign-off slack, `make netlist-sims` |
+| Scan shift | 100 MHz | setup +911.9 ps (partition), +719.1 ps (top); all 22 chains shift | sign-off slack, `make netlist-sims` |
 | Sustained rate | at least 0.99 of 4 x LANES values per cycle | 40.0 of 40 (ratio 1.000), LANES = 10 | bench `workload` |
 | Stream at b = 8 (review DR-03) | at least 0.97 of its bound | 27.8 of 30.9 values per cycle (0.901), **open** | bench `stream_b8` |
 | Latency | at most 16 cycles without contention | 13 to 15 cycles on an idle engine (17 under contention) | `make latency` |
@@ -46,7 +47,7 @@ estimates. The runs are listed in
 | Channels | at most 12 um | 8.0 to 8.05 um | `make layout-metrics` |
 | SLVT share | at most 28% of cells | 0% (RVT and LVT only) | `make layout-metrics` |
 | Clock tree | skew and insertion reported | partition 168 to 221 ps, skew 15.6 ps; top 305 to 388 ps, skew 24.1 ps; partitions 4 to 8 ps from the top's registers (slow corner) | `make clock-report` |
-| Scan chains | about 1,100 flops each | partition 828 and 829, top 1,248 and 1,249, **open** | `make netlist-sims` |
+| Scan chains | about 830 flops each, at most 840 | partition 828 and 829, top 832 and 833 | `make netlist-sims`, floorplan check |
 | Four-state reset | no control output unknown after reset | none, both levels | `make netlist-sims` |
 | Cells | partition about 24,000 (limit 48,000), top about 16,000 (limit 32,000) | partition 14,440 at synthesis (16,475 placed), top 18,107 at synthesis (30,428 placed) | sign-off size |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
@@ -105,8 +106,11 @@ placement), the IR maps by `make ir` (copied from `build/ir`).
 ## RTL freeze
 
 The RTL is frozen at commit `d370e58`. From here an RTL change needs a reason
-from a report, a review or a failing test. The floorplan script derives the
-outline at 52% utilization (51.8% in both regions):
+from a report, a review or a failing test. A change since widens the
+top's scan ports to 22 for six top chains, because the floorplan check
+reported top chains of 1,249 flops against the partitions' 829. The outline
+was derived at 52% utilization (51.8% in both regions) and is now fixed in
+the floorplan script, so a change in cell count shows as utilization:
 
 | Level | Die (um) | Area (um2) |
 |---|---|---|
@@ -136,9 +140,6 @@ outline at 52% utilization (51.8% in both regions):
   the page before, and blocks are dealt only once their page has landed. The
   goal needs a third page buffer, dual-port buffers or dealing while a page
   lands, which changes the architecture and needs a review first.
-- The top's four scan chains hold up to 1,249 flops against about 1,100,
-  because the plan gives the top's 4,993 scan flops four of the twenty scan
-  ports (`signoff/pending`, own floorplan check).
 - The top's DRC check runs on 96 of the die's 480 windows, as the command
   draws them. The whole run's draw and three more (`--only drc --seed 2`,
   `3` and `4` on the layout of run 006) passed, but these draws overlap and

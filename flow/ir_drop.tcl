@@ -455,6 +455,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The partition's macro outlines serve the top's combined map
+if { $level eq "fogbank_part" } {
+  set stream [open $out_dir/${level}_outlines.txt w]
+  dict for {name box} $outlines {
+    puts $stream "$name $box"
+  }
+  close $stream
+}
+
 # One square of zoom pixels for each um of the die, at the worst pin in it.
 # A macro or partition fills its outline.
 foreach result $results {
@@ -503,6 +512,93 @@ foreach result $results {
   }
   lappend rows {*}[lrepeat 6 [lrepeat $width {0 0 0}]] {*}[lrepeat 18 $bar]
   write_png $out_dir/${level}_$net_name.png $width [llength $rows] $rows
+}
+
+# -----------------------------------------------------------------------------
+# Combined map
+# -----------------------------------------------------------------------------
+
+# The partition's own map raised by the top's drop at the partition that the
+# top feeds worst, against the whole limit
+set combined {}
+if { $::env(IR_PART_DROP) ne "" } {
+  set part_dir  [file dirname $::env(IR_PART_DROP)]
+  set total_mv  [expr { $::env(IR_TOTAL_PCT) / 100.0 * $volts * 1e3 }]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] eq "fogbank_part" } {
+      lappend partitions [$inst getName]
+    }
+  }
+  if { [llength $partitions] == 0 } {
+    error "no partition instance in $level"
+  }
+  foreach result $results {
+    lassign $result net_name worst points
+    set under ""
+    set under_mv -1.0
+    foreach point $points {
+      lassign $point x y drop name
+      if { [lsearch -exact $partitions $name] >= 0 && $drop > $under_mv } {
+        set under $name
+        set under_mv $drop
+      }
+    }
+    if { $under eq "" } {
+      error "$net_name: the solver reports no partition of $level"
+    }
+    set nominal [expr { $net_name eq "VDD" ? $volts : 0.0 }]
+    lassign [worst_drop $part_dir/fogbank_part_$net_name.voltage.csv $nominal] part_worst part_points
+    set part_outlines [dict create]
+    set stream [open $part_dir/fogbank_part_outlines.txt]
+    while { [gets $stream line] >= 0 } {
+      dict set part_outlines [lindex $line 0] [lrange $line 1 4]
+    }
+    close $stream
+    set grid [dict create]
+    set part_columns 0
+    set part_lines 0
+    foreach point $part_points {
+      lassign $point x y drop name
+      if { [dict exists $part_outlines $name] } {
+        lassign [dict get $part_outlines $name] x1 y1 x2 y2
+        for { set column $x1 } { $column < $x2 } { incr column } {
+          for { set line $y1 } { $line < $y2 } { incr line } {
+            dict set grid $column,$line $drop
+          }
+        }
+        continue
+      }
+      set key [expr { int($x) }],[expr { int($y) }]
+      set part_columns [expr { max($part_columns, int($x) + 1) }]
+      set part_lines [expr { max($part_lines, int($y) + 1) }]
+      if { ![dict exists $grid $key] || [dict get $grid $key] < $drop } {
+        dict set grid $key $drop
+      }
+    }
+    set part_zoom [expr { max(1, 600 / $part_columns) }]
+    set rows {}
+    for { set line [expr { $part_lines - 1 }] } { $line >= 0 } { incr line -1 } {
+      set row {}
+      for { set column 0 } { $column < $part_columns } { incr column } {
+        if { [dict exists $grid $column,$line] } {
+          set pixel [heat [expr { ([dict get $grid $column,$line] + $under_mv) / $total_mv }]]
+        } else {
+          set pixel {40 40 40}
+        }
+        lappend row {*}[lrepeat $part_zoom $pixel]
+      }
+      lappend rows {*}[lrepeat $part_zoom $row]
+    }
+    set width [expr { $part_columns * $part_zoom }]
+    set bar {}
+    for { set column 0 } { $column < $width } { incr column } {
+      lappend bar [heat [expr { double($column) / ($width - 1) }]]
+    }
+    lappend rows {*}[lrepeat 6 [lrepeat $width {0 0 0}]] {*}[lrepeat 18 $bar]
+    write_png $out_dir/${level}_combined_$net_name.png $width [llength $rows] $rows
+    lappend combined [list $net_name $under $under_mv [lindex $part_worst 0]]
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -594,6 +690,15 @@ if { $::env(IR_PART_DROP) ne "" } {
     }
     puts $report [format "%-5s %-16s %9.3f %8.3f %8.3f  %-8s %.3f" $net_name $key \
       [dict get $level_drops $net_name] [dict get $part_drops $net_name] $sum $verdict $total_pct]
+  }
+  puts $report ""
+  puts $report "Combined maps ${level}_combined_VDD.png and ${level}_combined_VSS.png: the partition's own drop plus the top's at the partition it feeds worst, blue at no drop to red at [format %.2f [expr { $total_pct / 100.0 * $volts * 1e3 }]] mV"
+  puts $report [format "%-5s %-10s %9s %9s %9s %8s" Net Partition "Top mV" "Part mV" "Sum mV" "Sum %"]
+  foreach entry $combined {
+    lassign $entry net_name under under_mv part_mv
+    set sum_mv [expr { $under_mv + $part_mv }]
+    puts $report [format "%-5s %-10s %9.2f %9.2f %9.2f %8.3f" $net_name $under $under_mv $part_mv $sum_mv \
+      [expr { $sum_mv / ($volts * 1e3) * 100.0 }]]
   }
 }
 close $report

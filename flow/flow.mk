@@ -133,12 +133,74 @@ place-part: floorplan-part
 	$(call stage_netlist,fogbank_part,3_5_place_dp)
 
 # -----------------------------------------------------------------------------
+# ECO on the routed database
+# -----------------------------------------------------------------------------
+
+# Repair starts only at a miss at either corner (negative slack, or a slew,
+# capacitance, fanout or antenna violation) and then aims at these margins, in
+# ps. The partition's hold margin is the reserve that flat timing needs.
+ECO_SETUP_MARGIN_fogbank_part = 0
+ECO_HOLD_MARGIN_fogbank_part  = 6
+ECO_SETUP_MARGIN_fogbank_top  = 0
+ECO_HOLD_MARGIN_fogbank_top   = 0
+ECO_ROUNDS                    = 2
+ECO_TIMEOUT                   = 3600
+
+eco_settings = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
+  ECO_ROUNDS=$(ECO_ROUNDS)
+
+# The ECO reads the router's own database and writes 5_4_eco.odb only when it
+# changed something. 5_route.odb, which the finishing step reads, becomes a
+# copy of whichever of the two stands, and is left alone when it matches
+# already, so that an ECO that finds nothing does not restart the finishing
+# step. The settings file is rewritten only when a setting changes.
+eco_stage = \
+  level=$(LAYOUT_BUILD)/$(1); \
+  mkdir -p $$level/reports; \
+  echo '$(call eco_settings,$(1))' > $$level/5_4_eco_settings.new; \
+  cmp -s $$level/5_4_eco_settings.new $$level/5_4_eco_settings.txt \
+    || mv $$level/5_4_eco_settings.new $$level/5_4_eco_settings.txt; \
+  rm -f $$level/5_4_eco_settings.new; \
+  stale=0; \
+  for input in $$level/5_3_fillcell.odb $$level/1_2_yosys.sdc $$level/5_4_eco_settings.txt $(LAYOUT_SCRIPTS)/eco.tcl; do \
+    [ $$level/reports/5_4_eco.rpt -nt $$input ] || stale=1; \
+  done; \
+  if [ $$stale = 1 ]; then \
+    timeout $(ECO_TIMEOUT) $(call level_make,$(1)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/eco.tcl \
+      RUN_LOG_NAME_STEM=5_4_eco ECO_INPUT=$$level/5_3_fillcell.odb ECO_SDC=$$level/1_2_yosys.sdc \
+      ECO_OUTPUT=$$level/5_4_eco.odb ECO_REPORT=$$level/reports/5_4_eco.rpt $(call eco_settings,$(1)) \
+      || exit 1; \
+  fi; \
+  result=$$level/5_3_fillcell.odb; \
+  if [ -f $$level/5_4_eco.odb ]; then result=$$level/5_4_eco.odb; fi; \
+  cmp -s $$result $$level/5_route.odb || cp $$result $$level/5_route.odb; \
+  head -n 4 $$level/reports/5_4_eco.rpt
+
+# The ECO must stop, and leave no report, on a database that cannot be read
+# and on constraints without a clock, rather than find nothing to repair
+ECO_BAD = $(LAYOUT_BUILD)/bad-inputs/eco
+
+eco_bad_run = ! $(call level_make,fogbank_part) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/eco.tcl \
+    RUN_LOG_NAME_STEM=eco_bad_$(1) ECO_INPUT=$(2) ECO_SDC=$(3) ECO_OUTPUT=$(ECO_BAD)/$(1)_eco.odb \
+    ECO_REPORT=$(ECO_BAD)/$(1).rpt $(call eco_settings,fogbank_part) > $(ECO_BAD)/$(1).log 2>&1 \
+  && test ! -e $(ECO_BAD)/$(1).rpt
+
+.PHONY: eco-fails-on-bad-input
+eco-fails-on-bad-input: route-part
+	rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	head -c 1000000 $(LAYOUT_PART)/5_3_fillcell.odb > $(ECO_BAD)/truncated.odb
+	echo "# no clock" > $(ECO_BAD)/no_clock.sdc
+	$(call eco_bad_run,truncated,$(ECO_BAD)/truncated.odb,$(LAYOUT_PART)/1_2_yosys.sdc)
+	$(call eco_bad_run,no_clock,$(LAYOUT_PART)/5_3_fillcell.odb,$(ECO_BAD)/no_clock.sdc)
+	@echo "the ECO failed on each bad input"
+
+# -----------------------------------------------------------------------------
 # Partition: clock tree, routing and views
 # -----------------------------------------------------------------------------
 
 PART_FINAL = $(LAYOUT_PART)/final
 
-.PHONY: cts-part route-part final-part
+.PHONY: cts-part route-part eco-part final-part
 cts-part: place-part
 	$(call level_make,fogbank_part) cts
 	$(call stage_defs,fogbank_part,4_1_cts)
@@ -146,10 +208,14 @@ cts-part: place-part
 route-part: cts-part
 	$(call level_make,fogbank_part) route
 
+eco-part: route-part
+	$(call eco_stage,fogbank_part)
+
 # Hand-off files under the names that sign-off and the top read. The flow's
 # GDS merge runs on every call and stamps the file anew, which a partition's
-# sign-off record would no longer match, so it is called only for a new route.
-final-part: route-part
+# sign-off record would no longer match, so it is called only for a new route
+# or a new ECO result.
+final-part: eco-part
 	if [ ! $(LAYOUT_PART)/6_final.gds -nt $(LAYOUT_PART)/5_route.odb ]; then \
 	  $(call level_make,fogbank_part) finish; \
 	fi
@@ -215,7 +281,7 @@ place-top: floorplan-top
 
 TOP_FINAL = $(LAYOUT_TOP)/final
 
-.PHONY: cts-top route-top final-top
+.PHONY: cts-top route-top eco-top final-top
 cts-top: place-top
 	$(call level_make,fogbank_top) cts
 	$(call stage_defs,fogbank_top,4_1_cts)
@@ -223,7 +289,10 @@ cts-top: place-top
 route-top: cts-top
 	$(call level_make,fogbank_top) route
 
-final-top: route-top
+eco-top: route-top
+	$(call eco_stage,fogbank_top)
+
+final-top: eco-top
 	if [ ! $(LAYOUT_TOP)/6_final.gds -nt $(LAYOUT_TOP)/5_route.odb ]; then \
 	  $(call level_make,fogbank_top) finish; \
 	fi

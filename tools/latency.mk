@@ -28,12 +28,11 @@ LATENCY_SOURCES = rtl/fogbank_pkg.sv \
 # Simulator
 # -----------------------------------------------------------------------------
 
-# Registers start at 0. Started unknown, the merge's assertions fire in the
-# first cycles, before the core reset has passed its synchroniser.
+# Registers start unknown, as in the four-state runs
 # $(1) run folder, $(2) plusargs
 latency_sim = rm -rf $(1) && mkdir -p $(1) && \
   { test -f $(LATENCY_CELLS) || { echo "no cell models at $(LATENCY_CELLS)"; exit 1; }; } && \
-  { timeout $(LATENCY_TIMEOUT) poppy sim -nospecify --x-initial 0 --seed 1 \
+  { timeout $(LATENCY_TIMEOUT) poppy sim -nospecify --seed 1 \
       --threads $(LATENCY_THREADS) --build-threads $(LATENCY_THREADS) --cache $(1)/cache \
       -v $(LATENCY_CELLS) $(LATENCY_SOURCES) --top fogbank_latency_tb \
       +case=$(LATENCY_CASE) $(2) > $(1)/sim.log 2>&1 \

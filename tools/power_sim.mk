@@ -10,13 +10,12 @@
 # The workload run on the netlists that the IR analysis reads, once to find
 # its sustained window and then counting activity from the window's start and
 # from its end, since the simulator counts to the end of the run. Registers
-# start at 0, because a four-state start fires assertions before the reset
-# has acted.
+# start unknown.
 POWER_SIM          ?= $(abspath $(BUILD))/power_sim
 POWER_PART_NETLIST ?= $(BUILD)/fogbank_part/6_final.v
 POWER_TOP_NETLIST  ?= $(BUILD)/fogbank_top/6_final.v
 
-power_sim_run = timeout $(NETSIM_TIMEOUT) poppy sim -nospecify --x-initial 0 --timescale 1ns/1ps --seed 1 \
+power_sim_run = timeout $(NETSIM_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --seed 1 \
   --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) rtl/fogbank_pkg.sv tb/fogbank_fault_pkg.sv \
   -f $(NETSIM_MODEL_LIST) $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) tb/fogbank_tb.sv --top fogbank_tb \
   +test=workload +period_ns=0.943 $(1)

@@ -18,6 +18,7 @@ include flow/ir.mk
 include tools/netsim.mk
 include tools/power_sim.mk
 include tools/latency.mk
+include tools/proofs.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 
@@ -108,4 +109,5 @@ own-checks: final-top
 # -----------------------------------------------------------------------------
 
 ci: lock function-top function-part place-part check-part equiv-placed-part early-part \
-    early-top place-top check-top checks-fail-on-bad-input
+    early-top place-top check-top checks-fail-on-bad-input drain-mutant-proof \
+    drain-mutant-proof-fails-on-bad-input

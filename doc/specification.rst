@@ -306,6 +306,13 @@ run buffer, which run in parallel while ``bist_run`` is high. ``bist_done`` is
 high when all three are done and ``bist_fail`` when any failed. Both come from
 flops.
 
+The three engines share one clock gate. Its enable is the partition's reset,
+the registered ``bist_run``, and any engine that still selects its memory or
+reports done. The engines are therefore clocked in reset, during a run and
+until they are back in idle after ``bist_run`` falls. An idle engine's clock
+is stopped, and it must not toggle while the partition carries traffic
+outside scan shift.
+
 5 Memories
 ==========
 
@@ -522,6 +529,24 @@ The discard count handshake runs continuously. The clk side copies the counter
 into a stable register when it sees a request, and the TAP side loads its
 holding register when it sees the acknowledge. The TAP thus reads only a value
 that the counter held.
+
+A copy takes four ``tck`` cycles. The rising edges of ``tck`` are counted
+from the first one after ``trst_n`` rises, which is edge 1. The request
+toggles on edges 4k + 1. The ``clk`` side copies the count on the third
+rising edge of ``clk`` after the toggle, two edges for the request
+synchroniser and one for the copy, and returns the acknowledge on the same
+edge. The acknowledge passes its synchroniser on edges 4k + 2 and 4k + 3, and
+the holding register loads on edge 4k + 4. A discard reaches the count one
+``clk`` cycle after its word 0 is transferred.
+
+A change of the count is therefore in the holding register 3 to 7 ``tck``
+cycles later. A Capture-DR of DISCARDS reads it on the eighth rising edge of
+``tck`` after the change or any later one, and never before the fourth. The
+schedule holds while three ``clk`` periods and the synchroniser's setup fit in
+one ``tck`` period, which both modes meet, and when ``tck`` has had two rising
+edges while ``trst_n`` was low. In silicon each synchroniser can take one
+cycle more, so a copy can take five ``tck`` cycles. The 16 cycles of
+Interface, section 5.2, allow for that.
 
 8.3 Resets
 ----------

@@ -181,10 +181,21 @@ module fogbank_bist_ctrl (
         end
     end
 
+    // The checks start at the first reset. A simulation may begin from any
+    // register state, and the top's reset passes its synchroniser some
+    // cycles after the clock starts.
+    logic checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // Checks
-    run_held:    assert property (@(posedge clk) disable iff (rst) bist_run |-> bist_hold);
-    active_held: assert property (@(posedge clk) disable iff (rst) bist_active |-> bist_hold);
-    run_active:  assert property (@(posedge clk) disable iff (rst) bist_run |-> bist_active);
+    run_held:    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) bist_run |-> bist_hold);
+    active_held: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) bist_active |-> bist_hold);
+    run_active:  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on) bist_run |-> bist_active);
 
     // Page receiver waits until the request synchroniser has been sampled
     always_ff @(posedge clk) begin

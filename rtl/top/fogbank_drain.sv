@@ -297,8 +297,19 @@ module fogbank_drain (
     // Checks
     // ------------------------------------------------------------------------
 
+    // The checks start at the first reset. A simulation may begin from any
+    // register state, and the top's reset passes its synchroniser some
+    // cycles after the clock starts.
+    logic checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     // A beat never arrives at two full output registers
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
                      !(high_valid && hold_valid && !output_free));
 
 endmodule

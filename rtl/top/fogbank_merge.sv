@@ -434,18 +434,29 @@ module fogbank_merge (
     // Checks
     // ------------------------------------------------------------------------
 
+    // The checks start at the first reset. A simulation may begin from any
+    // register state, and the top's reset passes its synchroniser some
+    // cycles after the clock starts.
+    logic checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_on <= 1'b1;
+        end
+    end
+
     for (genvar part = 0; part < PARTS; part++) begin : g_check
 
         // A bitmap word always has a block tag
-        assert property (@(posedge clk) disable iff (rst)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
                          head_valid[part] |-> (tag_count[part] != 3'd0));
 
         // The skid buffer never overflows
-        assert property (@(posedge clk) disable iff (rst)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
                          !(skid_push[part] && !skid_pop[part] && (skid_count[part] == 2'd2)));
 
         // The skid flag follows the count
-        assert property (@(posedge clk) disable iff (rst)
+        assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
                          skid_filled[part] == (skid_count[part] != 2'd0));
 
     end

@@ -95,7 +95,7 @@ signoff-top: final-top
 # also fails once on a broken input
 OWN_CHECKS = flat-timing clock-report layout-metrics netlist-sims ir latency \
              own-checks-fail-on-bad-input netlist-sims-fail-on-bad-input \
-             ir-fails-on-bad-input latency-fails-on-bad-input
+             ir-fails-on-bad-input latency-fails-on-bad-input eco-fails-on-bad-input
 
 own-checks: final-top
 	status=0; \

@@ -15,13 +15,14 @@ include tools/pnr.mk
 include flow/flow.mk
 include flow/own_checks.mk
 include flow/ir.mk
+include flow/handoff.mk
 include tools/netsim.mk
 include tools/power_sim.mk
 include tools/latency.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff-runs
 
-.PHONY: ci lock function-top function-part early-part early-top
+.PHONY: ci lock function-top function-part early-part early-top handoff
 
 # -----------------------------------------------------------------------------
 # Function

@@ -189,3 +189,99 @@ TAP            ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``,           6      
 Scan           ``test_mode``, ``scan_en``, ``scan_in[19:0]``,            42     west
                ``scan_out[19:0]``
 =============  ========================================================  =====  ============================
+
+8 Hand-off Views
+================
+
+``fogbank_top`` is the block that chip integration receives, and the
+partition's views are those that the top's layout read. ``make handoff``
+writes the views of both levels into ``$(BUILD)/handoff`` from the routed
+databases and committed files alone, and builds those databases first where
+they are missing. From a clean checkout it takes about eight minutes on three
+threads. ``MANIFEST`` in the same folder gives the commit, the SHA-256 of both
+source databases and that of every view. Table 6 lists the files, where
+``LEVEL`` is ``fogbank_top`` or ``fogbank_part``.
+
+=========================  ==========================================  ===============================
+File                       Content                                     Written by
+=========================  ==========================================  ===============================
+``LEVEL.gds``              layout, the top's with the partition in it  GDS merge of the layout flow
+``LEVEL.lef``              abstract with size, pins and obstructions   ``flow/abstract.py``
+``LEVEL_CORNER.lib``       timing view at ``slow``, ``typical`` and    ``flow/timing_model.tcl``
+                           ``fast``
+``LEVEL.v``                netlist with ``VDD`` and ``VSS`` and no     ``flow/handoff_netlist.tcl``
+                           tap, filler or decap cells
+``LEVEL_CORNER.spef``      parasitics of the routed level              final report of the layout flow
+``LEVEL_MODE.sdc``         constraints of ``func`` and ``shift``       ``flow/handoff_sdc.tcl``
+``MANIFEST``               commit, sources, stage and SHA-256          ``flow/handoff_manifest.py``
+=========================  ==========================================  ===============================
+
+8.1 Layout and abstract
+-----------------------
+
+The top's GDS is the layout flow's own, whose merge step has placed the
+partition's layout in it, and the rule checks that its partition cell equals
+the partition's GDS. The SRAM macros have no layout in either file, since the
+platform's macros come as abstracts only. Library cells used at both levels
+hold each shape twice in the top's GDS, because the merge adds the
+partition's copies of them. The repeats are exact and change no geometry.
+
+The top's abstract has its signal pins on M4 at the west edge and on M5 at the
+north and south edges, as section 7 places them. Its supply pins are the bump
+straps on M9, with one port for each of the 10 ``VDD`` and 10 ``VSS`` bumps.
+Every layer from M1 to M9 is obstructed over the die, except at the pins and
+0.1 um in front of each signal pin. The partition's abstract has its supply
+pins on the M6 straps and leaves M6 open between them.
+
+8.2 Timing views and constraints
+--------------------------------
+
+Each Liberty view is written in a session of its own from the level's layout
+constraints without their driving cells. The setup and hold arcs include the
+block's 5% OCV derates, while the clock-to-output arcs are at nominal delay.
+The chip's cell-delay derate must therefore be applied to the block as to any
+cell, and no check derate.
+
+The SDC files hold the committed constraints of each mode as they resolve on
+the routed level, and no longer need the sign-off procedures that the
+committed files source. Each port budget counts from one named register whose clock
+arrival lies near the mean at every corner. The sign-off timer counts a
+budget from the late arrival of that register for setup and from its early
+arrival for hold, on inputs and outputs alike. With the Liberty view, a
+budget is restated against the block's clock pin by those arrivals, which an
+input delay adds and an output delay takes off. Table 7 gives them for the
+top.
+
+=========  ===================================  ===================================
+Corner     ``clk``, early and late (ps)         ``tck``, early and late (ps)
+=========  ===================================  ===================================
+slow       315.4, 371.1                         127.9, 149.0
+typical    222.4, 260.5                         88.2, 102.3
+fast       170.4, 198.5                         65.8, 76.1
+=========  ===================================  ===================================
+
+Read this way, the hand-off files give port slacks within 1.3 ps of the
+committed files, whose register is picked at each corner alone. The router's
+timer reads a reference register on an output with its early arrival for
+setup and a reconvergence credit, which gave output slacks up to 46 ps below
+sign-off's. ASAP7 has one set of extraction rules, so the three SPEF files of
+a level hold the same extraction.
+
+8.3 Checks
+----------
+
+``make handoff-checks`` compares the views with the layout. The pin check
+requires every LEF pin to match the GDS pin shapes and labels in name, layer
+and place to 0.001 um, and the LEF size to match the GDS boundary. The timing
+check times the top's netlist with its SPEF and the top's Liberty view in a
+harness, under the same port budgets restated against the clock ports, and
+requires the view within 5 ps of the netlist in each group of ports at slow
+setup, typical setup and hold, and fast hold. The resets are not judged,
+because their bound ignores clock latency, which a view cannot hold.
+``make handoff-checks-fail-on-bad-input`` shows each check failing on broken
+copies of the views.
+
+The view reads the scan outputs up to 16 ps more optimistic than the netlist
+at setup. The top's constraints derate the partition's view by 10%, while a
+derate applied to the top's view reaches the partition's share of its arcs at
+the chip's 5% only.

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # =============================================================================
 # abstract.py
-# Partition LEF abstract that leaves M6 open between straps
+# LEF abstracts of the partition and the top
 # =============================================================================
 
 import argparse
+import json
 import re
 import sys
 
@@ -35,7 +36,7 @@ def section(text, name):
     return found.group(1)
 
 
-def read_def(path):
+def read_def(path, straps_needed=True):
     text = open(path).read()
     units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
@@ -86,7 +87,7 @@ def read_def(path):
             if layer == STRAP_LAYER:
                 straps[net.group(1)].append((int(x1), int(y1), int(x2), int(y2)))
     for net, shapes in straps.items():
-        if not shapes:
+        if straps_needed and not shapes:
             sys.exit(f"abstract.py: no {STRAP_LAYER} straps on {net}")
     return design, units, die, pins, straps
 
@@ -140,15 +141,182 @@ def write_lef(path, design, units, die, pins, straps, layers):
     open(path, "w").write("\n".join(lines))
 
 
+# -----------------------------------------------------------------------------
+# Top: bump straps as supply pins, every layer closed up to theirs
+# -----------------------------------------------------------------------------
+
+def read_supply_ports(path):
+    """Each supply pin's ports, as lists of (layer, x1, y1, x2, y2) in DEF units"""
+    text = open(path).read()
+    ports = {}
+    for entry in section(text, "PINS").split(";"):
+        found = re.search(r"-\s+(\S+)\s+\+\s+NET\s+\S+\s+\+\s+SPECIAL.*?\+\s+USE\s+(POWER|GROUND)", entry, re.S)
+        if not found:
+            continue
+        for block in re.split(r"\+\s+PORT", entry)[1:]:
+            place = re.search(r"\+\s+(?:FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", block)
+            if not place:
+                sys.exit(f"abstract.py: a port of supply pin {found.group(1)} is not placed")
+            px, py, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+            shapes = []
+            for layer, x1, y1, x2, y2 in re.findall(
+                    r"\+\s+LAYER\s+(\w+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", block):
+                ax, ay = ORIENT[orient](int(x1), int(y1))
+                bx, by = ORIENT[orient](int(x2), int(y2))
+                shapes.append((layer, px + min(ax, bx), py + min(ay, by), px + max(ax, bx), py + max(ay, by)))
+            ports.setdefault(found.group(1), []).append((found.group(2), shapes))
+    return ports
+
+
+def layers_up_to(tech_lef, top_layer):
+    """Routing and cut layers from M1 up to top_layer, in the technology's order"""
+    order = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+(ROUTING|CUT)\s*;", open(tech_lef).read(), re.M)
+    names = [name for name, _ in order]
+    if "M1" not in names or top_layer not in names:
+        sys.exit(f"abstract.py: no M1 or {top_layer} in {tech_lef}")
+    return names[names.index("M1"):names.index(top_layer) + 1]
+
+
+def subtract(area, holes):
+    """Rectangles that cover area outside the holes, merged across equal slabs"""
+    x1, y1, x2, y2 = area
+    holes = [(max(a, x1), max(b, y1), min(c, x2), min(d, y2)) for a, b, c, d in holes]
+    holes = [hole for hole in holes if hole[0] < hole[2] and hole[1] < hole[3]]
+    edges = sorted({x1, x2} | {hole[0] for hole in holes} | {hole[2] for hole in holes})
+    open_rects = {}
+    pieces = []
+    for left, right in zip(edges, edges[1:]):
+        covered = sorted((hole[1], hole[3]) for hole in holes if hole[0] < right and hole[2] > left)
+        free = []
+        low = y1
+        for bottom, top in covered:
+            if bottom > low:
+                free.append((low, bottom))
+            low = max(low, top)
+        if low < y2:
+            free.append((low, y2))
+        still_open = {}
+        for span in free:
+            start = open_rects.pop(span, left)
+            still_open[span] = start
+        for (bottom, top), start in open_rects.items():
+            pieces.append((start, bottom, left, top))
+        open_rects = still_open
+    for (bottom, top), start in open_rects.items():
+        pieces.append((start, bottom, x2, top))
+    return sorted(pieces)
+
+
+def check_plan(pins, die, plan_path):
+    """Every signal pin on its planned side and layer, and no pin left out"""
+    planned = {pin["name"]: pin for pin in json.load(open(plan_path))["pins"]}
+    faults = []
+    for pin in pins:
+        want = planned.pop(pin["name"], None)
+        if want is None:
+            faults.append(f"{pin['name']} is not in the plan")
+            continue
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            edge = {"west": x1 == die[0], "east": x2 == die[2], "south": y1 == die[1], "north": y2 == die[3]}
+            if layer != want["layer"]:
+                faults.append(f"{pin['name']} on {layer}, planned on {want['layer']}")
+            if not edge[want["side"]]:
+                faults.append(f"{pin['name']} is off the {want['side']} edge")
+    faults += [f"{name} is planned but not placed" for name in planned]
+    if faults:
+        sys.exit("abstract.py: " + "; ".join(faults[:10]) + (f"; and {len(faults) - 10} more" if len(faults) > 10 else ""))
+
+
+def write_bump_lef(path, design, units, die, pins, supply, closed):
+    origin = (die[0], die[1])
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    lines = [
+        "VERSION 5.8 ;",
+        'BUSBITCHARS "[]" ;',
+        'DIVIDERCHAR "/" ;',
+        "",
+        f"MACRO {design}",
+        "  CLASS BLOCK ;",
+        "  ORIGIN 0 0 ;",
+        f"  FOREIGN {design} 0 0 ;",
+        f"  SIZE {width:.3f} BY {height:.3f} ;",
+        "  SYMMETRY X Y ;",
+    ]
+    openings = {}
+    clearance = round(PIN_CLEARANCE * units)
+    for pin in pins:
+        lines += [f"  PIN {pin['name']}", f"    DIRECTION {pin['direction']} ;",
+                  "    USE SIGNAL ;", "    PORT"]
+        for layer, *box in pin["shapes"]:
+            lines += [f"      LAYER {layer} ;", f"        {rect(box, origin, units)}"]
+            x1, y1, x2, y2 = box
+            openings.setdefault(layer, []).append((x1 - clearance, y1 - clearance, x2 + clearance, y2 + clearance))
+        lines += ["    END", f"  END {pin['name']}"]
+    for net in sorted(supply):
+        use = supply[net][0][0]
+        lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;"]
+        for _, shapes in supply[net]:
+            lines.append("    PORT")
+            for layer in sorted({shape[0] for shape in shapes}):
+                lines.append(f"      LAYER {layer} ;")
+                for _, *box in (shape for shape in shapes if shape[0] == layer):
+                    lines.append(f"        {rect(box, origin, units)}")
+                    openings.setdefault(layer, []).append(tuple(box))
+            lines.append("    END")
+        lines.append(f"  END {net}")
+
+    # Closed layers, open only at the pins and in front of the signal pins
+    lines.append("  OBS")
+    for layer in closed:
+        lines.append(f"    LAYER {layer} ;")
+        for box in subtract(die, openings.get(layer, [])):
+            lines.append(f"      {rect(box, origin, units)}")
+    lines += ["  END", f"END {design}", "", "END LIBRARY", ""]
+    open(path, "w").write("\n".join(lines))
+
+
+def bump_abstract(args):
+    design, units, die, pins, _ = read_def(args.def_file, straps_needed=False)
+    supply = read_supply_ports(args.def_file)
+    for net in ("VDD", "VSS"):
+        if not supply.get(net):
+            sys.exit(f"abstract.py: no supply pin {net} in {args.def_file}")
+    supply_layers = {shape[0] for ports in supply.values() for _, shapes in ports for shape in shapes}
+    if len(supply_layers) != 1:
+        sys.exit(f"abstract.py: supply pins on {', '.join(sorted(supply_layers))}, not on one layer")
+    supply_layer = supply_layers.pop()
+    closed = layers_up_to(args.tech_lef, supply_layer)
+    for pin in pins:
+        for layer, *_ in pin["shapes"]:
+            if layer not in closed or layer == supply_layer:
+                sys.exit(f"abstract.py: pin {pin['name']} on {layer}")
+    if args.plan:
+        check_plan(pins, die, args.plan)
+    write_bump_lef(args.out, design, units, die, pins, supply, closed)
+    ports = {net: len(supply[net]) for net in supply}
+    print(f"abstract.py: {design} {(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um, "
+          f"{len(pins)} pins, {ports['VDD']} VDD and {ports['VSS']} VSS bumps on {supply_layer}, "
+          f"closed {closed[0]} to {closed[-1]}")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the partition's LEF abstract from its DEF.")
+    parser = argparse.ArgumentParser(description="Write a level's LEF abstract from its DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--bumps", action="store_true",
+                        help="supply pins are the DEF's own supply pins, on the bump layer")
+    parser.add_argument("--plan", help="floorplan plan.json that gives each pin's side and layer")
     args = parser.parse_args()
+    if args.bumps:
+        bump_abstract(args)
+        return
 
     layers = set(re.findall(r"^LAYER\s+(\S+)", open(args.tech_lef).read(), re.M))
     design, units, die, pins, straps = read_def(args.def_file)
+    if args.plan:
+        check_plan(pins, die, args.plan)
     for pin in pins:
         for layer, *_ in pin["shapes"]:
             if layer in (STRAP_LAYER,) or layer not in layers:

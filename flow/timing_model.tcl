@@ -1,11 +1,12 @@
 # =============================================================================
 # timing_model.tcl
-# Liberty view of the partition at one corner
+# Liberty view of a level at one corner
 # =============================================================================
 
 # One corner per session. With several corners loaded, every view would get
 # the slow corner's clock-to-output, which hides hold misses at the top.
 set corner $::env(VIEW_CORNER)
+set design $::env(DESIGN_NAME)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
@@ -19,7 +20,7 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 # view, so the view is written from a copy of the constraints without them
 set ::clock_tree_built [expr { $::env(STAGE) ne "3_5_place_dp" }]
 set source [open $::env(RESULTS_DIR)/1_2_yosys.sdc]
-set copy   [open $::env(ABSTRACT_DIR)/fogbank_part_$corner.sdc w]
+set copy   [open $::env(ABSTRACT_DIR)/${design}_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
   if { ![string match "set_driving_cell*" $line] } {
     puts $copy $line
@@ -27,7 +28,7 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $copy
-read_sdc $::env(ABSTRACT_DIR)/fogbank_part_$corner.sdc
+read_sdc $::env(ABSTRACT_DIR)/${design}_$corner.sdc
 
 # -----------------------------------------------------------------------------
 # Parasitics
@@ -46,5 +47,5 @@ if { $::clock_tree_built } {
 # -----------------------------------------------------------------------------
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name fogbank_part_$corner -cell_name fogbank_part \
-  $::env(ABSTRACT_DIR)/fogbank_part_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(ABSTRACT_DIR)/${design}_$corner.lib

@@ -36,6 +36,7 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 006   1905a11    fogbank_top   clean        +56.1     0         +8.1      0         0      make signoff, same layouts
 007   2fdf13e    fogbank_part  ECO          +37.1     0         +9.4      --        --     17,028 cells, 599 added
 008   2fdf13e    fogbank_top   mutants      --        --        --        --        --     30 of 30, 18 of 20 caught
+009   2fdf13e    fogbank_top   hand-off     --        --        --        --        --     22 views, 2 scan-out misses
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -48,3 +49,4 @@ Records:
 - Run 006: Final Runs of Both Levels and RTL Freeze
 - Run 007: ECO Stage on a Partition Hold Miss and on Both Levels
 - Run 008: Top Mutant Survivors and Runs from Unknown State
+- Run 009: Hand-off Views of Both Levels

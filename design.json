@@ -80,6 +80,7 @@
       "+test=backpressure",
       "+test=shapes",
       "+test=stream_b8",
+      "+test=landing",
       "+test=core_reset",
       "+test=tap_reset",
       "+test=mbist",

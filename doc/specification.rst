@@ -48,13 +48,13 @@ Packet, Block and Link Formats.
 ===========
 
 A packet is landed whole in one of two page buffers. The distributor takes
-landed packets in stream order. It executes configuration packets on the
-column descriptor table and deals the blocks of data pages to the partitions
-in turn, each block preceded by its predicate word. A partition decodes a
-block into values, compares each value with the predicate and returns one
-bitmap word for every 64 rows. The merge writes the words into the page's
-selection buffer, and the selection drain sends finished pages in stream
-order.
+packets in stream order. It executes configuration packets on the column
+descriptor table once they have landed, and it walks a data page while the
+page lands and deals its blocks to the partitions in turn, each block preceded
+by its predicate word. A partition decodes a block into values, compares each
+value with the predicate and returns one bitmap word for every 64 rows. The
+merge writes the words into the page's selection buffer, and the selection
+drain sends finished pages in stream order.
 
 Table 2 lists the units in data-flow order. Every cell of the design belongs
 to one of them.
@@ -91,7 +91,14 @@ the pins and frames packets by ``page_last``. It lands each packet in a free
 page buffer at one word per cycle and keeps at most 64 words. Words past the
 64th are dropped up to ``page_last`` and the packet is marked truncated.
 
-Word 0 is checked as it arrives (Packet, Block and Link Formats, section 1.1).
+Word 0 is checked as it arrives (Packet, Block and Link Formats, section 1.1)
+and is not written. Its fields go to the buffer's packet record, which the
+distributor can read from the next cycle while the rest of the packet lands.
+The receiver also keeps the first block header (quarter 4) of the newest
+packet, and it shows the distributor the buffer, address and data of every
+write. A buffer counts as landed from the cycle after its last kept word is
+written. Only a word that is written takes the buffer's port.
+
 A packet whose word 0 is not a header is discarded up to and including its
 ``page_last``. It increments the discard count and enters the stream order as
 an error entry, which drains as one error beat. ``page_ready`` is low while
@@ -116,35 +123,63 @@ entry. A core reset returns every descriptor to ``lo = 0``, ``hi =
 3.3 Distributor
 ---------------
 
-The distributor reads landed packets at one page word per cycle, in stream
-order. It latches a data page's descriptor when it starts the page. A
-configuration packet therefore changes the predicate of every later page and
-of no earlier one. It checks the page header and walks the block headers, and
-it stops at the first block that fails a check (Packet, Block and Link
-Formats, section 2.4).
+The distributor takes packets in stream order. A discarded packet and a
+configuration packet are handled once they have landed, and a configuration
+packet's descriptors are read from its buffer at one word per cycle. A data
+page is started as soon as its word 0 is in the record, while its other words
+still land. Its descriptor is latched then into the predicate register of its
+page buffer. A configuration packet therefore changes the predicate of every
+later page and of no earlier one.
+
+The walker follows the block headers from quarter 4 and stops at the first
+block that fails a check (Packet, Block and Link Formats, section 2.4). It
+takes the first header from the record and every later one from the write
+data, in the cycle in which the header's word is written. The walker needs
+three cycles for a block, so a header in the same word as the one before, or
+in the next word (behind an empty block, for instance), has been written by
+the time the walker reaches it. Such a header is read through the walker's
+own read once the packet has landed. A header whose word never comes lies
+past the end of the packet. A block is dealt once its last quarter has been
+written, or once the packet has landed, because only then is it known whether
+the block lies past the end.
 
 Blocks of nonzero value count are dealt to the partitions in turn, from
-``u_part0`` to ``u_part3`` and on across pages. Up to four blocks are sent at
-once, one on each link. The links share one page buffer read per cycle, which
-lets every link carry one word per cycle. The walker, which reads block
-headers and descriptors, has a read of its own on the buffer that it walks.
-A landing write or a walker read takes a buffer's port first, and a link read
-of that buffer waits. Among the links, the one dealt last reads first, because
-its block ends last. The blocks of the next landed page can be dealt while the
-last blocks of the current page are still being sent. An empty block is sent
-to no partition and is counted finished at the merge at once.
+``u_part0`` to ``u_part3`` and on across pages. Each link holds the block
+that it sends and, in its block register, the next block dealt to it, so a
+block can be dealt while its page still lands (section 3.4). An empty block
+is sent to no partition and takes no part in the merge's count.
 
-A page takes one of the two selection buffers when the distributor starts it,
-and the distributor waits when both are held. An error entry takes a selection
-buffer in the same way, with no rows. For each page the distributor gives the
-merge the clipped row count, the number of blocks sent or retired, and whether
-the page is malformed. A page buffer is released to the page receiver as soon
-as its page has been walked, while links may still be reading it. The
-receiver then writes a word only below the lowest word that a link has yet to
-read from that buffer. A link cannot wait for a read without a bubble on its
-link, so the receiver also keeps its writes out of every cycle in which a
+A page opens when it has started and one of the two selection buffers is
+free. It then takes that selection buffer and its place in the output order.
+The walk and the deals do not wait for the open. Pages and error entries
+still open in stream order, because the walker closes each packet before it
+starts the next. An error entry takes its place once its packet has landed,
+with no selection buffer. Block tags go to the merge in deal order, one a
+cycle, from the cycle in which the page is open. A tag waits while its
+partition's tag queue (four blocks) is full, and a link starts a block only
+after its tag has gone. A page is closed once it has landed, its walk has
+ended and every tag has gone. The open gives the merge the page's last beat,
+from its clipped row count. The close gives it the number of bitmap words
+that the walked blocks cover and whether the page is malformed, a truncated
+packet included.
+
+The links share one page buffer read per cycle, which lets every link carry
+one word per cycle. A link reads only a page that has landed. The walker has
+a read of its own on the buffer that it walks, and a landing write or a
+walker read takes a buffer's port first. Link reads are granted round robin,
+from the link after the one served last. A page buffer is released to the
+page receiver once its page has been closed and every block of it has sent
+its header word, while links may still be reading it. Its predicate register
+is therefore not written again before the predicate has been sent. The
+receiver then writes a word only below the lowest word that a link has yet
+to read from that buffer. A link cannot wait for a read without a bubble on
+its link, so the receiver also keeps its writes out of every cycle in which a
 link read of the buffer is due, and out of the second cycle after a link read
 that lost its turn.
+
+The distributor counts as idle (section 9.1) only when no packet has
+started, every link's block register is empty and no page buffer waits for
+its release.
 
 3.4 Link
 --------
@@ -154,6 +189,20 @@ return to it. Both are valid/ready, registered at both ends, and follow the
 rule of Packet, Block and Link Formats, section 3.1, under which the receiver
 takes every word that is sent. A block crosses as its predicate word, its
 header word and its payload quarters.
+
+The sender takes a dealt block into its block register while it still sends
+the block before. The next block can start in the cycle in which the last
+payload quarter of the block before is sent, once its page has landed and its
+tag has gone, so its predicate follows with no idle cycle. At most one link
+starts a block in a cycle, the one dealt last first, which spreads the first
+reads of links that wait for the same page. The predicate comes from the
+predicate register of the block's page buffer and the header from the block
+register, so neither takes the buffer's port. The first payload word is read
+in the header cycle, or already in the predicate cycle while another link
+reads too. Every later word is read in the cycle in which the holding register
+sends its last quarter, so that it arrives as the register empties. The block
+register is free again once the header has been sent, so a block follows a
+header-only block after at least two idle cycles.
 
 The longest link, to ``u_part3``, is about 420 um of wire and is repeated in
 the channels. One register stage in each direction may be added there if
@@ -173,10 +222,10 @@ divided by 64, plus the word's index) in the selection buffer of its page.
 
 A selection buffer takes one write per cycle. When several partitions return
 words of one page in the same cycle, they are written one after another and
-the others wait in their input registers. The merge counts finished blocks per
-page from ``bm_last`` and from the distributor's retired empty blocks, and ORs
-``bm_error`` into the page's error flag. A page is finished when its count
-reaches the number that the distributor gave. Each selection buffer word has a
+the others wait in their input registers. The merge counts, for each page, the
+blocks whose tags it has taken and has not yet seen end with ``bm_last``, and
+ORs ``bm_error`` into the page's error flag. A page is finished once it has
+been closed and that count is zero. Each selection buffer word has a
 written flag, which is cleared as the page drains, and a word that no block
 wrote drains as 0.
 
@@ -328,10 +377,11 @@ estimate. ``fakeram7_64x256`` and ``fakeram7_128x64`` come with no simulation
 model, and the project writes its own. Read data is valid in the cycle after
 the read and is not held after it.
 
-A page buffer is read only after its packet has landed. It is written again
-once the distributor has walked its page, and then only below the lowest word
-that a link has yet to read from it (section 3.3). Each page's bitmap fills
-at most one selection buffer (16,384 rows).
+A page buffer is read by the links only after its packet has landed. It is
+written again once its page has been closed and every block of it has sent its
+header, and then only below the lowest word that a link has yet to read from
+it (section 3.3). Each page's bitmap fills at most one selection buffer
+(16,384 rows).
 
 6 Pipeline and latency
 ======================
@@ -375,13 +425,17 @@ needs the next link quarter, so its range compare (edge 10) comes one edge
 later. The merge raises ``bm_ready`` in only two cycles of every four while
 idle, because its two-entry skid buffer must hold every word that the link
 rule of Packet, Block and Link Formats, section 3.1, lets arrive after ready
-falls. A finished word therefore waits 0 to 2 cycles before edge 12.
+falls. A finished word therefore waits 0 to 2 cycles before edge 12. A link
+that reads alone reads a block's first word in the header cycle (section
+3.4), so no word of an idle engine waits in the link's holding register.
 
 Words of a page with several blocks can also wait for the selection buffer's
 single write port (section 3.5). The simulation reports such a page of four
-blocks separately as contention, without the limit, and measures 13 to 17
-cycles there. In both cases a word that is not written, a write that matches
-no word, wrong data or a timeout fails the run.
+blocks separately as contention, without the limit, and measures 14 to 18
+cycles there. There the links also read a block's first word a cycle early,
+while the others read, and a word whose last delta lies in that first word
+waits a cycle longer. In both cases a word that is not written, a write that
+matches no word, wrong data or a timeout fails the run.
 
 7 Throughput
 ============
@@ -413,47 +467,74 @@ the page port, which carries one word per cycle, can be the tighter limit.
 The bound for a stream of equal pages is the smaller of ``4 x min(LANES,
 64/b)`` and the values per page over the words per page. At b = 8 the largest
 four equal blocks that fit in a packet hold 448 values each, in 1 header
-quarter and 56 payload quarters. A page is then 1 + 57 = 58 words and 1,792
-values, and the bound is the smaller of 32 and 1,792 / 58 = 30.9 values per
-cycle. The goal for the b = 8 stream is a ratio of at least 0.97 to that
-bound, which is a page period of at most 59.8 cycles.
+quarter and 56 payload quarters, and they start at quarters 4, 61, 118 and
+175. A page is then 1 + 57 = 58 words and 1,792 values, and the bound is the
+smaller of 32 and 1,792 / 58 = 30.9 values per cycle. The goal for the b = 8
+stream is a ratio of at least 0.97 to that bound, which is a page period of
+at most 59.8 cycles.
 
-The testbench's stream_b8 run measures 27.8 values per cycle, a ratio of
-0.901, and the miss is an open sign-off item. The page buffers set the
-period. A page is read only after it has landed, and its last block is dealt
-15 cycles later, so the links are still reading page n when page n + 2 starts
-to land in the same buffer. Each of those reads takes the buffer's port for a
-cycle, and the page port waits. Table 6 gives the cycles of one page in that
-run.
+Every page passes through four resources, and the period P is set by the
+busiest. Table 6 gives what each must carry for one page at b = 8.
 
-====================================================  ==========
-Item                                                  Cycles
-====================================================  ==========
-Packet words on the page port                         58
-Page port held for link reads of page n - 2           6.4
-Page period                                           64.4
-Last word landed to first block dealt                 6
-Walker, from one block to the next                    3
-Link, from a block dealt to its last word             61 to 62
-====================================================  ==========
+=========================  ==================================  ===============
+Resource                   Work per page                       Cycles
+=========================  ==================================  ===============
+Page port                  N = 58 words                        N
+Each link                  2 + 56 = 58 words of its block      58 + g
+Link read path             R = 59 reads                        R + i
+Each page buffer's port    W = 57 writes and R reads, every    (W + R + I) / 2
+                           second page
+=========================  ==================================  ===============
 
-With L cycles a block on a link, a cycles from landing to the first deal and
-s walker cycles a block, the period is about ``(58 + L + a + 1.5 s) / 2``.
-A period of 59.8 cycles needs ``a + 1.5 s`` below 4 even with L = 58, so
-every block of a page must be dealt within a few cycles of its landing. The
-goal therefore needs the block headers walked while the page lands, which
-this design does not do.
+Word 0 stays in the record, so W = 57. The four blocks read words 1 to 15,
+15 to 29, 29 to 43 and 44 to 57. Words 15 and 29 hold quarters of two blocks
+and are read once for each, and block 3's header, the last quarter of word
+43, goes out from the link's block register, so R = 57 + 2 = 59. The links
+share one read path into both buffers, so all reads of a page fall within
+one period. g counts the cycles per block in which a link sends nothing, i
+the cycles per page in which the read path is idle, and I the cycles in
+which a buffer's port is idle over the two periods from the landing of one of
+its pages to the landing of the next. The period is::
+
+    P = max(N, 58 + g, R + i, (W + R + I) / 2)
+      = max(58, 58 + g, 59 + i, 58 + I / 2)
+
+The read path sets the floor at 59 cycles, a ratio of 58 / 59 = 0.983. The
+goal leaves at most 0.8 idle cycles per page on the read path, 1.8 on a link
+and 3.6 on a buffer's port. Three parts of the design bring the period to
+that floor. The walker has dealt every block of a page by the cycle after the
+last word is written, from the write data and the record, so no walker read
+takes the port. The links start at the landing, one a cycle, and the
+round-robin grants settle them into one read each per four cycles, which
+fills every cycle of the read path. Each link holds its next block in its
+block register and starts it with no idle cycle.
+
+The testbench's stream_b8 run measures 30.37 values per cycle, a ratio of
+0.983, or 59.0 cycles a page. In a trace of the run every period from the
+third page on is 59 cycles. The read path is busy in all of them (i = 0),
+each link is idle in one (g = 1), the page port waits one cycle for a link
+read (N + 1 = 59) and each buffer's port is idle in two cycles over two
+periods (I = 2). The same run then gives each partition in turn one slow
+block (a run block of 100 runs) and measures the stream behind it over the
+eight pages before the last of each segment. ``FIGURE b8_recovered_ratio``,
+the smallest of the four ratios, reads 0.979.
+
+A selection buffer takes the next page once the drain has started its page,
+about 75 cycles after that page's last word lands (59 on the links and 16 for
+decode, the merge and the drain start). The page two later lands its last
+word 2P = 118 cycles after it, so that page opens about 42 cycles before its
+own last word lands, and its tags have gone before its links can start.
 
 7.2 Rate by page shape
 ----------------------
 
 The rate of ``4 x LANES`` holds for pages whose blocks are equal and a
-multiple of four in number. A page holds a selection buffer from the cycle the
-distributor starts it until its last beat is accepted, and only two pages can
-hold one. For a 3,072-row page at b = 5 and ``LANES = 10`` the holding time
-is the decode time of its longest partition queue, plus 15 cycles of pipeline
-and drain start, plus 48 cycles of drain (24 beats at two cycles each), a
-fixed 63 cycles in all.
+multiple of four in number. A page holds a selection buffer from the cycle it
+opens until its last beat is accepted, and only two pages can hold one. For a
+3,072-row page at b = 5 and ``LANES = 10`` the holding time is the decode time
+of its longest partition queue, plus 15 cycles of pipeline and drain start,
+plus 48 cycles of drain (24 beats at two cycles each), a fixed 63 cycles in
+all.
 
 With one block per page, two partitions work at a time, and two pages take 308
 + 63 = 371 cycles. With two blocks per page, two pages take 154 + 63 = 217
@@ -467,9 +548,9 @@ rows, and the workload run the fourth.
 ================  =============  ====================  ==========  ==========
 Blocks per page   Block values   Cycles per period     Estimate    Measured
 ================  =============  ====================  ==========  ==========
-1                 3,072          371 for 2 pages       16.6        16.5
-2                 1,536          217 for 2 pages       28.3        32.3
-3                 1,024          372 for 4 pages       33.0        35.6
+1                 3,072          371 for 2 pages       16.6        16.8
+2                 1,536          217 for 2 pages       28.3        32.9
+3                 1,024          372 for 4 pages       33.0        35.7
 4                 640            64 for 1 page         40.0        40.0
 ================  =============  ====================  ==========  ==========
 
@@ -550,15 +631,16 @@ holds the synchronised resets released to keep a scan shift undisturbed. The
 TAP flops keep the asynchronous ``trst_n`` of IEEE 1149.1.
 
 A core reset alone (``rst_n``) empties every buffer and discards every page in
-flight, including a packet partly received and a page partly drained. It
-returns the descriptor table to its reset values, clears the discard count and
-the MBIST status of the ``clk`` domain, and stops a running MBIST. The TAP
-keeps its state, instruction and MBIST status. Its view of the discard count
-follows the cleared count, because the crossing goes on copying the count
-during the reset. After the release ``page_ready`` stays low until the MBIST
-request synchroniser has been sampled, at least 3 cycles after the top leaves
-reset. A request that is still high then starts MBIST again before
-traffic resumes.
+flight, including a packet partly received and a page partly drained. The
+links' block registers, the block tags that wait for the merge and the page
+buffer releases that wait for the links are cleared with them. It returns the
+descriptor table to its reset values, clears the discard count and the MBIST
+status of the ``clk`` domain, and stops a running MBIST. The TAP keeps its
+state, instruction and MBIST status. Its view of the discard count follows the
+cleared count, because the crossing goes on copying the count during the
+reset. After the release ``page_ready`` stays low until the MBIST request
+synchroniser has been sampled, at least 3 cycles after the top leaves reset. A
+request that is still high then starts MBIST again before traffic resumes.
 
 A TAP reset alone (``trst_n``) returns the TAP to Test-Logic-Reset, selects
 IDCODE, clears the MBIST status held in the TAP and drops the MBIST request. A

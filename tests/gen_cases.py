@@ -749,12 +749,121 @@ def stream_size(width, blocks_per_page):
 
 # At b = 8 a partition is held to 64 / b values a cycle from LANES = 8 up,
 # so the blocks need not be a multiple of LANES. Four blocks of 448 values
-# make a 58-word page.
+# make a 58-word page. After the measured stream, each partition in turn
+# gets one slow block, and the stream pages behind it show the rate that
+# the links regain.
 def stream_b8_run():
     run = Run("stream_b8", 7)
     descriptor = model.Descriptor(lo=-20000 & MASK32, hi=20000, signed=True)
     run.send(descriptor_packet([(0, descriptor)]))
     shape_pages(run, 0, descriptor, 4, 16, width=8, size=stream_size(8, 4))
+    for part in range(4):
+        blocks = [delta_block(straddling_base(run.rng, descriptor, 256, 8), 8, random_deltas(run.rng, 256, 8))
+                  for _ in range(4)]
+        blocks[part] = run_block(1024, random_runs(run.rng, descriptor, 1024, 100))
+        run.send(data_page(0, blocks))
+        shape_pages(run, 0, descriptor, 4, 22, width=8, size=stream_size(8, 4))
+    return run
+
+
+# ----------------------------------------------------------------------------
+# Pages walked while they land
+# ----------------------------------------------------------------------------
+
+def stream_page(run, column, descriptor, width=8, blocks_per_page=4):
+    size = stream_size(width, blocks_per_page)
+    blocks = [delta_block(straddling_base(run.rng, descriptor, size, width), width,
+                          random_deltas(run.rng, size, width)) for _ in range(blocks_per_page)]
+    return data_page(column, blocks)
+
+
+# Every page shape that changes how headers reach the distributor while a
+# page lands, between b = 8 stream pages that keep the links busy: headers
+# taken from the write data, headers too close together to be taken there,
+# blocks dealt before the page is open, a block or header past the end of a
+# packet that is still landing, and a page behind a configuration packet or a
+# discarded packet.
+def landing_run():
+    run = Run("landing", 13)
+    rng = run.rng
+    signed = model.Descriptor(lo=-20000 & MASK32, hi=20000, signed=True)
+    narrow = model.Descriptor(lo=-3000 & MASK32, hi=9000, signed=True)
+    table = [(0, signed), (1, half_descriptor(rng, signed=False))]
+    run.send(descriptor_packet(table))
+
+    def delta(count, width=8, descriptor=signed):
+        return delta_block(straddling_base(rng, descriptor, count, width), width, random_deltas(rng, count, width))
+
+    for _ in range(3):
+        run.send(stream_page(run, 0, signed))
+
+    # configuration packets between stream pages, one of them long enough
+    # that the next page's first headers land before its walk starts
+    run.send(descriptor_packet([(0, narrow)]))
+    run.send(stream_page(run, 0, narrow))
+    run.send(stream_page(run, 0, narrow))
+    run.send(descriptor_packet([(column, narrow) for column in range(2, 10)] + [(0, signed)]))
+    run.send(stream_page(run, 0, signed))
+
+    # discarded packets between stream pages
+    run.send([rng.getrandbits(256) for _ in range(3)])
+    run.send(stream_page(run, 0, signed))
+    run.send([rng.getrandbits(256)])
+    run.send(stream_page(run, 0, signed))
+    run.stop()
+
+    # one block, unequal blocks with an empty one, run blocks, empty blocks
+    # before each block, and headers sharing a word
+    run.send(stream_page(run, 0, signed, blocks_per_page=1))
+    run.send(data_page(0, [delta(128), delta(0), delta(896), delta(320)]))
+    run.send(data_page(1, [run_block(640, random_runs(rng, table[1][1], 640, 30)), delta(1024, 5, table[1][1]),
+                           run_block(300, random_runs(rng, table[1][1], 300, 12))]))
+    run.send(stream_page(run, 0, signed))
+    empty_first = []
+    for size in (192, 64, 448, 130):
+        empty_first += [delta(0), run_block(0, []), delta(size)]
+    run.send(data_page(0, empty_first))
+    run.send(data_page(0, [delta(64, 1), delta(64, 2), delta(128, 1), delta(64, 3), delta(512), delta(100)]))
+    run.send(stream_page(run, 0, signed))
+    run.send(stream_page(run, 0, signed, width=5))
+    run.stop()
+
+    # faults found while the page lands: a block past word 63 of a packet
+    # cut at 64 words, a header whose word never comes, a failing header
+    # behind blocks already dealt, rows that disagree, and a short packet
+    run.send(data_page(0, [delta(64, 32) for _ in range(9)]))
+    run.send(stream_page(run, 0, signed))
+    run.send(data_page(0, [delta(448), delta(448)], count=4))
+    run.send(data_page(0, [delta(448), delta(448), delta_block(0, 5, [0] * 64, header_width=40), delta(448)]))
+    run.send(data_page(0, [delta(448), delta(448)], rows=1000))
+    run.send(stream_page(run, 0, signed)[:30])
+    run.send(stream_page(run, 0, signed))
+    run.send(data_page(0, [delta(448) for _ in range(4)], fill_words=6))
+    run.send(stream_page(run, 0, signed))
+    run.stop()
+
+    # single blocks far apart, so that each link reads alone
+    for _ in range(4):
+        run.send(stream_page(run, 0, signed, blocks_per_page=1))
+    run.stop()
+
+    # MBIST requested in the middle of the stream
+    for index in range(16):
+        words = stream_page(run, 0, signed)
+        run.send(words, event_at=25 if index == 0 else None)
+    run.stop()
+
+    # core reset while a stream page lands, the source going on
+    for _ in range(3):
+        run.send(stream_page(run, 0, signed))
+    packet = stream_page(run, 0, signed)
+    reset_in_packet(run, packet, WORD_EVENT)
+    for _ in range(4):
+        run.send(stream_page(run, 0, model.Descriptor()))
+    run.send(descriptor_packet([(0, signed)]))
+    for _ in range(3):
+        run.send(stream_page(run, 0, signed))
+    run.stop()
     return run
 
 
@@ -1005,6 +1114,7 @@ def main():
         "backpressure": backpressure_run,
         "shapes": shapes_run,
         "stream_b8": stream_b8_run,
+        "landing": landing_run,
         "core_reset": core_reset_run,
         "tap_reset": tap_reset_run,
         "mbist": mbist_run,

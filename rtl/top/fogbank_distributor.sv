@@ -10,7 +10,12 @@ module fogbank_distributor (
 
     // Landed packet record
     output logic              record_buffer,
+    input  logic              record_started,
     input  logic              record_landed,
+    input  logic [6:0]        record_next_word,
+    input  logic              record_first_ok,
+    input  logic [63:0]       record_first_block,
+    input  logic [1:0]        buffer_landed,
     input  logic              record_config,
     input  logic              record_discard,
     input  logic [3:0]        record_column,
@@ -32,7 +37,10 @@ module fogbank_distributor (
     output logic              walk_enable,
     output logic [5:0]        walk_address,
     input  logic              write_claim,
+    input  logic              write_enable,
     input  logic              write_buffer,
+    input  logic [5:0]        write_address,
+    input  logic [255:0]      write_data,
     input  logic [255:0]      read_data0,
     input  logic [255:0]      read_data1,
 
@@ -92,8 +100,9 @@ module fogbank_distributor (
         RELEASE
     } state_t;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         FETCH_READ,
+        FETCH_SEEK,
         FETCH_WAIT,
         FETCH_NEXT,
         FETCH_DONE
@@ -101,7 +110,8 @@ module fogbank_distributor (
 
     state_t        state;
     state_t        next_state;
-    logic          record_ready;
+    logic          data_start;
+    logic          walk_end;
 
     // Packet figures
     logic [14:0]   rows_clipped;
@@ -109,8 +119,15 @@ module fogbank_distributor (
     logic [15:0]   page_rows;
     logic [14:0]   page_clipped;
     logic [7:0]    page_limit;
+    logic          page_open;
+    logic          open_now;
     logic          selection_next;
     logic          selection_page;
+    logic [1:0]    release_wait;
+    logic [1:0]    buffer_held;
+    logic [3:0][1:0] link_held;
+    logic [1:0][63:0] predicate;
+    logic [1:0]    predicate_signed;
 
     // Page buffer reads
     logic [255:0]  read_data;
@@ -119,7 +136,13 @@ module fogbank_distributor (
     logic          walker_read;
     logic [5:0]    walker_address;
     logic [1:0]    newest;
+    logic [1:0]    read_turn;
     logic [3:0]    link_request;
+    logic [3:0]    start_wanted;
+    logic [3:0]    link_active;
+    logic          read_early;
+    logic [3:0]    start_ready;
+    logic [3:0]    start_allowed;
     logic [3:0]    link_free;
     logic [3:0]    link_soon;
     logic [3:0]    link_grant;
@@ -138,7 +161,16 @@ module fogbank_distributor (
     logic [7:0]    fetch_index;
     logic [16:0]   fetch_rows;
     logic          fetch_stop;
+    logic          fetch_count_stop;
+    logic          seek_stop;
+    logic          seek_hit;
+    logic          seek_write;
+    logic          seek_first;
+    logic          seek_read;
+    logic          header_load;
     logic [63:0]   header_read;
+    logic [63:0]   header_seen;
+    logic [63:0]   header_source;
 
     // Fetched header
     logic [62:0]   header;
@@ -166,6 +198,12 @@ module fogbank_distributor (
     // Checked block
     logic          check_valid;
     logic          check_move;
+    logic          check_judged;
+    logic          check_settled;
+    logic          check_written;
+    logic          check_landed;
+    logic          check_beyond;
+    logic          check_pass;
     logic [62:0]   check_header;
     logic          check_terminal;
     logic          check_past_end;
@@ -191,11 +229,16 @@ module fogbank_distributor (
     logic [7:0]    deal_last_quarter;
     logic [14:0]   deal_row_end;
     logic          deal;
-    logic [63:0]   deal_predicate;
     logic [63:0]   deal_header;
     logic [14:0]   row_sum;
     logic          malformed;
     logic [1:0]    turn;
+
+    // Block tags
+    logic [3:0]    tag_waiting;
+    logic [3:0][7:0] tag_words;
+    logic [1:0]    tag_turn;
+    logic          tag_go;
 
     // Configuration
     logic [7:0]    config_index;
@@ -224,39 +267,63 @@ module fogbank_distributor (
 
     assign rows_clipped = (record_rows > MAX_ROWS) ? 15'(MAX_ROWS) : record_rows[14:0];
 
+    // Known once the packet has landed
+    assign page_limit = {record_last_word, 2'b11};
+
+    // A data page starts as soon as its header is in the record. A buffer
+    // whose page is walked but not yet released holds that page still.
+    assign data_start = (state == START)
+                        && record_started
+                        && !release_wait[record_buffer]
+                        && !record_discard
+                        && !record_config;
+
     always_ff @(posedge clk) begin
         if (state == START) begin
             page_blocks  <= record_blocks;
             page_rows    <= record_rows;
             page_clipped <= rows_clipped;
-            page_limit   <= {record_last_word, 2'b11};
         end
     end
 
-    assign record_ready = record_landed;
+    // Descriptor of each page buffer's page, latched when the page starts
+    always_ff @(posedge clk) begin
+        if (data_start) begin
+            predicate[record_buffer]        <= {descriptor_high, descriptor_low};
+            predicate_signed[record_buffer] <= descriptor_signed;
+        end
+    end
+
+    // The walk ends at a terminal or failing block, once the packet has
+    // landed, the page is open and every dealt block has its tag.
+    assign walk_end = deal_valid
+                      && (deal_terminal || deal_fail)
+                      && record_landed
+                      && page_open
+                      && (tag_waiting == 4'd0);
 
     always_comb begin
         next_state = state;
         case (state)
             START: begin
-                if (!record_ready) begin
+                if (!record_started || release_wait[record_buffer]) begin
                     next_state = START;
-                end else if (record_discard || (record_config && !record_config_ok)) begin
+                end else if (!record_discard && !record_config) begin
+                    next_state = WALK;
+                end else if (!record_landed) begin
+                    next_state = START;
+                end else if (record_discard || !record_config_ok) begin
                     if (order_space) begin
                         next_state = RELEASE;
                     end
-                end else if (record_config) begin
-                    if (record_blocks == 8'd0) begin
-                        next_state = RELEASE;
-                    end else begin
-                        next_state = CONFIG_READ;
-                    end
-                end else if (order_space && !selection_busy[selection_next]) begin
-                    next_state = WALK;
+                end else if (record_blocks == 8'd0) begin
+                    next_state = RELEASE;
+                end else begin
+                    next_state = CONFIG_READ;
                 end
             end
             WALK: begin
-                if (deal_valid && (deal_terminal || deal_fail)) begin
+                if (walk_end) begin
                     next_state = FINISH;
                 end
             end
@@ -287,10 +354,11 @@ module fogbank_distributor (
         end
     end
 
-    // The walker moves on to the other buffer once a page is walked, and
-    // the buffer goes back to the receiver at once. The links may still be
-    // reading it, so the receiver writes only below the write floor, the
-    // lowest word that a link has yet to read there.
+    // The walker moves on to the next packet once a page is walked. A data
+    // page's buffer goes back to the receiver when no link holds a block of
+    // it in its block register, and the links may still be reading it. The
+    // receiver then writes only below the write floor, the lowest word that
+    // a link has yet to read there.
     always_ff @(posedge clk) begin
         if (rst) begin
             record_buffer <= 1'b0;
@@ -299,9 +367,26 @@ module fogbank_distributor (
         end
     end
 
+    always_comb begin
+        buffer_held = 2'b00;
+        for (int link = 0; link < LINKS; link++) begin
+            buffer_held = buffer_held | link_held[link];
+        end
+    end
+
     for (genvar buffer = 0; buffer < 2; buffer++) begin : g_release
-        assign release_buffers[buffer] = ((state == FINISH) || (state == RELEASE))
-                                         && (record_buffer == 1'(buffer));
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                release_wait[buffer] <= 1'b0;
+            end else if ((state == FINISH) && (record_buffer == 1'(buffer))) begin
+                release_wait[buffer] <= 1'b1;
+            end else if (!buffer_held[buffer]) begin
+                release_wait[buffer] <= 1'b0;
+            end
+        end
+
+        assign release_buffers[buffer] = (release_wait[buffer] && !buffer_held[buffer])
+                                         || ((state == RELEASE) && (record_buffer == 1'(buffer)));
     end
 
     // Next word of each link still to be read, for the receiver's writes
@@ -322,27 +407,42 @@ module fogbank_distributor (
         end
     end
 
-    // Error beat for a discarded or failing packet
-    assign order_push = (state == START)
-                        && record_ready
-                        && order_space
-                        && (record_discard
-                            || (record_config && !record_config_ok)
-                            || (!record_config && !selection_busy[selection_next]));
+    // ------------------------------------------------------------------------
+    // Stream order, page open and close
+    // ------------------------------------------------------------------------
 
-    assign order_error = record_discard || record_config;
+    // A page takes a selection buffer when one is free, while its walk goes
+    // on regardless. Pages and error entries open in stream order, since the
+    // walker closes each packet before it starts the next.
+    assign open_now = (state == WALK) && !page_open && order_space && !selection_busy[selection_next];
+
+    assign order_push = open_now
+                        || ((state == START)
+                            && record_landed
+                            && !release_wait[record_buffer]
+                            && order_space
+                            && (record_discard || (record_config && !record_config_ok)));
+
+    assign order_error = state == START;
 
     assign order_buffer = selection_next;
 
-    // ------------------------------------------------------------------------
-    // Page open and close
-    // ------------------------------------------------------------------------
-
-    // A page drains max(1, ceil(rows / 128)) beats
-    assign open_valid      = order_push && !order_error;
+    // A page drains max(1, ceil(rows / 128)) beats. Truncation is known only
+    // once the packet has landed, so the close carries it.
+    assign open_valid      = open_now;
     assign open_buffer     = selection_next;
-    assign open_final_beat = (rows_clipped == 15'd0) ? 7'd0 : 7'((rows_clipped - 15'd1) >> 7);
-    assign open_error      = record_truncated || (record_rows > MAX_ROWS);
+    assign open_final_beat = (page_clipped == 15'd0) ? 7'd0 : 7'((page_clipped - 15'd1) >> 7);
+    assign open_error      = page_rows > MAX_ROWS;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            page_open <= 1'b0;
+        end else if (state == START) begin
+            page_open <= 1'b0;
+        end else if (open_now) begin
+            page_open <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -357,7 +457,7 @@ module fogbank_distributor (
     assign close_valid  = state == FINISH;
     assign close_buffer = selection_page;
     assign close_limit  = 9'((16'(row_sum) + 16'd63) >> 6);
-    assign close_error  = malformed || ({1'b0, row_sum} != page_rows);
+    assign close_error  = malformed || ({1'b0, row_sum} != page_rows) || record_truncated;
 
     // ------------------------------------------------------------------------
     // Header fetch
@@ -371,7 +471,27 @@ module fogbank_distributor (
     // the read cycle, so the loop holds one product and one add.
     assign fetch_quarter_next = position_sum + position_carry + 17'd1;
 
-    assign fetch_stop = (fetch_index == page_blocks) || (fetch_quarter_next > {9'd0, page_limit});
+    assign fetch_count_stop = fetch_index == page_blocks;
+
+    assign fetch_stop = fetch_count_stop || (fetch_quarter_next > {9'd0, page_limit});
+
+    // While the page lands, a header is taken from the write data as its
+    // word is written, so that no walker read takes the port of a page that
+    // the links wait for (fogbank_top:goals:bench_b8_ratio, specification
+    // section 3.3). One the walker reaches too late is read once the packet
+    // has landed, and one whose word never came lies past its end.
+    assign seek_write = write_enable
+                        && (write_buffer == record_buffer)
+                        && (fetch_quarter[16:8] == 9'd0)
+                        && (write_address == fetch_quarter[7:2]);
+
+    assign seek_first = (fetch_index == 8'd0) && record_first_ok;
+
+    assign seek_hit = seek_write || seek_first;
+
+    assign seek_stop = fetch_count_stop;
+
+    assign seek_read = (fetch == FETCH_SEEK) && !seek_stop && !seek_hit && record_landed;
 
     always_ff @(posedge clk) begin
         if (state != WALK) begin
@@ -379,7 +499,18 @@ module fogbank_distributor (
         end else begin
             case (fetch)
                 FETCH_READ: begin
-                    fetch <= fetch_stop ? FETCH_NEXT : FETCH_WAIT;
+                    if (!walker_read) begin
+                        fetch <= FETCH_SEEK;
+                    end else begin
+                        fetch <= fetch_stop ? FETCH_NEXT : FETCH_WAIT;
+                    end
+                end
+                FETCH_SEEK: begin
+                    if (seek_stop || seek_hit) begin
+                        fetch <= FETCH_NEXT;
+                    end else if (record_landed) begin
+                        fetch <= FETCH_READ;
+                    end
                 end
                 FETCH_WAIT: begin
                     fetch <= FETCH_NEXT;
@@ -399,21 +530,31 @@ module fogbank_distributor (
     always_ff @(posedge clk) begin
         if (fetch == FETCH_READ) begin
             fetch_quarter   <= fetch_quarter_next;
-            header_terminal <= fetch_stop;
-            header_past_end <= fetch_index != page_blocks;
+            header_terminal <= walker_read && fetch_stop;
+            header_past_end <= !fetch_count_stop;
+        end else if ((fetch == FETCH_SEEK) && seek_stop) begin
+            header_terminal <= 1'b1;
         end
     end
 
     assign header_read = walk_data[64*fetch_quarter[1:0] +: 64];
 
+    assign header_seen = write_data[64*fetch_quarter[1:0] +: 64];
+
+    assign header_load = (fetch == FETCH_WAIT) || ((fetch == FETCH_SEEK) && seek_hit);
+
+    assign header_source = (fetch == FETCH_WAIT) ? header_read
+                         : seek_first            ? record_first_block
+                                                 : header_seen;
+
     always_ff @(posedge clk) begin
-        if (fetch == FETCH_WAIT) begin
-            header             <= header_read[62:0];
-            header_reserved_ok <= header_read[63:60] == 4'd0;
-            header_values      <= header_read[47:32];
-            header_width       <= header_read[55:48];
-            header_delta       <= header_read[59:56] == KIND_DELTA;
-            header_run         <= header_read[59:56] == KIND_RUN;
+        if (header_load) begin
+            header             <= header_source[62:0];
+            header_reserved_ok <= header_source[63:60] == 4'd0;
+            header_values      <= header_source[47:32];
+            header_width       <= header_source[55:48];
+            header_delta       <= header_source[59:56] == KIND_DELTA;
+            header_run         <= header_source[59:56] == KIND_RUN;
         end
     end
 
@@ -472,14 +613,14 @@ module fogbank_distributor (
     // Block checks
     // ------------------------------------------------------------------------
 
-    assign check_move = (fetch == FETCH_NEXT) && (!check_valid || deal_take || !deal_valid);
+    assign check_move = (fetch == FETCH_NEXT) && (!check_valid || check_pass);
 
     always_ff @(posedge clk) begin
         if (state != WALK) begin
             check_valid <= 1'b0;
         end else if (check_move) begin
             check_valid <= 1'b1;
-        end else if (!deal_valid || deal_take) begin
+        end else if (check_pass) begin
             check_valid <= 1'b0;
         end
     end
@@ -504,6 +645,21 @@ module fogbank_distributor (
     // groups, and the last block may add a part group.
     assign end_quarter = check_sum + check_carry + {11'd0, check_part};
 
+    // A block goes to the dealer once its last quarter has been written, or
+    // once the packet has landed, when a block past its end fails. Both
+    // comparisons are registered to keep the end adder off the dealer's
+    // enables, so a block waits a cycle in this stage for them.
+    always_ff @(posedge clk) begin
+        check_settled <= !check_move;
+        check_written <= (end_quarter[16:8] == 9'd0) && ({1'b0, end_quarter[7:2]} < record_next_word);
+        check_landed  <= record_landed;
+        check_beyond  <= end_quarter > {9'd0, page_limit};
+    end
+
+    assign check_judged = check_terminal || (check_settled && (check_landed || check_written));
+
+    assign check_pass = check_valid && check_judged && (!deal_valid || deal_take);
+
     // ------------------------------------------------------------------------
     // Dealer
     // ------------------------------------------------------------------------
@@ -513,7 +669,7 @@ module fogbank_distributor (
     always_ff @(posedge clk) begin
         if (state != WALK) begin
             deal_valid <= 1'b0;
-        end else if (check_valid && (!deal_valid || deal_take)) begin
+        end else if (check_pass) begin
             deal_valid <= 1'b1;
         end else if (deal_take) begin
             deal_valid <= 1'b0;
@@ -521,11 +677,10 @@ module fogbank_distributor (
     end
 
     always_ff @(posedge clk) begin
-        if (check_valid && (!deal_valid || deal_take)) begin
+        if (check_pass) begin
             deal_block         <= check_header;
             deal_terminal      <= check_terminal;
-            deal_fail          <= check_terminal ? check_past_end
-                                                 : check_fail || (end_quarter > {9'd0, page_limit});
+            deal_fail          <= check_terminal ? check_past_end : check_fail || (check_landed && check_beyond);
             deal_empty         <= check_empty;
             deal_payload       <= check_payload;
             deal_first_quarter <= check_quarter + 8'd1;
@@ -539,8 +694,7 @@ module fogbank_distributor (
                   && !deal_terminal
                   && !deal_fail
                   && !deal_empty
-                  && link_ready[turn]
-                  && tag_space[turn];
+                  && link_ready[turn];
 
     always_ff @(posedge clk) begin
         if (state == START) begin
@@ -569,14 +723,45 @@ module fogbank_distributor (
     // Block tags
     // ------------------------------------------------------------------------
 
+    // A block may be dealt before its page is open. Its tag goes to the
+    // merge once the page has a selection buffer, in deal order and one a
+    // cycle, and its link starts it only after that.
+    assign tag_go = page_open && tag_waiting[tag_turn] && tag_space[tag_turn];
+
     always_comb begin
         tag_push = 4'd0;
-        tag_push[turn] = deal;
+        tag_push[tag_turn] = tag_go;
     end
 
     assign tag_buffer = selection_page;
 
-    assign tag_word = row_sum[13:6];
+    assign tag_word = tag_words[tag_turn];
+
+    for (genvar link = 0; link < LINKS; link++) begin : g_tag
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                tag_waiting[link] <= 1'b0;
+            end else if (deal && (turn == 2'(link))) begin
+                tag_waiting[link] <= 1'b1;
+            end else if (tag_push[link]) begin
+                tag_waiting[link] <= 1'b0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (deal && (turn == 2'(link))) begin
+                tag_words[link] <= row_sum[13:6];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            tag_turn <= 2'd0;
+        end else if (tag_go) begin
+            tag_turn <= tag_turn + 2'd1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Configuration packets
@@ -617,13 +802,16 @@ module fogbank_distributor (
 
     // A header read past the packet end is harmless and keeps the read
     // grant clear of the walk checks. The read is decoded a cycle early
-    // into a flop, because it gates the link read grants.
+    // into a flop, because it gates the link read grants. A page that has
+    // not landed is not read, and its headers come from the write data.
     always_ff @(posedge clk) begin
         if (rst) begin
             walker_read <= 1'b0;
         end else begin
             walker_read <= ((next_state == WALK)
-                            && ((state != WALK) || ((fetch == FETCH_NEXT) && check_move && !header_terminal)))
+                            && ((state != WALK) || ((fetch == FETCH_NEXT) && check_move && !header_terminal))
+                            && record_landed)
+                           || ((state == WALK) && seek_read)
                            || (next_state == CONFIG_READ);
         end
     end
@@ -641,22 +829,50 @@ module fogbank_distributor (
                                  && !(walker_read && (record_buffer == link_buffer[link]));
     end
 
-    // The link dealt last goes first, as the block that ends last sets when
-    // its page buffer is free of reads. Links dealt earlier then wait for
-    // their next block anyway.
-    assign newest = turn - 2'd1;
-
+    // Link reads go round robin from the link after the last one served.
+    // The links then settle into one read each per four cycles, and a link
+    // that still reads the older page is never starved by the newer page's
+    // links (fogbank_top:goals:bench_b8_ratio, specification section 7.1).
     always_comb begin
         for (int link = 0; link < LINKS; link++) begin
             link_blocked[link] = 1'b0;
             for (int other = 0; other < LINKS; other++) begin
-                if ((2'(int'(newest) - other) < 2'(int'(newest) - link))
+                if ((2'(other - int'(read_turn)) < 2'(link - int'(read_turn)))
                     && link_request[other]
                     && link_free[other]) begin
                     link_blocked[link] = 1'b1;
                 end
             end
             link_grant[link] = link_request[link] && link_free[link] && !link_blocked[link];
+        end
+    end
+
+    // One link starts a block a cycle, the one dealt last first, so that
+    // links waiting for the same page spread their first reads over the
+    // port (specification section 3.4).
+    assign newest = turn - 2'd1;
+
+    assign start_ready = start_wanted & ~tag_waiting;
+
+    always_comb begin
+        for (int link = 0; link < LINKS; link++) begin
+            start_allowed[link] = !tag_waiting[link];
+            for (int other = 0; other < LINKS; other++) begin
+                if ((2'(int'(newest) - other) < 2'(int'(newest) - link)) && start_ready[other]) begin
+                    start_allowed[link] = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Links read a block's first word early only while another link reads
+    assign link_active = link_pending | start_wanted;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_early <= 1'b0;
+        end else begin
+            read_early <= (link_active & (link_active - 4'd1)) != 4'd0;
         end
     end
 
@@ -673,6 +889,18 @@ module fogbank_distributor (
 
     assign read_enable = link_grant != 4'd0;
 
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_turn <= 2'd0;
+        end else begin
+            for (int link = 0; link < LINKS; link++) begin
+                if (link_grant[link]) begin
+                    read_turn <= 2'(link + 1);
+                end
+            end
+        end
+    end
+
     assign read_address = granted_address;
 
     assign read_buffer = granted_buffer;
@@ -688,8 +916,7 @@ module fogbank_distributor (
     // Link senders
     // ------------------------------------------------------------------------
 
-    assign deal_predicate     = {descriptor_high, descriptor_low};
-    assign deal_header        = {descriptor_signed, deal_block};
+    assign deal_header = {predicate_signed[record_buffer], deal_block};
 
     for (genvar link = 0; link < LINKS; link++) begin : g_link
 
@@ -699,12 +926,17 @@ module fogbank_distributor (
             .scan_en             (scan_en),
             .block_ready         (link_ready[link]),
             .block_valid         (deal && (turn == 2'(link))),
-            .block_buffer        (record_buffer),
-            .block_predicate     (deal_predicate),
             .block_header        (deal_header),
             .block_payload       (deal_payload),
+            .block_buffer        (record_buffer),
             .block_first_quarter (deal_first_quarter),
             .block_last_quarter  (deal_last_quarter),
+            .start_wanted        (start_wanted[link]),
+            .start_allowed       (start_allowed[link]),
+            .read_early          (read_early),
+            .predicate           (predicate),
+            .buffer_landed       (buffer_landed),
+            .buffer_held         (link_held[link]),
             .read_request        (link_request[link]),
             .read_address        (link_address[link]),
             .read_buffer         (link_buffer[link]),
@@ -722,14 +954,30 @@ module fogbank_distributor (
 
     end
 
-    assign idle = (state == START) && !record_landed && (link_idle == 4'hF);
+    assign idle = (state == START) && !record_started && (release_wait == 2'b00) && (link_idle == 4'hF);
 
     // ------------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------------
 
-    // The early decode matches the walker's state
-    assert property (@(posedge clk) disable iff (rst)
-                     walker_read == (((state == WALK) && (fetch == FETCH_READ)) || (state == CONFIG_READ)));
+    logic checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    // The early decode matches the walker's state, and only a landed page
+    // is read
+    a_walker_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+        walker_read |-> (((state == WALK) && (fetch == FETCH_READ) && record_landed) || (state == CONFIG_READ)));
+
+    a_config_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+        (state == CONFIG_READ) |-> walker_read);
+
+    // A page buffer goes back only once its packet has landed
+    a_release_landed : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+        (release_buffers & ~buffer_landed) == 2'b00);
 
 endmodule

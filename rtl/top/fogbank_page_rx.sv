@@ -28,7 +28,12 @@ module fogbank_page_rx (
 
     // Record of the buffer being read
     input  logic         record_buffer,
+    output logic         record_started,
     output logic         record_landed,
+    output logic [6:0]   record_next_word,
+    output logic         record_first_ok,
+    output logic [63:0]  record_first_block,
+    output logic [1:0]   buffer_landed,
     output logic         record_config,
     output logic         record_discard,
     output logic [3:0]   record_column,
@@ -94,6 +99,11 @@ module fogbank_page_rx (
     logic        descriptor_ok;
 
     // Records
+    logic [1:0]       started;
+    logic [1:0]       start;
+    logic             first_valid;
+    logic             first_buffer;
+    logic [63:0]      first_block;
     logic [1:0]       landed;
     logic [1:0]       land;
     logic [1:0]       config_kind;
@@ -259,9 +269,10 @@ module fogbank_page_rx (
     assign write_address = word_count[5:0];
     assign write_data    = input_data;
 
-    // Any word in the input register claims its buffer's port, a header
-    // too, so that the claim reaches the link read grants from a flop.
-    assign write_claim = input_valid;
+    // Only a word that is written claims its buffer's port. A claim for a
+    // header or a dropped word would cost a link read a page
+    // (fogbank_top:goals:bench_b8_ratio, specification section 7.1).
+    assign write_claim = write_enable;
 
     // ------------------------------------------------------------------------
     // Records
@@ -275,11 +286,17 @@ module fogbank_page_rx (
 
     assign land = packet_end ? (2'b01 << land_buffer) : 2'b00;
 
+    // The record can be read from the cycle after word 0, while the rest
+    // of the packet lands.
+    assign start = first_word ? (2'b01 << land_buffer) : 2'b00;
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            landed <= 2'b00;
+            started <= 2'b00;
+            landed  <= 2'b00;
         end else begin
-            landed <= (landed & ~release_buffers) | land;
+            started <= (started & ~release_buffers) | start;
+            landed  <= (landed & ~release_buffers) | land;
         end
     end
 
@@ -291,6 +308,23 @@ module fogbank_page_rx (
             column[land_buffer]       <= input_data[39:36];
             blocks[land_buffer]       <= input_data[47:40];
             rows[land_buffer]         <= input_data[79:64];
+        end
+    end
+
+    // First block header of the newest packet. A page that follows another
+    // back to back writes its word 1 before the distributor can start it.
+    always_ff @(posedge clk) begin
+        if (rst || first_word) begin
+            first_valid <= 1'b0;
+        end else if (write_enable && (word_count == 7'd1)) begin
+            first_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_enable && (word_count == 7'd1)) begin
+            first_buffer <= land_buffer;
+            first_block  <= input_data[63:0];
         end
     end
 
@@ -316,6 +350,7 @@ module fogbank_page_rx (
     end
 
     // Record of the buffer being read
+    assign record_started   = started[record_buffer];
     assign record_landed    = landed[record_buffer];
     assign record_config    = config_kind[record_buffer];
     assign record_discard   = discard_kind[record_buffer];
@@ -325,6 +360,16 @@ module fogbank_page_rx (
     assign record_last_word = last_word[record_buffer];
     assign record_truncated = truncated[record_buffer];
     assign record_config_ok = config_ok[record_buffer];
+
+    assign record_first_ok    = first_valid && (first_buffer == record_buffer);
+    assign record_first_block = first_block;
+
+    assign buffer_landed = landed;
+
+    // Words below this one are written by the end of this cycle
+    assign record_next_word = landed[record_buffer] ? KEPT_WORDS
+                            : (land_in_packet && (land_buffer == record_buffer)) ? word_count + {6'd0, write_enable}
+                            : 7'd0;
 
     // ------------------------------------------------------------------------
     // Discard count
@@ -339,5 +384,26 @@ module fogbank_page_rx (
     end
 
     assign idle = !port_in_packet && !input_valid && (allocated == 2'b00);
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    logic checks_on = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            checks_on <= 1'b1;
+        end
+    end
+
+    // A write stays below every word that a link has yet to read there
+    for (genvar link = 0; link < 4; link++) begin : g_check
+        a_below_floor : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+            !(write_enable
+              && link_reading[link]
+              && (link_reading_buffer[link] == write_buffer)
+              && (write_address >= link_reading_word[link])));
+    end
 
 endmodule

@@ -65,7 +65,12 @@ module fogbank_top (
 
     // Packet records
     logic         record_buffer;
+    logic         record_started;
     logic         record_landed;
+    logic [6:0]   record_next_word;
+    logic         record_first_ok;
+    logic [63:0]  record_first_block;
+    logic [1:0]   buffer_landed;
     logic         record_config;
     logic         record_discard;
     logic [3:0]   record_column;
@@ -226,7 +231,12 @@ module fogbank_top (
         .write_address    (page_write_address),
         .write_data       (page_write_data),
         .record_buffer    (record_buffer),
+        .record_started   (record_started),
         .record_landed    (record_landed),
+        .record_next_word (record_next_word),
+        .record_first_ok  (record_first_ok),
+        .record_first_block (record_first_block),
+        .buffer_landed    (buffer_landed),
         .record_config    (record_config),
         .record_discard   (record_discard),
         .record_column    (record_column),
@@ -314,7 +324,12 @@ module fogbank_top (
         .rst               (rst),
         .scan_en           (scan_en),
         .record_buffer     (record_buffer),
+        .record_started    (record_started),
         .record_landed     (record_landed),
+        .record_next_word  (record_next_word),
+        .record_first_ok   (record_first_ok),
+        .record_first_block (record_first_block),
+        .buffer_landed     (buffer_landed),
         .record_config     (record_config),
         .record_discard    (record_discard),
         .record_column     (record_column),
@@ -334,7 +349,10 @@ module fogbank_top (
         .walk_enable       (page_walk_enable),
         .walk_address      (page_walk_address),
         .write_claim       (page_write_claim),
+        .write_enable      (page_write_enable),
         .write_buffer      (page_write_buffer),
+        .write_address     (page_write_address),
+        .write_data        (page_write_data),
         .read_data0        (page_read_data0),
         .read_data1        (page_read_data1),
         .descriptor_column (descriptor_column),

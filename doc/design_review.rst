@@ -10,7 +10,10 @@ fogbank-dfe Design Review
 The plan was reviewed against the statement of work before design work
 began, by working concrete cases through it and recomputing its budgets.
 Rows DR-01 to DR-12 hold the faults found in
-the first plan, and rows R2-1 to R2-5 those found in the revised plan. The
+the first plan, rows R2-1 to R2-5 those found in the revised plan, and rows
+R3-1 to R3-13 those found in the proposal to walk and deal each page while it
+lands, which was reviewed from the statement of work and the specification
+alone before the RTL changed. The
 failing cases were worked at the planned ``LANES = 8``. Later work that
 changes the architecture is reviewed in the same way and adds rows.
 
@@ -64,11 +67,9 @@ in its status.
      - The unpacker's read has priority and the write waits (in its bank's
        write queue since R2-5).
      - stream_b8 and workload
-     - open, the b = 8 stream reaches 0.901 of its bound against a goal of
-       0.97. Each single-port page buffer carries both the landing page and
-       the link reads of the page before, so a page takes 64.4 cycles for
-       58 words. The goal needs a third page buffer, dual-port buffers or
-       dealing while a page lands, which is an architecture change
+     - closed, the b = 8 stream reaches 0.983 of its bound (goal 0.97)
+       since pages are walked and dealt while they land (rows R3-1 to
+       R3-13), and the workload 1.000
    * - DR-04
      - With six blocks per page over four partitions, pages finished
        alternately 128 and 64 cycles apart, so a 20-page window read 0.981
@@ -231,4 +232,117 @@ in its status.
      - Each bank has its own write queue. A blocked write waits there while
        writes to the other bank go on.
      - workload, at a ratio of 1.000
+     - closed
+   * - R3-1
+     - After one stall of 1 to 13 cycles on a partition's link, a read
+       grant of dealt last first always took the turn from the link dealt
+       first, which settled at 60 cycles a block and held the period at 60
+       to 61 cycles.
+     - high
+     - Link reads are granted round robin, at most one link starts a block
+       in a cycle, and a link may read its first word in its predicate
+       cycle while other links read.
+     - stream_b8, whose second part gives each partition a slow block and
+       measures the recovered rate
+     - closed, 0.979 after the slow blocks, 0.983 without
+   * - R3-2
+     - The first block header of a page was caught from the write data
+       only when the page started in exactly the cycle of its write, and
+       otherwise every header of the page was read after landing.
+     - high
+     - The receiver keeps the first block header (quarter 4) of the newest
+       packet, and the walker takes header 0 from it.
+     - stream_b8, landing
+     - closed
+   * - R3-3
+     - A block moved from a link's block register while its partition held
+       ready low could release its page buffer, and the next page's start
+       then replaced the predicate before it was sent.
+     - high
+     - A block counts as started when its header word has been sent, and
+       a page buffer with its predicate register is released only when no
+       block register holds a block of it.
+     - landing, config
+     - closed
+   * - R3-4
+     - A page whose blocks end early in a long packet could be walked and
+       released while it still landed, and the next packet then overwrote
+       its record, which deadlocked its waiting link.
+     - high
+     - A page buffer is released only once its packet has landed, its page
+       has closed and every block has started.
+     - malformed, landing
+     - closed
+   * - R3-5
+     - An empty block retired at once could be credited to a selection
+       buffer that a page two places earlier still held.
+     - high
+     - Nothing is sent to the merge for an empty block. The merge counts
+       the tags that it takes and ``bm_last``.
+     - malformed, landing
+     - closed
+   * - R3-6
+     - The proposal let the distributor go on without opening a page, so a
+       later entry could take the free selection buffer ahead of it.
+     - medium
+     - Pages and error entries open in stream order, and only tags wait
+       for the open.
+     - malformed, landing
+     - closed
+   * - R3-7
+     - The landed flag let the first link read fall one cycle after the
+       schedule that the period assumed.
+     - medium
+     - Kept as a register, because the bound is the links' shared read
+       path (59 reads a page) and a bypass raised idle latency to 16
+       cycles for no gain.
+     - stream_b8, latency run
+     - closed, 0.983 with the register, 0.982 with the bypass
+   * - R3-8
+     - Headers in adjacent words (blocks of 10, 100, 3 and 57 quarters, or
+       an empty block before the last) are read after landing, so such
+       pages run no faster than before.
+     - medium
+     - Accepted. Only the b = 8 stream has a rate goal, and its headers are
+       14 words apart. A 256-bit register for the last written word was
+       left out.
+     - landing, blocks
+     - closed, results correct at the earlier rate
+   * - R3-9
+     - An early first read added a cycle of latency to small blocks on an
+       idle engine.
+     - medium
+     - The first word is read early only while other links read or wait.
+     - latency run, landing
+     - closed, 13 to 15 cycles idle, 14 to 18 under contention
+   * - R3-10
+     - Blocks can now follow each other on a link with no idle cycle, which
+       the hardened partition had not seen.
+     - medium
+     - No partition change. Back-to-back delta, run and b = 0 blocks occur
+       in the runs that both levels' sign-off benches share.
+     - blocks, workload, malformed
+     - closed
+   * - R3-11
+     - Tags now go out for blocks waiting in block registers, and the
+       proposal gave no merge queue depth.
+     - medium
+     - A tag waits while its partition's queue of four blocks is full, and
+       a link starts a block only after its tag has gone.
+     - blocks, with 12 blocks a page behind slow blocks
+     - closed
+   * - R3-12
+     - Block registers, started and landed flags and waiting tags were
+       missing from the MBIST idle test and the reset list.
+     - low
+     - The distributor is idle only with every block register empty and
+       no release waiting, and the core reset clears them.
+     - landing, mbist, mbist_resets, core_reset
+     - closed
+   * - R3-13
+     - Sections 2, 5 and 7.2 of the specification and the Interface
+       chapter's page buffer row kept the old rules.
+     - low
+     - Rewritten with the new release and open rules.
+     - none, text only
      - closed

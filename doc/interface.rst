@@ -231,10 +231,13 @@ free, the outputs are the same in every order, and only the timing of
 ========================  ============================  ==========================================
 Resource                  Requests                      Outcome
 ========================  ============================  ==========================================
-Page buffer               receiver write, distributor   never on one buffer, because a buffer is
-                          read                          read only after its packet has landed
-                                                        and written only after the distributor
-                                                        has released it
+Page buffer               receiver write, link read,    the receiver writes only after the
+                          walker read                   distributor has released the buffer, and
+                                                        then only below the lowest word that a
+                                                        link has yet to read and outside cycles
+                                                        in which a link read is due. Links read
+                                                        only a landed packet. A write takes the
+                                                        port ahead of a walker read.
 Descriptor table          configuration write,          stream order, so a configuration packet
                           descriptor read for a page    applies to every later page and to no
                                                         earlier one (each page reads its

@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/own_checks.mk
 include flow/ir.mk
 include tools/netsim.mk
+include tools/handoff_sims.mk
 include tools/power_sim.mk
 include tools/latency.mk
 

@@ -17,6 +17,7 @@ include flow/own_checks.mk
 include flow/ir.mk
 include flow/handoff.mk
 include tools/netsim.mk
+include tools/handoff_sims.mk
 include tools/power_sim.mk
 include tools/latency.mk
 include tools/proofs.mk

@@ -37,6 +37,7 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 007   2fdf13e    fogbank_part  ECO          +37.1     0         +9.4      --        --     17,028 cells, 599 added
 008   2fdf13e    fogbank_top   mutants      --        --        --        --        --     30 of 30, 18 of 20 caught
 009   2fdf13e    fogbank_top   hand-off     --        --        --        --        --     22 views, 2 scan-out misses
+010   1905a11    both          netlist sim  --        --        --        --        --     top fails on tdo only
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -50,3 +51,4 @@ Records:
 - Run 007: ECO Stage on a Partition Hold Miss and on Both Levels
 - Run 008: Top Mutant Survivors and Runs from Unknown State
 - Run 009: Hand-off Views of Both Levels
+- Run 010: MBIST and TAP on the Final Netlists

@@ -718,9 +718,11 @@ Every flop is on a scan chain except the TAP's, which keep the asynchronous
 stitched by location after global placement. Test time follows the longest
 chain, so the top's chains are kept about as long as the partition's. There are
 four chains in each partition and six in the top, 22 at the top's ports. The
-partition's 3,314 scan flops give chains of 828 and 829, and the top's 4,993
-give chains of 832 and 833. The floorplan check allows at most 840 flops in a
-chain. The longest chain shifts in 8.3 us at 100 MHz.
+partition's 3,314 scan flops give chains of 828 and 829, and the top's 5,594
+give chains of 930 and 931. The floorplan check allows at most 840 flops in a
+chain, so the top's chains are an open item. The six top chains were set for
+4,993 flops, and walking pages while they land (section 3.3) then added 591.
+The longest chain shifts in 9.3 us at 100 MHz.
 
 Clock gates are ICG cells behind ``fogbank_clock_gate``. They are placed at
 each pipeline stage's valid, at each unit that can be idle and at the MBIST

@@ -172,13 +172,16 @@ module fogbank_tap #(
         end
     end
 
-    // Test data out on the falling edge
+    // Test data out on the falling edge. tdo is 0 outside a shift, as the
+    // interface states, which the netlist's TAP simulation found held at the
+    // last shifted bit.
     always_ff @(negedge tck or negedge trst_n) begin
         if (!trst_n) begin
             tdo    <= 1'b0;
             tdo_en <= 1'b0;
         end else begin
-            tdo    <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+            tdo    <= (state == SHIFT_IR) ? ir_shift[0] :
+                      (state == SHIFT_DR) ? dr_shift[0] : 1'b0;
             tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
         end
     end

@@ -31,14 +31,15 @@ set_timing_derate -late  1.10 -cell_delay $memories
 set_timing_derate -early 1.10 -cell_check $memories
 set_timing_derate -late  1.10 -cell_check $memories
 
-# The partition's timing view is one estimate from its placed database, used
-# at every corner, so it takes the same 10% until views of the routed
-# partition are written for each corner.
+# The partition's views are written for each corner from its routed
+# database. Against flat timing, and beyond the global derate, their early
+# clock-to-output arcs read up to 1.8% late and their hold checks up to 1.6%
+# short, so those take 8% and 3%. Their setup checks read up to 2 ps
+# optimistic, which no derate covers because those constraints are negative,
+# so flat timing is the check on paths into the partitions.
 set partitions [get_lib_cells */fogbank_part]
-set_timing_derate -early 0.90 -cell_delay $partitions
-set_timing_derate -late  1.10 -cell_delay $partitions
-set_timing_derate -early 1.10 -cell_check $partitions
-set_timing_derate -late  1.10 -cell_check $partitions
+set_timing_derate -early 0.92 -cell_delay $partitions
+set_timing_derate -early 1.03 -cell_check $partitions
 
 # -----------------------------------------------------------------------------
 # Mode

@@ -31,6 +31,14 @@ uncertainty on both clocks. Jitter and skew at the block's clock pin must fit
 within them. ``tck`` and ``clk`` need no phase relation, because every signal
 between them passes a synchroniser inside the block.
 
+The block's clock trees add an insertion delay from the ``clk`` pin to the
+mean register of 348 ps at the slow corner, 248 ps at the typical and
+192 ps at the fast corner, and from the ``tck`` pin 158, 110 and 82 ps
+(sign-off run 011). The port budgets of section 9 count from these
+arrivals, so the chip's tree must deliver ``clk`` to the pin that much earlier
+than to the registers that meet the block's ports, or the budgets shrink by
+the difference.
+
 2 Resets and the page stream
 ============================
 
@@ -52,6 +60,10 @@ host must do the following:
   through the 16th rising edge of ``clk`` after ``rst_n`` rises and is high
   by the 20th (Interface, section 7.1), or later when an MBIST request is
   still pending.
+
+``rst_n`` and ``trst_n`` need no order between them. At power-up both must
+be held low until ``clk`` and ``tck`` run, and ``rst_n`` then as above. MBIST
+needs no core reset before or after it.
 
 A source that goes on sending the rest of a packet after ``rst_n`` rises loses
 that packet. The engine finds its next packet by the header signature,
@@ -117,10 +129,10 @@ Step  TAP operation                                 Effect
 
 Traffic resumes when the run ends, at step 6. Step 8 must not be left out,
 because a request that is still high starts MBIST again after every core
-reset. The run length is an estimate from the march length. The bench's MBIST
-runs pass on the final netlists in the sign-off gate simulation (run 006),
-which does not report the length. At 25 MHz it is about 62 ``tck`` cycles
-after the engine has drained. Polling every 16 ``tck`` cycles is enough.
+reset. The MBIST simulations of the routed netlists (run 010) measure the
+page port held for 2,583 ``clk`` cycles (2.4 us at 1.06 GHz), about 61
+``tck`` cycles at 25 MHz after the engine has drained, and each partition's
+engines for 2,565 cycles. Polling every 16 ``tck`` cycles is enough.
 
 5 Scan
 ======
@@ -132,15 +144,15 @@ released, and ``scan_en`` at 1 for shift and 0 for capture, both at 100 MHz on
 ==========  =============  ===========================================  ===========
 Chains      Level          Ports                                        Flops
 ==========  =============  ===========================================  ===========
-0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``          832 or 833
+0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``          930 or 931
 4 to 7      ``u_part0``    ``scan_in[7:4]``, ``scan_out[7:4]``          828 or 829
 8 to 11     ``u_part1``    ``scan_in[11:8]``, ``scan_out[11:8]``        828 or 829
 12 to 15    ``u_part2``    ``scan_in[15:12]``, ``scan_out[15:12]``      828 or 829
 16 to 19    ``u_part3``    ``scan_in[19:16]``, ``scan_out[19:16]``      828 or 829
-20 and 21   top            ``scan_in[21:20]``, ``scan_out[21:20]``      832 or 833
+20 and 21   top            ``scan_in[21:20]``, ``scan_out[21:20]``      930 or 931
 ==========  =============  ===========================================  ===========
 
-A shift through the longest chain takes 833 cycles, or 8.3 us. The lengths
+A shift through the longest chain takes 931 cycles, or 9.3 us. The lengths
 are those of the routed design as stitched after global placement, which the
 netlist scan shift run (``make netlist-sims``) measures through every chain.
 The TAP flops and the reset synchronisers are not on the chains. Clock gates
@@ -189,6 +201,18 @@ TAP            ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``,           6      
 Scan           ``test_mode``, ``scan_en``, ``scan_in[21:0]``,            46     west
                ``scan_out[21:0]``
 =============  ========================================================  =====  ============================
+
+The north and south pins are on M5 and the west pins on M4, each at the die
+edge. Along the north edge they run from west to east as ``page_data[0]`` to
+``page_data[255]`` (x = 3.5 to 128.0 um), ``page_last``, ``page_ready`` and
+``page_valid``, with ``clk`` alone at x = 237.3 um. Along the south edge they
+run as ``sel_data[0]`` to ``sel_data[127]`` (x = 3.7 to 125.4 um),
+``sel_error``, ``sel_last``, ``sel_ready`` and ``sel_valid``. The west edge
+holds, from south to north, ``scan_out[0]`` to ``scan_out[21]`` (y = 5.1 to
+38.5 um), ``scan_in[0]`` to ``scan_in[21]`` (y = 41.2 to 74.5 um),
+``scan_en``, ``test_mode``, ``tck``, ``tdi``, ``tdo``, ``tdo_en``, ``tms``,
+``trst_n`` and ``rst_n`` (y = 92.1 um). The floorplan script writes these
+places, and the hand-off LEF (section 8) holds them exactly.
 
 8 Hand-off Views
 ================
@@ -285,3 +309,44 @@ The view reads the scan outputs up to 16 ps more optimistic than the netlist
 at setup. The top's constraints derate the partition's view by 10%, while a
 derate applied to the top's view reaches the partition's share of its arcs at
 the chip's 5% only.
+
+9 Port Budgets
+==============
+
+Each port's budget outside the block is an input or output delay on its
+clock, counted from the arrival at the block's registers that section 1
+gives. Minimum delays are 0, so hold at every port is the block's own. Table
+8 gives the budgets of both modes. In ``func`` the scan ports keep their
+shift budget, and ``scan_en`` and ``test_mode`` are held at 0. In ``shift``
+``test_mode`` is held at 1 and ``scan_en`` is free, so shift and capture are
+both timed at 100 MHz.
+
+======================================  =====================  =====================
+Ports                                   ``func`` (0.943 ns)    ``shift`` (10 ns)
+======================================  =====================  =====================
+``page_*`` inputs, ``sel_ready``        input 380 ps           input 380 ps
+``page_ready``, ``sel_*`` outputs       output 420 ps          output 420 ps
+``scan_in``, ``scan_out``               2 ns                   2 ns
+``tdi``, ``tms``, ``tdo``, ``tdo_en``   10 ns of 40 ns         10 ns of 40 ns
+``rst_n``, ``trst_n``                   asynchronous           asynchronous
+======================================  =====================  =====================
+
+The resets are asynchronous at the pins, and inside the block they reach
+their synchronisers within one ``clk`` period. The budgets of the page and
+selection ports are those of the statement of work, and ``page_ready`` and ``sel_ready`` take the budget of the port they
+belong to (Specification, section 13).
+
+10 Open Items
+=============
+
+The items below touch integration. ``signoff/pending`` lists every open item
+of the project with its figure.
+
+- Each top scan chain holds up to 931 flops, against about 830 for the
+  partitions' chains. A shift takes 9.3 us at 100 MHz.
+- IR drop and the timing of paths through the SRAMs rest on the SRAMs'
+  typical-only views and are estimates. The drop also leaves out glitches.
+- The SRAM macros have no layout in the GDS, because the platform's macros
+  come as abstracts only. The chip's GDS must take the real macros.
+- The top's DRC runs on the windows that the sign-off command draws, not on
+  the whole die. The router's own check covers the whole die.

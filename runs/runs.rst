@@ -38,6 +38,11 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 008   2fdf13e    fogbank_top   mutants      --        --        --        --        --     30 of 30, 18 of 20 caught
 009   2fdf13e    fogbank_top   hand-off     --        --        --        --        --     22 views, 2 scan-out misses
 010   1905a11    both          netlist sim  --        --        --        --        --     top fails on tdo only
+011   1d97801    fogbank_part  sign-off     +32.8     0         +8.8      0         0      stopped after the partition
+011   1a2ab92    fogbank_top   sign-off     +49.0     0         +8.5      0         0      failed: levels, goals, record
+011   361020d    fogbank_part  sign-off     +32.8     0         +8.8      0         0      record file lost, rerun
+011   12483e4    fogbank_part  sign-off     +32.8     0         +8.8      0         0      16,475 cells, PASS, recorded
+011   12483e4    fogbank_top   sign-off     +47.9     0         +8.8      0         0      33,192 cells, PASS, recorded
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -52,3 +57,4 @@ Records:
 - Run 008: Top Mutant Survivors and Runs from Unknown State
 - Run 009: Hand-off Views of Both Levels
 - Run 010: MBIST and TAP on the Final Netlists
+- Run 011: Layouts and Whole Runs after Dealing during Landing

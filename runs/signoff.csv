@@ -1,14 +1,15 @@
 name,figure,value
 fogbank_part,bench_b8_bound,30.8966
-fogbank_part,bench_b8_ratio,0.9008
-fogbank_part,bench_b8_values_per_cycle,27.8327
+fogbank_part,bench_b8_ratio,0.9831
+fogbank_part,bench_b8_recovered_ratio,0.9789
+fogbank_part,bench_b8_values_per_cycle,30.3729
 fogbank_part,bench_lanes,10
-fogbank_part,bench_one_block_values_per_cycle,16.5161
-fogbank_part,bench_three_block_values_per_cycle,35.6381
-fogbank_part,bench_two_block_values_per_cycle,32.2689
+fogbank_part,bench_one_block_values_per_cycle,16.7503
+fogbank_part,bench_three_block_values_per_cycle,35.7209
+fogbank_part,bench_two_block_values_per_cycle,32.8908
 fogbank_part,bench_values_per_cycle,40
-fogbank_part,bench_window_end_ns,1617.72
-fogbank_part,bench_window_start_ns,350.324
+fogbank_part,bench_window_end_ns,1604.51
+fogbank_part,bench_window_start_ns,337.122
 fogbank_part,cell_area_um2,2678.77
 fogbank_part,core_area_um2,7182.22
 fogbank_part,die_area_um2,7182.22
@@ -17,32 +18,33 @@ fogbank_part,exceptions,7
 fogbank_part,hold_slack_ns,0.008801
 fogbank_part,max_delays_ns,0.943
 fogbank_part,period_ns,0.943
-fogbank_part,power_mw,25.7575
+fogbank_part,power_mw,25.6595
 fogbank_part,setup_slack_ns,0.032824
 fogbank_part,synth_cells,14440
 fogbank_part,timed_endpoints,17254
 fogbank_part,wire_length_um,97915.1
 fogbank_top,bench_b8_bound,30.8966
-fogbank_top,bench_b8_ratio,0.9008
-fogbank_top,bench_b8_values_per_cycle,27.8327
+fogbank_top,bench_b8_ratio,0.9831
+fogbank_top,bench_b8_recovered_ratio,0.9789
+fogbank_top,bench_b8_values_per_cycle,30.3729
 fogbank_top,bench_lanes,10
-fogbank_top,bench_one_block_values_per_cycle,16.5161
-fogbank_top,bench_three_block_values_per_cycle,35.6381
-fogbank_top,bench_two_block_values_per_cycle,32.2689
+fogbank_top,bench_one_block_values_per_cycle,16.7503
+fogbank_top,bench_three_block_values_per_cycle,35.7209
+fogbank_top,bench_two_block_values_per_cycle,32.8908
 fogbank_top,bench_values_per_cycle,40
-fogbank_top,bench_window_end_ns,1617.72
-fogbank_top,bench_window_start_ns,350.324
-fogbank_top,cell_area_um2,4386.28
+fogbank_top,bench_window_end_ns,1604.51
+fogbank_top,bench_window_start_ns,337.122
+fogbank_top,cell_area_um2,4800.14
 fogbank_top,core_area_um2,36292.3
 fogbank_top,die_area_um2,46126.5
 fogbank_top,excepted_endpoints,434
 fogbank_top,exceptions,15
-fogbank_top,hold_slack_ns,0.008053
+fogbank_top,hold_slack_ns,0.008784
 fogbank_top,max_delays_ns,0.943
 fogbank_top,period_ns,0.943
-fogbank_top,power_mw,144.43
-fogbank_top,setup_slack_ns,0.056099
-fogbank_top,synth_cells,18107
+fogbank_top,power_mw,144.755
+fogbank_top,setup_slack_ns,0.047881
+fogbank_top,synth_cells,19769
 fogbank_top,throughput_ratio,1
-fogbank_top,timed_endpoints,27657
-fogbank_top,wire_length_um,333644
+fogbank_top,timed_endpoints,30616
+fogbank_top,wire_length_um,358224

@@ -33,8 +33,10 @@ SIGNOFF_OUT := $(BUILD)/signoff-runs
 lock:
 	signoff lock
 
+# The goals need a layout, since the outline is one of them, so they run in
+# the whole sign-off run only.
 function-top:
-	signoff run signoff/fogbank_top.toml --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/function_top
+	signoff run signoff/fogbank_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
 
 function-part:
 	signoff run signoff/fogbank_part.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/function_part

@@ -56,7 +56,8 @@ make ci
 ```
 
 `.ci/run` installs what is missing and calls it. It runs the sign-off
-command's lock, design, bench, coverage, mutant and goal checks, takes the
+command's lock, design, bench, coverage and mutant checks (the goals, among
+them the outline, need a layout and run in the whole sign-off run), takes the
 partition to GDS and writes its views, places the top, proves the placed
 partition netlist equal to its RTL, holds the placed layouts to the
 floorplan and scan plan, runs the early sign-off checks on the placed

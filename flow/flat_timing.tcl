@@ -230,6 +230,28 @@ foreach {check delay} {setup max hold min} {
 }
 
 # -----------------------------------------------------------------------------
+# Boundary pins
+# -----------------------------------------------------------------------------
+
+# Worst setup and hold path through each partition pin, one row each, for
+# comparison with the top's timing on the partition views
+set table [open [file rootname $::env(FLAT_REPORT)]_boundary.tsv w]
+puts $table "pin\tcheck\tslack_ps\tstartpoint\tendpoint"
+foreach pin $boundary {
+  foreach {check delay} {setup max hold min} {
+    set found [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 \
+                 -endpoint_path_count 1 -sort_by_slack]
+    if { [llength $found] == 0 } {
+      continue
+    }
+    set path [lindex $found 0]
+    puts $table [format "%s\t%s\t%.1f\t%s\t%s" [get_full_name $pin] $check [get_property $path slack] \
+                   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $table
+
+# -----------------------------------------------------------------------------
 # Judgement
 # -----------------------------------------------------------------------------
 

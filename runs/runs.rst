@@ -34,6 +34,7 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 006   d370e58    fogbank_top   sign-off     +56.1     0         +8.1      0         0      30,428 cells, die 474.6 x 97.2
 006   38398c5    fogbank_top   clean        +56.1     0         +8.1      0         0      failed: level check, GDS re-merged
 006   1905a11    fogbank_top   clean        +56.1     0         +8.1      0         0      make signoff, same layouts
+012   2fdf13e    fogbank_top   timing       +56.1     0         +8.1      --        --     views derated against flat
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -44,3 +45,4 @@ Records:
 - Run 004: Partition to GDS and its Whole Sign-off Runs
 - Run 005: Top to GDS and its First Whole Run
 - Run 006: Final Runs of Both Levels and RTL Freeze
+- Run 012: Derate of the Partition Views

@@ -43,6 +43,7 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 011   361020d    fogbank_part  sign-off     +32.8     0         +8.8      0         0      record file lost, rerun
 011   12483e4    fogbank_part  sign-off     +32.8     0         +8.8      0         0      16,475 cells, PASS, recorded
 011   12483e4    fogbank_top   sign-off     +47.9     0         +8.8      0         0      33,192 cells, PASS, recorded
+012   2fdf13e    fogbank_top   timing       +56.1     0         +8.1      --        --     views derated against flat
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -58,3 +59,4 @@ Records:
 - Run 009: Hand-off Views of Both Levels
 - Run 010: MBIST and TAP on the Final Netlists
 - Run 011: Layouts and Whole Runs after Dealing during Landing
+- Run 012: Derate of the Partition Views

@@ -158,9 +158,12 @@ utilization:
   high-word buffer (proved equal from reset), the partition BIST engine
   clock enable (caught by the latency run, which may probe inside) and
   link 3's `predicate_due`, which only slows a link that reads alone.
-- The top's view derate covers the view's clock-to-output and hold errors
-  against flat timing, but its setup checks read up to 2 ps optimistic,
-  which flat timing covers.
+- The top's derate on the partition views (run 012) covers their
+  clock-to-output error, and their hold checks up to 3.0%, while the worst
+  hold check into a partition at FF needs 3.1% and reads without margin on
+  the views. Setup and recovery checks into the partitions read up to 2 ps
+  optimistic. Flat timing, which times these paths without the views, covers
+  both. A derate of 5% on the hold checks would restart the top's layout.
 
 The design review table in `doc/design_review.rst` gives the state of each
 review case, and `signoff/pending` lists every miss with its figure.

@@ -305,10 +305,12 @@ because their bound ignores clock latency, which a view cannot hold.
 ``make handoff-checks-fail-on-bad-input`` shows each check failing on broken
 copies of the views.
 
-The view reads the scan outputs up to 16 ps more optimistic than the netlist
-at setup. The top's constraints derate the partition's view by 10%, while a
-derate applied to the top's view reaches the partition's share of its arcs at
-the chip's 5% only.
+With the partition views derated as run 012 sets out, the view agrees with
+the netlist within 1.4 ps in every group of ports at every corner in the
+release run. Under the earlier 10% derate on the partition views it read the
+scan outputs 16 ps more optimistic than the netlist at setup (run 009),
+because a derate applied to the top's view reaches the partition's share of
+its arcs at the chip's 5% only.
 
 9 Port Budgets
 ==============

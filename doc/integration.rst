@@ -307,7 +307,7 @@ copies of the views.
 
 With the partition views derated as run 012 sets out, the view agrees with
 the netlist within 1.4 ps in every group of ports at every corner in the
-release run. Under the earlier 10% derate on the partition views it read the
+release run (run 013). Under the earlier 10% derate on the partition views it read the
 scan outputs 16 ps more optimistic than the netlist at setup (run 009),
 because a derate applied to the top's view reaches the partition's share of
 its arcs at the chip's 5% only.

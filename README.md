@@ -16,16 +16,23 @@ buffers (south) at the west end, then `u_part0` to `u_part3`, with 8 um
 channels between them. The upper metals are hidden.
 
 **Status: both levels signed off.** The sign-off command gives
-`SIGNOFF PASS` for `fogbank_part` and for `fogbank_top` (run 011, commit
-`12483e4`), and every own check passes. One item of the project's own
+`SIGNOFF PASS` for `fogbank_part` and for `fogbank_top`, also with
+`--release`, on release 1.0 (commit `96d2bdd`, run 013), and every own check
+passes. One item of the project's own
 floorplan check stays open: the top's scan chains hold up to 931 flops
-against about 830 (section "Open"). Release 1.0 is described below.
+against about 830 (section "Open"). Release 1.0 is commit `96d2bdd`
+(section "Release 1.0").
 
 ## Targets and results
 
-Figures come from run 011 ([runs/011_walk_while_landing.rst](runs/011_walk_while_landing.rst)):
-both levels laid out from commit `12483e4` in a clean worktree, the sign-off
-command's whole run at each level with `--record`, and `make own-checks`.
+Figures come from the release run 013 of commit `96d2bdd`
+([runs/013_release.rst](runs/013_release.rst)): `make signoff` from a fresh
+clone, with the sign-off command's whole run at each level and the own
+checks. Its layouts are byte-identical to those of run 011
+([runs/011_walk_while_landing.rst](runs/011_walk_while_landing.rst)), commit
+`12483e4`, which recorded `runs/signoff.csv`. Later commits change only
+documents, run records, a comment in the top's constraints and a per-pin
+boundary report added to flat timing.
 Figures that rest on the SRAMs' typical-only views are estimates. Every run
 is listed in [runs/](runs/runs.rst).
 
@@ -89,9 +96,21 @@ tool runs each step are in [tools/README.rst](tools/README.rst).
 
 ## Release 1.0
 
-Release 1.0 is the commit on which a fresh clone runs `make signoff`,
-`make handoff`, `make handoff-sims` and `signoff run --release` on each
-level. Its run record is added once that run has finished.
+Release 1.0 is commit `96d2bdd`. From a fresh clone of it (run 013,
+[runs/013_release.rst](runs/013_release.rst)), on eight threads:
+
+| Step | Minutes | Verdict |
+|---|---|---|
+| `make signoff` | 49.9 | exit 0: partition and top `SIGNOFF PASS`, record check included, every own check passing |
+| `make handoff`, `handoff-checks` | 3.5 | exit 0: 22 views with a manifest; pins match the GDS at both levels, the top's view within 1.4 ps of the netlist |
+| `make handoff-sims` | 24.2 | exit 0: MBIST with a stuck bit in each macro type, TAP and workload, from X and from three random starts, at both levels |
+| `signoff run --release`, partition | 10.0 | `SIGNOFF PASS` |
+| `signoff run --release`, top | 20.8 | `SIGNOFF PASS` (30 passed) |
+
+The layouts are byte-identical to those of run 011, whose figures the
+table above gives. The same commit passed CI from a fresh clone in 22.4
+minutes. The hand-off views are in `build/handoff` (Integration Notes,
+section 8).
 
 ## Repository
 

@@ -39,6 +39,17 @@ checks read as in run 011: flat setup +27.8 ps (slow) and hold +8.1 ps
 to 15 cycles on an idle engine, all 22 top chains and 4 partition chains
 shift, and the four-state check passes at both levels.
 
+A first release attempt on commit ``8237389`` was stopped ten minutes in,
+because the CI of that commit failed on the top's function run:
+
+.. code-block:: text
+
+   ERROR goals  error die_area_um2: this run measured no figure die_area_um2
+
+The locked outline goal needs a layout, which the function run has not. The
+goals left the function run (``96d2bdd``), the whole sign-off run checks
+them, and the release started again on that commit.
+
 The first ``--release`` run of the partition failed on every layout check
 with a DEF that the parser could not read (``DEFPARS-5500``). The hand-off
 rules, started beside it, run the layout rules' copy steps again and were

@@ -44,6 +44,7 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 011   12483e4    fogbank_part  sign-off     +32.8     0         +8.8      0         0      16,475 cells, PASS, recorded
 011   12483e4    fogbank_top   sign-off     +47.9     0         +8.8      0         0      33,192 cells, PASS, recorded
 012   2fdf13e    fogbank_top   timing       +56.1     0         +8.1      --        --     views derated against flat
+013   8237389    fogbank_top   CI           --        --        --        --        --     failed: goals need a layout
 013   96d2bdd    both          clean        +47.9     0         +8.8      0         0      make signoff, both PASS
 013   96d2bdd    fogbank_part  release      --        --        --        --        --     failed: DEF read while rewritten
 013   96d2bdd    fogbank_part  release      +32.8     0         +8.8      0         0      SIGNOFF PASS --release

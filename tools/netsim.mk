@@ -89,7 +89,7 @@ scan-shift-top: netsim-models
 	($(call netsim_run,$(NETSIM_SCAN_TOP),$(TOP_SIM_NETLIST) $(PART_SIM_NETLIST),fogbank_scan_tb,+define+FOGBANK_TOP -f $(NETSIM_SCAN_TOP)/chains.f)) \
 	  || { tail -n 40 $(NETSIM_SCAN_TOP)/sim.log; exit 1; }
 	sed -n '/^scan shift:/,$$p' $(NETSIM_SCAN_TOP)/sim.log
-	grep -q '^scan shift: all 22 chains pass' $(NETSIM_SCAN_TOP)/sim.log
+	grep -q '^scan shift: all 23 chains pass' $(NETSIM_SCAN_TOP)/sim.log
 
 # -----------------------------------------------------------------------------
 # Four-state reset

@@ -34,13 +34,14 @@ set_timing_derate -late  1.10 -cell_check $memories
 # The partition's views are written for each corner from its routed
 # database. Against flat timing, and beyond the global derate, their early
 # clock-to-output arcs read up to 1.8% late and their hold checks up to 3.1%
-# short at FF, so those take 8% and 3%, which leaves the worst hold check
-# into a partition without margin on the views. Their setup checks read up to 2 ps
-# optimistic, which no derate covers because those constraints are negative,
-# so flat timing is the check on paths into the partitions.
+# short at FF on one layout, so those take 8% and 5%: the hold checks keep
+# about two points for the next layout's boundary, which flat timing measures
+# again. Their setup checks read up to 2 ps optimistic, which no derate
+# covers because those constraints are negative, so flat timing is the check
+# on paths into the partitions.
 set partitions [get_lib_cells */fogbank_part]
 set_timing_derate -early 0.92 -cell_delay $partitions
-set_timing_derate -early 1.03 -cell_check $partitions
+set_timing_derate -early 1.05 -cell_check $partitions
 
 # -----------------------------------------------------------------------------
 # Mode

@@ -144,15 +144,16 @@ released, and ``scan_en`` at 1 for shift and 0 for capture, both at 100 MHz on
 ==========  =============  ===========================================  ===========
 Chains      Level          Ports                                        Flops
 ==========  =============  ===========================================  ===========
-0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``          930 or 931
+0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``          797 or 798
 4 to 7      ``u_part0``    ``scan_in[7:4]``, ``scan_out[7:4]``          828 or 829
 8 to 11     ``u_part1``    ``scan_in[11:8]``, ``scan_out[11:8]``        828 or 829
 12 to 15    ``u_part2``    ``scan_in[15:12]``, ``scan_out[15:12]``      828 or 829
 16 to 19    ``u_part3``    ``scan_in[19:16]``, ``scan_out[19:16]``      828 or 829
-20 and 21   top            ``scan_in[21:20]``, ``scan_out[21:20]``      930 or 931
+20 to 22    top            ``scan_in[22:20]``, ``scan_out[22:20]``      797 or 798
 ==========  =============  ===========================================  ===========
 
-A shift through the longest chain takes 931 cycles, or 9.3 us. The lengths
+A shift through the longest chain, a partition's, takes 829 cycles, or
+8.3 us. The lengths
 are those of the routed design as stitched after global placement, which the
 netlist scan shift run (``make netlist-sims``) measures through every chain.
 The TAP flops and the reset synchronisers are not on the chains. Clock gates
@@ -198,8 +199,8 @@ Clock          ``clk``                                                   1      
 Reset          ``rst_n``                                                 1      west
 TAP            ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``,           6      west
                ``tdo_en``
-Scan           ``test_mode``, ``scan_en``, ``scan_in[21:0]``,            46     west
-               ``scan_out[21:0]``
+Scan           ``test_mode``, ``scan_en``, ``scan_in[22:0]``,            48     west
+               ``scan_out[22:0]``
 =============  ========================================================  =====  ============================
 
 The north and south pins are on M5 and the west pins on M4, each at the die
@@ -208,8 +209,8 @@ edge. Along the north edge they run from west to east as ``page_data[0]`` to
 ``page_valid``, with ``clk`` alone at x = 237.3 um. Along the south edge they
 run as ``sel_data[0]`` to ``sel_data[127]`` (x = 3.7 to 125.4 um),
 ``sel_error``, ``sel_last``, ``sel_ready`` and ``sel_valid``. The west edge
-holds, from south to north, ``scan_out[0]`` to ``scan_out[21]`` (y = 5.1 to
-38.5 um), ``scan_in[0]`` to ``scan_in[21]`` (y = 41.2 to 74.5 um),
+holds, from south to north, ``scan_out[0]`` to ``scan_out[22]`` (y = 5.1 to
+38.8 um), ``scan_in[0]`` to ``scan_in[22]`` (y = 41.4 to 75.1 um),
 ``scan_en``, ``test_mode``, ``tck``, ``tdi``, ``tdo``, ``tdo_en``, ``tms``,
 ``trst_n`` and ``rst_n`` (y = 92.1 um). The floorplan script writes these
 places, and the hand-off LEF (section 8) holds them exactly.
@@ -344,8 +345,6 @@ belong to (Specification, section 13).
 The items below touch integration. ``signoff/pending`` lists every open item
 of the project with its figure.
 
-- Each top scan chain holds up to 931 flops, against about 830 for the
-  partitions' chains. A shift takes 9.3 us at 100 MHz.
 - IR drop and the timing of paths through the SRAMs rest on the SRAMs'
   typical-only views and are estimates. The drop also leaves out glitches.
 - The SRAM macros have no layout in the GDS, because the platform's macros

@@ -42,13 +42,13 @@ Port                Dir    Width  Clock      Reset     Function
                                                        Shift-DR
 ``test_mode``       in     1      static               1 in scan test
 ``scan_en``         in     1      clk                  scan shift enable
-``scan_in``         in     22     clk                  scan chain inputs
-``scan_out``        out    22     clk        chain     scan chain outputs
+``scan_in``         in     23     clk                  scan chain inputs
+``scan_out``        out    23     clk        chain     scan chain outputs
 ==================  =====  =====  =========  ========  ==================================
 
 ``sel_data`` is not reset and has meaning only while ``sel_valid`` is high.
-Each ``scan_out`` bit is the last flop of its chain. Chains 0 to 3, 20 and 21
-are the top's, and chains 4k + 4 to 4k + 7 are those of ``u_part`` k.
+Each ``scan_out`` bit is the last flop of its chain. Chains 0 to 3 and 20 to
+22 are the top's, and chains 4k + 4 to 4k + 7 are those of ``u_part`` k.
 
 2 Partition ports
 =================

@@ -716,13 +716,16 @@ and follows the count to 0 during a core reset.
 Every flop is on a scan chain except the TAP's, which keep the asynchronous
 ``trst_n``, and the reset synchronisers. Chains use SDFH flops and are
 stitched by location after global placement. Test time follows the longest
-chain, so the top's chains are kept about as long as the partition's. There are
-four chains in each partition and six in the top, 22 at the top's ports. The
-partition's 3,314 scan flops give chains of 828 and 829, and the top's 5,594
-give chains of 930 and 931. The floorplan check allows at most 840 flops in a
-chain, so the top's chains are an open item. The six top chains were set for
-4,993 flops, and walking pages while they land (section 3.3) then added 591.
-The longest chain shifts in 9.3 us at 100 MHz.
+chain, so no chain is longer than the partition's. There are four chains in
+each partition and seven in the top, 23 at the top's ports. The partition's
+3,314 scan flops give chains of 828 and 829, and the top's 5,584 give chains
+of 797 and 798. The floorplan check allows at most 840 flops in a chain. Six
+top chains on 22 ports were set for 4,993 top flops; walking pages while they
+land (section 3.3) then added 591, which left those chains at 930 and 931, so
+the top took a seventh chain on ``scan_in[22]`` and ``scan_out[22]``. With
+22 ports, even chains balanced across top and partitions would hold 858
+flops, and the partitions' chains would no longer reach the ports alone. The
+longest chain, a partition's, shifts in 8.3 us at 100 MHz.
 
 Clock gates are ICG cells behind ``fogbank_clock_gate``. They are placed at
 each pipeline stage's valid, at each unit that can be idle and at the MBIST

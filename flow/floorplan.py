@@ -36,11 +36,11 @@ CHAIN_MAX      = 840     # flops in one chain, the partitions' 829 and a few ove
 # above the band at the floorplan no longer fits the outline.
 UTIL_BAND      = (0.46, 0.64)
 
-# Scan ports of each level's own chains. The top's fifth and sixth chains take
-# its two highest ports, so that the partitions keep ports 4 to 19.
+# Scan ports of each level's own chains. The top's fifth to seventh chains
+# take its three highest ports, so that the partitions keep ports 4 to 19.
 CHAIN_PORTS = {
     "fogbank_part": [0, 1, 2, 3],
-    "fogbank_top":  [0, 1, 2, 3, 20, 21],
+    "fogbank_top":  [0, 1, 2, 3, 20, 21, 22],
 }
 PARTITION_PORTS = list(range(4, 20))
 

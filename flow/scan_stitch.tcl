@@ -5,11 +5,11 @@
 
 set block [ord::get_db_block]
 
-# The top's fifth and sixth chains take its two highest scan ports, so that
-# the partitions keep ports 4 to 19
+# The top's fifth to seventh chains take its three highest scan ports, so
+# that the partitions keep ports 4 to 19
 set own_ports {0 1 2 3}
 if { [$block getName] eq "fogbank_top" } {
-  set own_ports {0 1 2 3 20 21}
+  set own_ports {0 1 2 3 20 21 22}
 }
 set chains      [llength $own_ports]
 set part_chains 4

@@ -31,8 +31,8 @@ module fogbank_top (
     // Scan
     input  logic         test_mode,
     input  logic         scan_en,
-    input  logic [21:0]  scan_in,
-    output logic [21:0]  scan_out
+    input  logic [22:0]  scan_in,
+    output logic [22:0]  scan_out
 );
 
     localparam int         PARTS       = 4;
@@ -128,7 +128,7 @@ module fogbank_top (
     logic [PARTS-1:0]        bm_last;
     logic [PARTS-1:0]        bm_error;
     logic [PARTS-1:0][3:0]   unused_part_scan_out;
-    logic [5:0]              unused_scan_in;
+    logic [6:0]              unused_scan_in;
 
     // Selection buffers
     logic [1:0]        merge_write_enable;
@@ -668,9 +668,9 @@ module fogbank_top (
     // ------------------------------------------------------------------------
 
     // Chains are stitched after placement. The top's own chains take ports
-    // 3:0 and 21:20, the partitions' ports 19:4.
-    assign scan_out = 22'd0;
+    // 3:0 and 22:20, the partitions' ports 19:4.
+    assign scan_out = 23'd0;
 
-    assign unused_scan_in = {scan_in[21:20], scan_in[3:0]};
+    assign unused_scan_in = {scan_in[22:20], scan_in[3:0]};
 
 endmodule

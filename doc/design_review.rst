@@ -182,7 +182,7 @@ in its status.
        one centred under each bump row, join each rail's segments.
      - sign-off grid check, routing shorts, top LVS, IR on both rails
      - closed, the top's grid, routing, LVS and IR checks pass, and the own
-       IR run of run 011 reads 1.44% (VDD) and 1.38% (VSS) at the top and
+       IR run of run 014 reads 1.44% (VDD) and 1.38% (VSS) at the top and
        1.91% and 1.78% with the partition's own drop, at 1.25 times peak
    * - R2-1
      - A discarded packet gave no output. A host that matches outputs to

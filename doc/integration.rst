@@ -32,9 +32,9 @@ within them. ``tck`` and ``clk`` need no phase relation, because every signal
 between them passes a synchroniser inside the block.
 
 The block's clock trees add an insertion delay from the ``clk`` pin to the
-mean register of 348 ps at the slow corner, 248 ps at the typical and
-192 ps at the fast corner, and from the ``tck`` pin 158, 110 and 82 ps
-(sign-off run 011). The port budgets of section 9 count from these
+mean port register of 358 ps at the slow corner, 256 ps at the typical and
+199 ps at the fast corner, and from the ``tck`` pin 116, 81 and 62 ps
+(sign-off run 014). The port budgets of section 9 count from these
 arrivals, so the chip's tree must deliver ``clk`` to the pin that much earlier
 than to the registers that meet the block's ports, or the budgets shrink by
 the difference.

@@ -723,7 +723,7 @@ of 797 and 798. The floorplan check allows at most 840 flops in a chain. Six
 top chains on 22 ports were set for 4,993 top flops; walking pages while they
 land (section 3.3) then added 591, which left those chains at 930 and 931, so
 the top took a seventh chain on ``scan_in[22]`` and ``scan_out[22]``. With
-22 ports, even chains balanced across top and partitions would hold 858
+22 ports, even chains balanced across top and partitions would hold 857
 flops, and the partitions' chains would no longer reach the ports alone. The
 longest chain, a partition's, shifts in 8.3 us at 100 MHz.
 

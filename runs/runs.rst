@@ -49,6 +49,10 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 013   96d2bdd    fogbank_part  release      --        --        --        --        --     failed: DEF read while rewritten
 013   96d2bdd    fogbank_part  release      +32.8     0         +8.8      0         0      SIGNOFF PASS --release
 013   96d2bdd    fogbank_top   release      +47.9     0         +8.8      0         0      SIGNOFF PASS --release
+014   --         fogbank_top   sign-off     --        --        --        --        --     stopped: derate change next
+014   bc0ba4f    fogbank_top   sign-off     +56.3     0         +7.2      0         0      failed: levels, GDS re-dated
+014   bc0ba4f    fogbank_part  sign-off     +32.8     0         +8.8      0         0      16,475 cells, PASS, recorded
+014   bc0ba4f    fogbank_top   sign-off     +56.3     0         +7.2      0         0      33,268 cells, PASS, recorded
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -66,3 +70,4 @@ Records:
 - Run 011: Layouts and Whole Runs after Dealing during Landing
 - Run 012: Derate of the Partition Views
 - Run 013: Release 1.0 from a Fresh Clone
+- Run 014: Seventh Top Scan Chain and the Views' Hold Derate

@@ -133,10 +133,12 @@ that the top feeds worst by `make ir`.
 ## RTL freeze
 
 The RTL was frozen at commit `d370e58`, and each change since names its
-reason: six top scan chains (the floorplan check's chain length), dealing
-pages while they land (the b = 8 goal, reviewed first, rows R3-1 to R3-13 of
-the design review), assertions armed at the first reset (the four-state
-runs) and `tdo` at 0 outside a shift (the TAP simulation of the routed top).
+reason: six and then seven top scan chains (the floorplan check's chain
+length; the seventh adds the port pair `scan_in[22]`, `scan_out[22]`),
+dealing pages while they land (the b = 8 goal, reviewed first, rows R3-1 to
+R3-13 of the design review), assertions armed at the first reset (the
+four-state runs) and `tdo` at 0 outside a shift (the TAP simulation of the
+routed top).
 The outline fixed at the freeze is now a goal in the locked limits and a
 fixed figure in the floorplan script, so a change in cell count shows as
 utilization:
@@ -161,14 +163,11 @@ utilization:
 - Hand-off views of both levels with their agreement checks (run 009), and
   MBIST and TAP simulations of the routed netlists (run 010).
 - Tests for the surviving mutants of run 006 (run 008).
+- Seven top scan chains of 797 or 798 flops on `scan_in[22:0]`, so no chain
+  is longer than a partition's 829 (run 014).
 
 ## Open
 
-- The top's six scan chains hold 930 or 931 flops against about 830 (the
-  floorplan check allows 840, `floorplan_fogbank_top_chain_length` in
-  `signoff/pending`). Dealing during landing added 591 top scan flops after
-  the ports were set at `scan_in[21:0]`, and a seventh chain needs a port
-  pair beyond them.
 - The top's DRC check runs on 96 of the die's 480 windows, as the command
   draws them. The router's own check and the routing check cover the whole
   die.
@@ -178,12 +177,12 @@ utilization:
   high-word buffer (proved equal from reset), the partition BIST engine
   clock enable (caught by the latency run, which may probe inside) and
   link 3's `predicate_due`, which only slows a link that reads alone.
-- The top's derate on the partition views (run 012) covers their
-  clock-to-output error, and their hold checks up to 3.0%, while the worst
-  hold check into a partition at FF needs 3.1% and reads without margin on
-  the views. Setup and recovery checks into the partitions read up to 2 ps
-  optimistic. Flat timing, which times these paths without the views, covers
-  both. A derate of 5% on the hold checks would restart the top's layout.
+- The top's derate on the partition views covers their clock-to-output
+  error and gives their hold checks 5% against the 3.1% that run 012
+  measured on one layout (run 014). Setup and recovery checks into the
+  partitions read up to 2 ps optimistic on the views. Flat timing, which
+  times these paths without the views, covers both on each layout; the
+  path-by-path comparison of run 012 was not repeated on run 014's.
 
 The design review table in `doc/design_review.rst` gives the state of each
 review case, and `signoff/pending` lists every miss with its figure.

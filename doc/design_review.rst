@@ -142,13 +142,14 @@ in its status.
      - high
      - Every clock gate's enable includes the synchronised reset.
      - gate-level simulation from random starts, four-state reset check
-     - closed, run 010 (``make handoff-sims``) and the release run 013:
+     - closed, run 010 (``make handoff-sims``) and the release runs 013
+       and 015:
        from X and from three random two-state starts, both final netlists
        leave reset with MBIST idle and its status clear, decode a ten-page
        workload correctly and report a passing MBIST run and a failing one
        for a stuck bit in each kind of macro. Run 010 also found ``tdo``
-       held outside a shift, since mended in the TAP, and every run of run
-       013 passes
+       held outside a shift, since mended in the TAP, and every run of
+       runs 013 and 015 passes
    * - DR-10
      - A run ended with done and fail set, and ``rst_n`` cleared both. For
        two ``tck`` cycles the synchronised done was still 1 while fail was

@@ -129,7 +129,7 @@ Step  TAP operation                                 Effect
 
 Traffic resumes when the run ends, at step 6. Step 8 must not be left out,
 because a request that is still high starts MBIST again after every core
-reset. The MBIST simulations of the routed netlists (run 010) measure the
+reset. The MBIST simulations of the routed netlists (runs 010 and 015) measure the
 page port held for 2,583 ``clk`` cycles (2.4 us at 1.06 GHz), about 61
 ``tck`` cycles at 25 MHz after the engine has drained, and each partition's
 engines for 2,565 cycles. Polling every 16 ``tck`` cycles is enough.
@@ -307,8 +307,8 @@ because their bound ignores clock latency, which a view cannot hold.
 copies of the views.
 
 With the partition views derated as run 012 sets out, the view agrees with
-the netlist within 1.4 ps in every group of ports at every corner in the
-release run (run 013). Under the earlier 10% derate on the partition views it read the
+the netlist within 1.7 ps in every group of ports at every corner in the
+release run of release 1.1 (run 015). Under the earlier 10% derate on the partition views it read the
 scan outputs 16 ps more optimistic than the netlist at setup (run 009),
 because a derate applied to the top's view reaches the partition's share of
 its arcs at the chip's 5% only.

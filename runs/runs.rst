@@ -53,6 +53,9 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 014   bc0ba4f    fogbank_top   sign-off     +56.3     0         +7.2      0         0      failed: levels, GDS re-dated
 014   bc0ba4f    fogbank_part  sign-off     +32.8     0         +8.8      0         0      16,475 cells, PASS, recorded
 014   bc0ba4f    fogbank_top   sign-off     +56.3     0         +7.2      0         0      33,268 cells, PASS, recorded
+015   46ab819    both          clean        +56.3     0         +7.2      0         0      make signoff, both PASS
+015   46ab819    fogbank_part  release      +32.8     0         +8.8      0         0      SIGNOFF PASS --release
+015   46ab819    fogbank_top   release      +56.3     0         +7.2      0         0      SIGNOFF PASS --release
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -71,3 +74,4 @@ Records:
 - Run 012: Derate of the Partition Views
 - Run 013: Release 1.0 from a Fresh Clone
 - Run 014: Seventh Top Scan Chain and the Views' Hold Derate
+- Run 015: Release 1.1 from a Fresh Clone

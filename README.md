@@ -17,41 +17,40 @@ channels between them. The upper metals are hidden.
 
 **Status: both levels signed off.** The sign-off command gives
 `SIGNOFF PASS` for `fogbank_part` and for `fogbank_top`, also with
-`--release`, on release 1.0 (commit `96d2bdd`, run 013), and every own check
-passes. One item of the project's own
-floorplan check stays open: the top's scan chains hold up to 931 flops
-against about 830 (section "Open"). Release 1.0 is commit `96d2bdd`
-(section "Release 1.0").
+`--release`, on release 1.1 (commit `46ab819`, run 015), every own check
+passes and `signoff/pending` lists nothing. Release 1.1 adds a seventh top
+scan chain on the port pair `scan_in[22]`, `scan_out[22]` to release 1.0
+(commit `96d2bdd`, run 013), so no chain is longer than a partition's
+(section "Release 1.1").
 
 ## Targets and results
 
-Figures come from the release run 013 of commit `96d2bdd`
-([runs/013_release.rst](runs/013_release.rst)): `make signoff` from a fresh
+Figures come from the release run 015 of commit `46ab819`
+([runs/015_release.rst](runs/015_release.rst)): `make signoff` from a fresh
 clone, with the sign-off command's whole run at each level and the own
-checks. Its layouts are byte-identical to those of run 011
-([runs/011_walk_while_landing.rst](runs/011_walk_while_landing.rst)), commit
-`12483e4`, which recorded `runs/signoff.csv`. Later commits change only
-documents, run records, a comment in the top's constraints and a per-pin
-boundary report added to flat timing.
+checks. Its layouts are byte-identical to those of run 014
+([runs/014_seventh_chain.rst](runs/014_seventh_chain.rst)), which recorded
+`runs/signoff.csv`. Later commits change only documents, run records and
+the layout picture, drawn from that layout.
 Figures that rest on the SRAMs' typical-only views are estimates. Every run
 is listed in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | partition +32.8 ps, top +47.9 ps with the partitions' views; flat across the hierarchy +27.8 ps | sign-off slack, `make flat-timing` |
-| Hold | met at SS and FF with 8 ps uncertainty | partition +8.8 ps, top +8.8 ps (FF); flat +8.1 ps | sign-off slack, `make flat-timing` |
-| Scan shift | 100 MHz | setup +911.9 ps (partition), +742.6 ps (top); all 22 chains shift | sign-off slack, `make netlist-sims` |
+| Core clock | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | partition +32.8 ps, top +56.3 ps with the partitions' views; flat across the hierarchy +27.8 ps | sign-off slack, `make flat-timing` |
+| Hold | met at SS and FF with 8 ps uncertainty | partition +8.8 ps, top +7.2 ps (FF); flat +7.5 ps | sign-off slack, `make flat-timing` |
+| Scan shift | 100 MHz | setup +911.9 ps (partition), +733.1 ps (top); all 23 chains shift | sign-off slack, `make netlist-sims` |
 | Sustained rate | at least 0.99 of 4 x LANES values per cycle | 40.0 of 40 (ratio 1.000), LANES = 10 | bench `workload` |
 | Stream at b = 8 | at least 0.97 of its bound | 30.37 of 30.90 values per cycle (0.983), 0.979 after a slow block on each partition | bench `stream_b8`, sign-off goal |
 | Latency | at most 16 cycles without contention | 13 to 15 cycles on an idle engine (18 under contention) | `make latency` |
 | IR drop | at most 3% per rail at 1.25 times peak | 1.91% (VDD), 1.78% (VSS), estimate; command at peak: partition 0.29% of 0.6%, top 1.34% of 1.8% | `make ir`, sign-off ir |
-| Utilization | 52% starting figure | outline fixed at RTL freeze; routed 56.3% partition, 74.3% top region, 60.8% whole top | `make layout-metrics` |
+| Utilization | 52% starting figure | outline fixed at RTL freeze; routed 56.3% partition, 74.7% top region, 61.0% whole top | `make layout-metrics` |
 | Channels | at most 12 um | 8.0 to 8.05 um | `make layout-metrics` |
 | SLVT share | at most 28% of cells | 0% (RVT and LVT only) | `make layout-metrics` |
-| Clock tree | skew and insertion reported | partition 168 to 221 ps, skew 15.6 ps; top 304 to 393 ps, skew 31.3 ps; partitions within 9 ps of the top's registers (flat, slow corner) | `make clock-report` |
-| Scan chains | about 830 flops each, at most 840 | partition 828 and 829, top 930 and 931, **open** | `make netlist-sims`, floorplan check |
+| Clock tree | skew and insertion reported | partition 168 to 221 ps, skew 15.6 ps; top 312 to 406 ps, skew 38.8 ps; partitions within 6 ps of the top's registers (flat, slow corner) | `make clock-report` |
+| Scan chains | about 830 flops each, at most 840 | partition 828 and 829, top 797 and 798 | `make netlist-sims`, floorplan check |
 | Four-state reset | no control output unknown after reset | none, both levels | `make netlist-sims` |
-| Cells | partition about 24,000 (limit 48,000), top about 16,000 (limit 32,000) | partition 14,440 at synthesis (16,475 placed), top 19,769 at synthesis (33,192 placed) | sign-off size |
+| Cells | partition about 24,000 (limit 48,000), top about 16,000 (limit 32,000) | partition 14,440 at synthesis (16,475 placed), top 19,619 at synthesis (33,268 placed) | sign-off size |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
 | Mutants | 85% of 30 and 70% of 20 caught | partition 90% and 95%, top 100% and 85% | sign-off mutants |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passes at both levels (the top's deck runs on 96 of 480 windows a draw) | sign-off drc, lvs |
@@ -70,8 +69,8 @@ partition netlist equal to its RTL, holds the placed layouts to the
 floorplan and scan plan, runs the early sign-off checks on the placed
 partition and the placed top, proves the drain's surviving mutant equal
 from reset, and sees the floorplan, supply and proof checks fail on broken
-inputs. Clean clones of `96d2bdd` and `9b7d038` passed it in 22.4 and 19.8
-minutes on four threads.
+inputs. A clean clone of `46ab819`, the release, passed it in 19.5 minutes
+on four threads.
 
 ```
 make signoff
@@ -95,23 +94,27 @@ and run MBIST, the TAP and a short workload on the routed netlists from
 unknown and from random two-state starts (run 010). Tool versions and which
 tool runs each step are in [tools/README.rst](tools/README.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `96d2bdd`. From a fresh clone of it (run 013,
-[runs/013_release.rst](runs/013_release.rst)), on eight threads:
+Release 1.1 is commit `46ab819`. From a fresh clone of it (run 015,
+[runs/015_release.rst](runs/015_release.rst)), on eight threads, one step
+after another:
 
 | Step | Minutes | Verdict |
 |---|---|---|
-| `make signoff` | 49.9 | exit 0: partition and top `SIGNOFF PASS`, record check included, every own check passing |
-| `make handoff`, `handoff-checks` | 3.5 | exit 0: 22 views with a manifest; pins match the GDS at both levels, the top's view within 1.4 ps of the netlist |
-| `make handoff-sims` | 24.2 | exit 0: MBIST with a stuck bit in each macro type, TAP and workload, from X and from three random starts, at both levels |
-| `signoff run --release`, partition | 10.0 | `SIGNOFF PASS` |
-| `signoff run --release`, top | 20.8 | `SIGNOFF PASS` (30 passed) |
+| `make signoff` | 48.7 | exit 0: partition and top `SIGNOFF PASS`, record check included, every own check passing |
+| `make handoff`, `handoff-checks` | 3.0 | exit 0: 22 views with a manifest; pins match the GDS at both levels, the top's view within 1.7 ps of the netlist |
+| `make handoff-sims` | 23.1 | exit 0: MBIST with a stuck bit in each macro type, TAP and workload, from X and from three random starts, at both levels |
+| `signoff run --release`, partition | 10.7 | `SIGNOFF PASS` (29 passed) |
+| `signoff run --release`, top | 27.6 | `SIGNOFF PASS` (30 passed) |
 
-The layouts are byte-identical to those of run 011, whose figures the
-table above gives. The same commit passed CI from a fresh clone in 22.4
-minutes. The hand-off views are in `build/handoff` (Integration Notes,
-section 8).
+The layouts are byte-identical to those of run 014, whose figures the table
+above gives. The same commit passed CI from a fresh clone in 19.5 minutes.
+The hand-off views are in `build/handoff` (Integration Notes, section 8).
+Release 1.0 (commit `96d2bdd`, run 013) had six top chains of 930 or 931
+flops on `scan_in[21:0]` and a hold derate of 3% on the partition views;
+release 1.1 lays the top out again, so its top views all change, and adds
+the port pair; the partition's layout is the same.
 
 ## Repository
 
@@ -157,8 +160,9 @@ utilization:
 - The b = 8 stream at 0.983 of its bound, from walking and dealing each page
   while it lands inside the two single-port page buffers.
 - Both levels routed to GDS with an ECO stage after routing, which mended a
-  real hold miss in run 007 and found nothing to mend in run 011.
-- Whole sign-off runs at both levels: `SIGNOFF PASS` (run 011).
+  real hold miss in run 007 and found nothing to mend in runs 011 and 014.
+- Whole sign-off runs at both levels: `SIGNOFF PASS` (runs 011, 014 and
+  the release runs 013 and 015).
 - The project's own checks, each seen to fail on a broken input.
 - Hand-off views of both levels with their agreement checks (run 009), and
   MBIST and TAP simulations of the routed netlists (run 010).

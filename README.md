@@ -177,6 +177,8 @@ utilization:
   die.
 - IR figures and the timing of paths through the SRAMs are estimates, since
   the SRAM views are typical only. The IR activity leaves out glitches.
+- The SRAM macros have no layout in the GDS, because the kit's macros come
+  as abstracts only; the chip's GDS must take the real macros.
 - Three control mutants survive at the top within the bars: the drain's
   high-word buffer (proved equal from reset), the partition BIST engine
   clock enable (caught by the latency run, which may probe inside) and

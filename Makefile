@@ -97,7 +97,7 @@ signoff-top: final-top
 
 # The project's own checks on the final layouts and netlists, each of which
 # also fails once on a broken input
-OWN_CHECKS = flat-timing clock-report layout-metrics netlist-sims ir latency \
+OWN_CHECKS = flat-timing clock-report layout-metrics added-cells netlist-sims ir latency \
              own-checks-fail-on-bad-input netlist-sims-fail-on-bad-input \
              ir-fails-on-bad-input latency-fails-on-bad-input eco-fails-on-bad-input
 

@@ -171,6 +171,29 @@ layout-metrics-estimate:
 	  METRICS_PART_DEF=$(ESTIMATE_PART_DEF) METRICS_TOP_DEF=$(ESTIMATE_TOP_DEF)
 
 # -----------------------------------------------------------------------------
+# Cells added in layout
+# -----------------------------------------------------------------------------
+
+ADDED_PART_DEF     ?= $(METRICS_PART_DEF)
+ADDED_TOP_DEF      ?= $(METRICS_TOP_DEF)
+ADDED_PART_NETLIST ?= $(OWN_BUILD)/fogbank_part/synth/fogbank_part.v
+ADDED_TOP_NETLIST  ?= $(OWN_BUILD)/fogbank_top/synth/fogbank_top.v
+ADDED_PART_PLAN    ?= $(METRICS_PART_PLAN)
+ADDED_TOP_PLAN     ?= $(METRICS_TOP_PLAN)
+ADDED_PART_REPORT  ?= $(OWN_BUILD)/signoff/fogbank_part/report.json
+ADDED_TOP_REPORT   ?= $(OWN_BUILD)/signoff/fogbank_top/report.json
+ADDED_OUT          ?= $(OWN_OUT)/added_cells
+
+.PHONY: added-cells
+added-cells:
+	@$(PYTHON) $(OWN_SCRIPTS)/added_cells.py \
+	  --part-def $(ADDED_PART_DEF) --top-def $(ADDED_TOP_DEF) \
+	  --part-netlist $(ADDED_PART_NETLIST) --top-netlist $(ADDED_TOP_NETLIST) \
+	  --part-plan $(ADDED_PART_PLAN) --top-plan $(ADDED_TOP_PLAN) \
+	  --part-report $(ADDED_PART_REPORT) --top-report $(ADDED_TOP_REPORT) \
+	  --lef $(own_lefs) --pending $(OWN_PENDING) --out $(ADDED_OUT)
+
+# -----------------------------------------------------------------------------
 # Own checks on bad inputs
 # -----------------------------------------------------------------------------
 
@@ -197,6 +220,12 @@ own_clock = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) clock-report $(own_e
   OWN_CORNERS=slow OWN_OUT=$(OWN_BAD)/$(1) $(2)
 own_metrics = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) layout-metrics METRICS_ESTIMATE=--estimate \
   METRICS_PART_DEF=$(ESTIMATE_PART_DEF) METRICS_TOP_DEF=$(ESTIMATE_TOP_DEF) OWN_PENDING=$(OWN_BAD)/pending_none $(1)
+own_added = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) added-cells ADDED_OUT=$(OWN_BAD)/added_cells \
+  OWN_PENDING=$(OWN_BAD)/pending_none $(1)
+
+# $(1) report, $(2) copy, $(3) Python statement on its figures
+edit_report = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+  figures = report["figures"]; $(3); json.dump(report, open(sys.argv[2], "w"))' $(1) $(2)
 
 .PHONY: own-checks-fail-on-bad-input
 own-checks-fail-on-bad-input: estimate-parasitics
@@ -214,6 +243,14 @@ own-checks-fail-on-bad-input: estimate-parasitics
 	@sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(ESTIMATE_PART_DEF) > $(OWN_BAD)/all_slvt.def
 	@head -c 200000 $(ESTIMATE_TOP_DEF) > $(OWN_BAD)/truncated.def
 	@echo 'layout_channel_3_u_part2_to_u_part3  deliberate miss' > $(OWN_BAD)/pending_layout
+	@head -c $$(( $$(wc -c < $(ADDED_TOP_DEF)) / 2 )) $(ADDED_TOP_DEF) > $(OWN_BAD)/added_truncated.def
+	@awk '/^NETS / { nets = 1 } nets && !done && sub(/\+ ROUTED /, "+ ROUTE ") { done = 1 } { print }' \
+	  $(ADDED_PART_DEF) > $(OWN_BAD)/added_garbled_nets.def
+	@sed -e '0,/ + PLACED ( /s// + PLACED /' $(ADDED_PART_DEF) > $(OWN_BAD)/added_garbled_components.def
+	@sed -e 's/^\(    - scan_en \)( PIN scan_en ) /\1/' $(ADDED_TOP_DEF) > $(OWN_BAD)/added_undriven.def
+	@head -c $$(( $$(wc -c < $(ADDED_PART_NETLIST)) / 2 )) $(ADDED_PART_NETLIST) > $(OWN_BAD)/added_truncated.v
+	@$(call edit_report,$(ADDED_TOP_REPORT),$(OWN_BAD)/no_combinational.json,del figures["combinational_power_mw"])
+	@$(call edit_report,$(ADDED_PART_REPORT),$(OWN_BAD)/placed_plus_one.json,figures["placed_cells"] += 1)
 	@$(call expect_failure,flat_missing_spef, \
 	  $(call own_flat,flat_missing_spef,FLAT_TOP_SPEF=$(OWN_BAD)/missing.spef),is missing or empty)
 	@$(call expect_failure,flat_no_annotation, \
@@ -241,4 +278,22 @@ own-checks-fail-on-bad-input: estimate-parasitics
 	  $(call own_metrics,METRICS_ESTIMATE=),holds no routed nets)
 	@$(call expect_pending,metrics_pending, \
 	  $(call own_metrics,METRICS_TOP_DEF=$(OWN_BAD)/wide_channel.def OWN_PENDING=$(OWN_BAD)/pending_layout),^channel 3 .*pend)
+	@$(call expect_failure,added_truncated_def, \
+	  $(call own_added,ADDED_TOP_DEF=$(OWN_BAD)/added_truncated.def),FAIL  DEF .*so it is truncated)
+	@$(call expect_failure,added_garbled_nets, \
+	  $(call own_added,ADDED_PART_DEF=$(OWN_BAD)/added_garbled_nets.def),FAIL  .*NETS field ROUTE cannot be parsed)
+	@$(call expect_failure,added_garbled_components, \
+	  $(call own_added,ADDED_PART_DEF=$(OWN_BAD)/added_garbled_components.def),FAIL  .*placement cannot be parsed)
+	@$(call expect_failure,added_missing_netlist, \
+	  $(call own_added,ADDED_TOP_NETLIST=$(OWN_BAD)/missing.v),FAIL  cannot read synthesized netlist)
+	@$(call expect_failure,added_truncated_netlist, \
+	  $(call own_added,ADDED_PART_NETLIST=$(OWN_BAD)/added_truncated.v),FAIL  synthesized netlist .*is truncated)
+	@$(call expect_failure,added_missing_report, \
+	  $(call own_added,ADDED_PART_REPORT=$(OWN_BAD)/missing.json),FAIL  cannot read sign-off report)
+	@$(call expect_failure,added_no_combinational, \
+	  $(call own_added,ADDED_TOP_REPORT=$(OWN_BAD)/no_combinational.json),FAIL  .*no figure combinational_power_mw)
+	@$(call expect_failure,added_untraced, \
+	  $(call own_added,ADDED_TOP_DEF=$(OWN_BAD)/added_undriven.def),FAIL  fogbank_top: added cell .* cannot be traced)
+	@$(call expect_failure,added_sum, \
+	  $(call own_added,ADDED_PART_REPORT=$(OWN_BAD)/placed_plus_one.json),placed cells against the sign-off report .*FAIL)
 	@echo "every own check failed on its bad input"

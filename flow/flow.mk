@@ -103,7 +103,7 @@ $(LAYOUT_TOP)/1_2_yosys.v: $(LAYOUT_TOP_NETLIST)
 
 $(LAYOUT_TOP)/1_2_yosys.sdc: $(LAYOUT_SCRIPTS)/constraints/fogbank_top_func.sdc $(LAYOUT_SCRIPTS)/constraints/fogbank_top_layout.sdc \
                              $(wildcard $(LAYOUT_SCRIPTS)/fogbank_top/*) $(LAYOUT_HOOKS) \
-                             $(wildcard $(LAYOUT_PART)/abstract/fogbank_part*.lib)
+                             $(wildcard $(LAYOUT_PART)/abstract/fogbank_part*.lib) $(LAYOUT_TOOL_TOP_TCL)
 	mkdir -p $(LAYOUT_TOP)
 	cat $(filter %.sdc,$^) > $@
 	rm -f $(LAYOUT_TOP)/1_synth.odb

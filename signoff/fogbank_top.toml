@@ -134,7 +134,7 @@ model = ["tb/fogbank_fault_pkg.sv", "rtl/models/fakeram7_128x64.sv"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched by location after global placement"
+reason = "scan flops are swapped in and stitched by location after global placement, and each top chain is regrouped by clock leaf after the tree"
 
 # -----------------------------------------------------------------------------
 # Goals
@@ -146,3 +146,16 @@ reason = "scan flops are swapped in and stitched by location after global placem
 [[goal]]
 figure = "bench_b8_ratio"
 min    = 0.97
+
+# Layout may add cells up to 29,000 placed standard cells at the top, taps,
+# fill and macros aside, against 33,268 in release 1.1
+[[goal]]
+figure = "placed_cells"
+max    = 29000
+
+# The top's own logic, its clock tree, registers and gates, at most 13.0 mW
+# on the workload, against 13.8 mW in release 1.1
+[[goal]]
+figure = "logic_power_mw"
+value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max    = 13.0

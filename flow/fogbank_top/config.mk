@@ -43,7 +43,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PART_VIEWS)_fa
 
 include $(BUILD)/fogbank_top/floorplan/floorplan.mk
 
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL            = $(LEVEL_DIR)/pdn.tcl
 
@@ -63,9 +63,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # -----------------------------------------------------------------------------
 
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+                                $(LAYOUT_TOOL_TOP_CTS_ARGS)
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
 
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
@@ -73,6 +75,9 @@ export SETUP_SLACK_MARGIN = 0
 # -----------------------------------------------------------------------------
 # Routing and finishing
 # -----------------------------------------------------------------------------
+
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/global_route.tcl
 
 export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl

@@ -15,3 +15,5 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+source [file join [file dirname [info script]] control_trees.tcl]

@@ -154,8 +154,10 @@ Chains      Level          Ports                                        Flops
 
 A shift through the longest chain, a partition's, takes 829 cycles, or
 8.3 us. The lengths
-are those of the routed design as stitched after global placement, which the
-netlist scan shift run (``make netlist-sims``) measures through every chain.
+are those of the routed design, stitched after global placement. The order
+of the top's chains is set after the clock tree, by clock leaf, so patterns
+must be made from the routed netlist. The netlist scan shift run
+(``make netlist-sims``) measures the length of every chain.
 The TAP flops and the reset synchronisers are not on the chains. Clock gates
 pass the clock while ``scan_en`` is 1.
 

@@ -715,7 +715,10 @@ and follows the count to 0 during a core reset.
 
 Every flop is on a scan chain except the TAP's, which keep the asynchronous
 ``trst_n``, and the reset synchronisers. Chains use SDFH flops and are
-stitched by location after global placement. Test time follows the longest
+stitched by location after global placement. After the clock tree
+is built, each top chain is regrouped by the leaf of the tree that clocks
+its flops, with its flops and both ends kept, so that a scan input mostly
+follows a flop on the same leaf. Test time follows the longest
 chain, so no chain is longer than the partition's. There are four chains in
 each partition and seven in the top, 23 at the top's ports. The partition's
 3,314 scan flops give chains of 828 and 829, and the top's 5,584 give chains
@@ -899,17 +902,19 @@ Level             Planned cells             Signal     Supply    IR drop    Goal
 ================  ========================  =========  ========  =========  ============
 ``fogbank_part``  14,400 at synthesis,      M2 to M5   M5, M6    0.6%       none
                   16,500 placed
-``fogbank_top``   18,100 at synthesis,      M2 to M7   M7 to M9  1.8%       throughput
-                  30,400 placed, and 4                                      ratio >= 0.99,
+``fogbank_top``   19,600 at synthesis,      M2 to M7   M7 to M9  1.8%       throughput
+                  24,000 placed, and 4                                      ratio >= 0.99,
                   partitions                                                b = 8 ratio
                                                                             >= 0.97
 ================  ========================  =========  ========  =========  ============
 
 The planned sizes are those at ``LANES = 10``, the top of its allowed range
-(section 1). The design then holds about 96,000 placed cells in all (four
-partitions of 16,500 and a top of 30,400, of which about 12,300 were added
-in layout as tap cells and repair, hold and clock buffers), against the statement of work's
-estimate of 112,000. The estimate is not reached because a partition at its
+(section 1). The design then holds about 90,000 placed cells in all (four
+partitions of 16,500 and a top of 24,000), against the statement of work's
+estimate of 112,000. Layout adds about 2,100 cells to a partition and 4,600
+to the top as repair, hold, clock and control buffers, tap cells aside. The
+top's goals hold it to 29,000 placed cells and its own logic (clock tree,
+registers and gates) to 13.0 mW on the workload. The estimate is not reached because a partition at its
 largest allowed lane count synthesizes to 14,400 cells against the 24,000
 estimated, and the units of section 2 hold no other function that would add
 cells. Nothing was added to reach the estimate.

@@ -34,17 +34,18 @@ fogbank_top,bench_two_block_values_per_cycle,32.8908
 fogbank_top,bench_values_per_cycle,40
 fogbank_top,bench_window_end_ns,1604.51
 fogbank_top,bench_window_start_ns,337.122
-fogbank_top,cell_area_um2,4815.82
+fogbank_top,cell_area_um2,3885.42
 fogbank_top,core_area_um2,36292.3
 fogbank_top,die_area_um2,46126.5
 fogbank_top,excepted_endpoints,434
 fogbank_top,exceptions,15
-fogbank_top,hold_slack_ns,0.007246
+fogbank_top,hold_slack_ns,0.010812
+fogbank_top,logic_power_mw,11.4615
 fogbank_top,max_delays_ns,0.943
 fogbank_top,period_ns,0.943
-fogbank_top,power_mw,144.745
-fogbank_top,setup_slack_ns,0.056271
+fogbank_top,power_mw,142.392
+fogbank_top,setup_slack_ns,0.063569
 fogbank_top,synth_cells,19619
 fogbank_top,throughput_ratio,1
 fogbank_top,timed_endpoints,30618
-fogbank_top,wire_length_um,349686
+fogbank_top,wire_length_um,359216

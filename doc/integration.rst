@@ -32,9 +32,9 @@ within them. ``tck`` and ``clk`` need no phase relation, because every signal
 between them passes a synchroniser inside the block.
 
 The block's clock trees add an insertion delay from the ``clk`` pin to the
-mean port register of 358 ps at the slow corner, 256 ps at the typical and
-199 ps at the fast corner, and from the ``tck`` pin 116, 81 and 62 ps
-(sign-off run 014). The port budgets of section 9 count from these
+mean port register of 411 ps at the slow corner, 291 ps at the typical and
+224 ps at the fast corner, and from the ``tck`` pin 140, 98 and 74 ps
+(sign-off run 017). The port budgets of section 9 count from these
 arrivals, so the chip's tree must deliver ``clk`` to the pin that much earlier
 than to the registers that meet the block's ports, or the budgets shrink by
 the difference.
@@ -277,17 +277,17 @@ budget from the late arrival of that register for setup and from its early
 arrival for hold, on inputs and outputs alike. With the Liberty view, a
 budget is restated against the block's clock pin by those arrivals, which an
 input delay adds and an output delay takes off. Table 7 gives them for the
-top.
+top of release 1.2 (run 018).
 
 =========  ===================================  ===================================
 Corner     ``clk``, early and late (ps)         ``tck``, early and late (ps)
 =========  ===================================  ===================================
-slow       315.4, 371.1                         127.9, 149.0
-typical    222.4, 260.5                         88.2, 102.3
-fast       170.4, 198.5                         65.8, 76.1
+slow       385.1, 445.5                         131.1, 154.5
+typical    272.0, 313.7                         91.6, 107.5
+fast       208.3, 239.7                         69.7, 81.2
 =========  ===================================  ===================================
 
-Read this way, the hand-off files give port slacks within 1.3 ps of the
+Read this way, the hand-off files give port slacks within 1.6 ps of the
 committed files, whose register is picked at each corner alone. The router's
 timer reads a reference register on an output with its early arrival for
 setup and a reconvergence credit, which gave output slacks up to 46 ps below
@@ -309,8 +309,12 @@ because their bound ignores clock latency, which a view cannot hold.
 copies of the views.
 
 With the partition views derated as run 012 sets out, the view agrees with
-the netlist within 1.7 ps in every group of ports at every corner in the
-release run of release 1.1 (run 015). Under the earlier 10% derate on the partition views it read the
+the netlist within 4.6 ps in every group of ports at every corner in the
+release run of release 1.2 (run 018). The largest differences are on the
+hold of the page inputs, which the view reads 4.6 ps (typical) and 3.7 ps
+(fast) better than the netlist. In release 1.1, before layout kept 10 ps
+more hold on these inputs, every group agreed within 1.7 ps (run 015). The
+cause of the wider difference was not traced. Under the earlier 10% derate on the partition views it read the
 scan outputs 16 ps more optimistic than the netlist at setup (run 009),
 because a derate applied to the top's view reaches the partition's share of
 its arcs at the chip's 5% only.

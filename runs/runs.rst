@@ -71,6 +71,9 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 017   --         fogbank_top   route        +46.3     0         +0.8      0         --     K2: 23,159 cells
 017   1ea5ab8    fogbank_part  sign-off     +32.8     0         +8.8      0         0      16,475 cells, PASS, recorded
 017   1ea5ab8    fogbank_top   sign-off     +63.6     0         +10.8     0         0      24,003 cells, PASS, recorded
+018   90d947a    both          clean        +63.6     0         +10.8     0         0      make signoff, both PASS
+018   90d947a    fogbank_part  release      +32.8     0         +8.8      0         0      SIGNOFF PASS --release
+018   90d947a    fogbank_top   release      +63.6     0         +10.8     0         0      SIGNOFF PASS --release
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:

@@ -16,19 +16,22 @@ buffers (south) at the west end, then `u_part0` to `u_part3`, with 8 um
 channels between them. The upper metals are hidden.
 
 **Status: both levels signed off.** The sign-off command gives
-`SIGNOFF PASS` for `fogbank_part` and for `fogbank_top` on commit `1ea5ab8`
-(run 017, recorded), every own check passes and `signoff/pending` lists
-nothing. That layout is the candidate for release 1.2, which recovers area
-and power at the top: 24,003 placed cells against 33,268 in release 1.1
+`SIGNOFF PASS` for `fogbank_part` and for `fogbank_top`, also with
+`--release`, on release 1.2 (commit `90d947a`, run 018), every own check
+passes and `signoff/pending` lists nothing. Release 1.2 recovers area and
+power at the top: 24,003 placed cells against 33,268 in release 1.1
 (commit `46ab819`, run 015), and 11.5 mW of top logic power against 13.8 mW
 (section "Release 1.2").
 
 ## Targets and results
 
-Figures come from run 017 of commit `1ea5ab8`
-([runs/017_area_recovery.rst](runs/017_area_recovery.rst)): the sign-off
-command's whole run at each level, recorded in `runs/signoff.csv`, and the
-own checks, on the layouts that `make signoff` builds from that commit.
+Figures come from the release run 018 of commit `90d947a`
+([runs/018_release.rst](runs/018_release.rst)): `make signoff` from a fresh
+clone, with the sign-off command's whole run at each level and the own
+checks. Its layouts are byte-identical to those of run 017
+([runs/017_area_recovery.rst](runs/017_area_recovery.rst)), which recorded
+`runs/signoff.csv` from commit `1ea5ab8`. Later commits change only
+documents and run records.
 Figures that rest on the SRAMs' typical-only views are estimates. Every run
 is listed in [runs/](runs/runs.rst).
 
@@ -67,7 +70,7 @@ partition netlist equal to its RTL, holds the placed layouts to the
 floorplan and scan plan, runs the early sign-off checks on the placed
 partition and the placed top, proves the drain's surviving mutant equal
 from reset, and sees the floorplan, supply and proof checks fail on broken
-inputs. A clean clone of `46ab819`, the release, passed it in 19.5 minutes
+inputs. A clean clone of `90d947a`, release 1.2, passed it in 22.6 minutes
 on four threads.
 
 ```
@@ -110,9 +113,23 @@ class to its cause and changed the top's layout only:
 - the layout constraints keep 10 ps more hold on the input ports, where
   sign-off and flat timing read worse than repair.
 
-The table below gives the release 1.1 figures that changed, beside run 017's.
+Release 1.2 is commit `90d947a`. From a fresh clone of it (run 018,
+[runs/018_release.rst](runs/018_release.rst)), on eight threads, one step
+after another:
 
-| Figure | Release 1.1 (run 015) | Run 017 |
+| Step | Minutes | Verdict |
+|---|---|---|
+| `make signoff` | 53.7 | exit 0: partition and top `SIGNOFF PASS`, record check included, every own check passing |
+| `make handoff`, `handoff-checks` | 3.0 | exit 0: 22 views with a manifest; pins match the GDS at both levels, the top's view within 4.6 ps of the netlist |
+| `make handoff-sims` | 21.1 | exit 0: MBIST with a stuck bit in each macro type, TAP and workload, from X and from three random starts, at both levels |
+| `signoff run --release`, partition | 10.4 | `SIGNOFF PASS` (29 passed) |
+| `signoff run --release`, top | 22.5 | `SIGNOFF PASS` (30 passed) |
+
+Its layouts are byte-identical to those of run 017, and the same commit
+passed CI from a fresh clone in 22.6 minutes. The table below gives the
+release 1.1 figures that changed, beside release 1.2's.
+
+| Figure | Release 1.1 (run 015) | Release 1.2 (run 018) |
 |---|---|---|
 | Top placed cells | 33,268 | 24,003 |
 | Cells added in layout at the top | 13,786 | 4,610 |
@@ -125,8 +142,9 @@ The table below gives the release 1.1 figures that changed, beside run 017's.
 | Flat hold (FF) | +7.5 ps | +11.1 ps |
 | Top shift setup | +733.1 ps | +746.1 ps |
 
-The partition's layout and views are those of release 1.1. The release run
-of the release commit from a fresh clone is run 018.
+The partition's layout and views are those of release 1.1, and the top's
+views all change. The hand-off views are in `build/handoff` (Integration
+Notes, section 8).
 
 ## Release 1.1
 
@@ -205,7 +223,7 @@ utilization:
 - The report of cells added in layout (run 016), and the top's area and
   power recovery (run 017): 24,003 placed cells, 63.4% of the top region,
   22.7 ps of skew and 11.46 mW of top logic power, with the release targets
-  as goals and own-check bars.
+  as goals and own-check bars; release 1.2 from a fresh clone (run 018).
 
 ## Open
 
@@ -220,6 +238,10 @@ utilization:
   high-word buffer (proved equal from reset), the partition BIST engine
   clock enable (caught by the latency run, which may probe inside) and
   link 3's `predicate_due`, which only slows a link that reads alone.
+- The skew target of release 1.2 (25 ps at SS) is reported by
+  `make clock-report`, which holds no bar on it.
+- The top's hand-off view reads the page inputs' hold up to 4.6 ps better
+  than the netlist (release 1.1: within 1.7 ps); the cause was not traced.
 - With the crosstalk cures off, no step of the flow and no check looks at
   noise on the wires over the SRAMs and partitions; the sign-off timing
   does not count it either.

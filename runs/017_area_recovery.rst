@@ -220,7 +220,30 @@ their hold), INVx1 204 and the link registers' ``blk_data`` 265, mostly
 setup repair on the long wires to the partitions. Of the added cells 3,312
 stand in the top region and 1,298 in the channels.
 
-5 Not done
+5 Failed runs
+=============
+
+Three runs stopped before a result, and one check failed once.
+
+- The first run of B stopped in the clock-tree step (``FLW-0930``): the walk
+  of chain 22 met a ``CKINVDCx20`` that repair had put on the scan path as
+  one of a pair of inverters, and passed only buffers and ``INV`` cells. The
+  walk now passes ``CKINV`` cells too, and B was run again.
+- The first runs of H1 and H2 stopped after global placement
+  (``FLW-0941``): the ``scan_en`` planner then stopped on any input port
+  behind an odd count of inverters, and ``page_last`` has one in its logic.
+  Such a port is now left to repair with a note, since it is logic and no
+  control net.
+- Three trials of the tree builder's options (limits of 25 and 30 ps, and a
+  limit on useful skew alone) were run to the clock tree only. The first two
+  gave C's tree, the third B's.
+- The clock report (``make clock-report``) on J1 failed once at the slow
+  corner with one loaded driver without parasitics. Run again on the same
+  files, and in the debug copy that names the driver, it passed and named
+  none. The cause was not found, and the failure did not come back in the
+  own checks of runs 017 and 018.
+
+6 Not done
 ==========
 
 - The partition's layout was left as it was. The same changes there would

@@ -58,12 +58,16 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 015   46ab819    fogbank_top   release      +56.3     0         +7.2      0         0      SIGNOFF PASS --release
 016   46ab819    both          report       --        --        --        --        --     13,786 cells added at the top
 017   --         fogbank_top   route        +57.0     0         +8.5      0         --     A: 24,800 cells, noise cures off
+017   --         fogbank_top   clock tree   --        --        --        --        --     failed: chain walk, CKINV
+017   --         fogbank_top   clock tree   --        --        --        --        --     three tree options tried
 017   --         fogbank_top   route        +62.6     0         +10.2     0         --     B: 23,538 cells, leaf order
 017   --         fogbank_top   route        +40.1     0         +5.8      0         --     C: 23,790 cells, skew limit
 017   --         fogbank_top   route        +38.5     0         +9.6      0         --     G: 24,435 cells
+017   --         fogbank_top   placement    --        --        --        --        --     failed: scan_en plan, page_last
 017   --         fogbank_top   route        +87.8     0         -4.6      0         --     H1: 23,357 cells, ECO needed
 017   --         fogbank_top   route        +55.4     0         +0.2      0         --     H2: 23,027 cells
 017   --         fogbank_top   route        +57.7     0         +5.4      0         --     J1: 23,800 cells
+017   --         fogbank_top   own checks   --        --        --        --        --     clock report failed once
 017   --         fogbank_top   route        +85.8     0         +0.2      0         --     J2: 24,103 cells, no delay cells
 017   --         fogbank_top   route        +55.7     0         +3.6      0         --     J3: 23,726 cells
 017   --         fogbank_top   route        +66.9     0         +5.3      0         --     J4: 23,188 cells

@@ -240,6 +240,9 @@ utilization:
   link 3's `predicate_due`, which only slows a link that reads alone.
 - The skew target of release 1.2 (25 ps at SS) is reported by
   `make clock-report`, which holds no bar on it.
+- The clock report failed once on a trial layout with one loaded driver
+  without parasitics, and passed when run again on the same files; the
+  cause was not found (run 017).
 - The top's hand-off view reads the page inputs' hold up to 4.6 ps better
   than the netlist (release 1.1: within 1.7 ps); the cause was not traced.
 - With the crosstalk cures off, no step of the flow and no check looks at

@@ -9,8 +9,8 @@
 
 # The workload run on the netlists that the IR analysis reads, once to find
 # its sustained window and then counting activity from the window's start and
-# from its end, since the simulator counts to the end of the run. Registers
-# start unknown.
+# from its end, since the simulator counts to the end of the run, at the
+# grade's period. Registers start unknown.
 POWER_SIM          ?= $(abspath $(BUILD))/power_sim
 POWER_PART_NETLIST ?= $(BUILD)/fogbank_part/6_final.v
 POWER_TOP_NETLIST  ?= $(BUILD)/fogbank_top/6_final.v
@@ -18,7 +18,7 @@ POWER_TOP_NETLIST  ?= $(BUILD)/fogbank_top/6_final.v
 power_sim_run = timeout $(NETSIM_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --seed 1 \
   --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) rtl/fogbank_pkg.sv tb/fogbank_fault_pkg.sv \
   -f $(NETSIM_MODEL_LIST) $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) tb/fogbank_tb.sv --top fogbank_tb \
-  +test=workload +period_ns=0.943 $(1)
+  +test=workload +period_ns=$(FOGBANK_PERIOD_NS) $(1)
 
 power_sim_at = $$(awk '/^FIGURE window_$(1)_ns/ { printf "%d", $$3 * 1000 }' $(POWER_SIM)/workload.log)
 

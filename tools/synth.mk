@@ -6,8 +6,11 @@
 BUILD   ?= build
 THREADS ?= 4
 
-# An empty LANES keeps the RTL's default. A trial at another width belongs in
-# a BUILD folder of its own, since the netlist rule does not see the change.
+# The grade (flow/grade.mk) sets SYNTH_VTS and the period that the
+# constraints read; a constraint line that cannot run, such as one that
+# misses the period, fails the rule. An empty LANES keeps the RTL's default.
+# A trial at another width belongs in a BUILD folder of its own, since the
+# netlist rule does not see the change.
 LANES        ?=
 SYNTH_VTS    ?= RVT LVT
 SYNTH_EFFORT ?= medium
@@ -37,6 +40,7 @@ $(PART_SYNTH)/fogbank_part.v: tools/synth.tcl flow/constraints/fogbank_part_func
 	gatesyn tools/synth.tcl top=fogbank_part out=$(@D) sdc=flow/constraints/fogbank_part_func.sdc \
 	    $(SYNTH_WORDS) $(PART_SOURCES) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|FLOW-042\|Warning" $(@D)/synth.log || true
+	@if grep -h "SDC-002.*can.t read" $(@D)/synth.log; then rm -f $@; exit 1; fi
 	@cat $(@D)/summary.txt
 
 # The partitions stay black boxes, as they are hardened on their own
@@ -45,6 +49,7 @@ $(TOP_SYNTH)/fogbank_top.v: tools/synth.tcl flow/constraints/fogbank_top_func.sd
 	gatesyn tools/synth.tcl top=fogbank_top out=$(@D) sdc=flow/constraints/fogbank_top_func.sdc \
 	    blackbox=fogbank_part $(SYNTH_WORDS) $(TOP_SOURCES) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-040\|FLOW-042\|Warning" $(@D)/synth.log || true
+	@if grep -h "SDC-002.*can.t read" $(@D)/synth.log; then rm -f $@; exit 1; fi
 	@cat $(@D)/summary.txt
 
 # -----------------------------------------------------------------------------

@@ -65,6 +65,11 @@ if {$setting(blackbox) ne ""} {
 }
 read_rtl -top $top {*}$options $sources
 
+# The constraints take the grade's period from the environment, and a line
+# that cannot run is only a warning here, so its absence stops the run
+if {![info exists ::env(FOGBANK_PERIOD_PS)]} {
+    error "synth.tcl needs FOGBANK_PERIOD_PS, the grade's period in ps, from the project's make"
+}
 read_sdc -read_dir /opt/signoff $setting(sdc)
 
 # The port budgets count from the mean clock arrival at the registers, so the

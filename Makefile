@@ -3,7 +3,17 @@
 # Build, check and sign-off targets for fogbank-dfe
 # =============================================================================
 
-BUILD   ?= build
+# The grade: 1060 (1.06 GHz, the released grade) or 1200 (1.2 GHz). Each has
+# its own build folder and sign-off configurations, so that neither
+# overwrites the other.
+GRADE ?= 1060
+include flow/grade.mk
+
+# A BUILD given on the command line serves trials; otherwise the grade's
+# folder, also where an outer make exported another grade's
+ifneq ($(origin BUILD),command line)
+BUILD := $(GRADE_BUILD)
+endif
 THREADS ?= 4
 
 export BUILD THREADS
@@ -36,20 +46,36 @@ lock:
 # The goals need a layout, since the outline is one of them, so they run in
 # the whole sign-off run only.
 function-top:
-	signoff run signoff/fogbank_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
+	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_top
 
 function-part:
-	signoff run signoff/fogbank_part.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/function_part
+	signoff run $(PART_CONFIG) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/function_part
 
 # -----------------------------------------------------------------------------
 # Constraints before routing
 # -----------------------------------------------------------------------------
 
 early-part: place-part
-	signoff run signoff/fogbank_part.toml --early $(PART_PLACED_DEF) --out $(SIGNOFF_OUT)/early_part
+	signoff run $(PART_CONFIG) --early $(PART_PLACED_DEF) --out $(SIGNOFF_OUT)/early_part
 
 early-top: place-top
-	signoff run signoff/fogbank_top.toml --early $(TOP_PLACED_DEF) --out $(SIGNOFF_OUT)/early_top
+	signoff run $(TOP_CONFIG) --early $(TOP_PLACED_DEF) --out $(SIGNOFF_OUT)/early_top
+
+# The 1.2 GHz grade in CI: both levels' constraints on their synthesized
+# netlists, where the partition's ports stand for its views
+.PHONY: early-synth early-1200
+early-synth: synth-part synth-top
+	signoff run $(PART_CONFIG) --early $(BUILD)/fogbank_part/synth/fogbank_part.v --out $(SIGNOFF_OUT)/early_synth_part
+	signoff run $(TOP_CONFIG) --early $(BUILD)/fogbank_top/synth/fogbank_top.v --out $(SIGNOFF_OUT)/early_synth_top
+
+early-1200: grade-designs
+	$(MAKE) --no-print-directory early-synth GRADE=1200
+
+# The 1.2 GHz grade's design descriptions match the released grade's but for
+# the period
+.PHONY: grade-designs
+grade-designs:
+	$(PYTHON) flow/grade_designs.py --check
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs
@@ -65,7 +91,7 @@ checks-fail-on-bad-input: place-part
 	! $(MAKE) --no-print-directory check-part PART_PLACED_DEF=$(BAD)/truncated.def > $(BAD)/truncated.log 2>&1
 	echo "floorplan_fogbank_part_macros  deliberate row under which nothing fails" > $(BAD)/pending
 	! $(PYTHON) flow/check_floorplan.py --def $(PART_PLACED_DEF) --plan $(LAYOUT_PART)/floorplan/plan.json \
-	    --config flow/fogbank_part/config.mk --limits signoff/fogbank_part.limits.toml \
+	    --config flow/fogbank_part/config.mk --limits $(PART_LIMITS) \
 	    --lef $(LAYOUT_PART_LEFS) --pending $(BAD)/pending > $(BAD)/pending.log 2>&1
 	sed -e 's/- VDD ( PIN VDD ) ( \* VDD )/- VDD ( PIN VDD )/' $(PART_PLACED_DEF) > $(BAD)/unpowered.def
 	env LEFS='$(LAYOUT_PART_LEFS)' DEF=$(PART_PLACED_DEF) openroad -no_init -exit flow/check_supply_def.tcl > $(BAD)/supply_good.log 2>&1
@@ -90,10 +116,10 @@ signoff: lock
 	exit $$status
 
 signoff-part: final-part abstract-part
-	signoff run signoff/fogbank_part.toml
+	signoff run $(PART_CONFIG)
 
 signoff-top: final-top
-	signoff run signoff/fogbank_top.toml
+	signoff run $(TOP_CONFIG)
 
 # The project's own checks on the final layouts and netlists, each of which
 # also fails once on a broken input
@@ -114,4 +140,4 @@ own-checks: final-top
 
 ci: lock function-top function-part place-part check-part equiv-placed-part early-part \
     early-top place-top check-top checks-fail-on-bad-input drain-mutant-proof \
-    drain-mutant-proof-fails-on-bad-input
+    drain-mutant-proof-fails-on-bad-input early-1200

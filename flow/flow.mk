@@ -252,7 +252,7 @@ abstract-part: $(PART_VIEW_GOAL)
 check-part:
 	$(PYTHON) $(LAYOUT_SCRIPTS)/check_floorplan.py --def $(PART_PLACED_DEF) \
 	  --plan $(LAYOUT_PART)/floorplan/plan.json --config $(LAYOUT_SCRIPTS)/fogbank_part/config.mk \
-	  --limits $(LAYOUT_SCRIPTS)/../signoff/fogbank_part.limits.toml --lef $(LAYOUT_PART_LEFS) \
+	  --limits $(abspath $(PART_LIMITS)) --lef $(LAYOUT_PART_LEFS) \
 	  --pending $(LAYOUT_SCRIPTS)/../signoff/pending
 
 # -----------------------------------------------------------------------------
@@ -306,7 +306,7 @@ final-top: eco-top
 check-top:
 	$(PYTHON) $(LAYOUT_SCRIPTS)/check_floorplan.py --def $(TOP_PLACED_DEF) \
 	  --plan $(LAYOUT_TOP)/floorplan/plan.json --config $(LAYOUT_SCRIPTS)/fogbank_top/config.mk \
-	  --limits $(LAYOUT_SCRIPTS)/../signoff/fogbank_top.limits.toml --lef $(LAYOUT_TOP_LEFS) \
+	  --limits $(abspath $(TOP_LIMITS)) --lef $(LAYOUT_TOP_LEFS) \
 	  --pending $(LAYOUT_SCRIPTS)/../signoff/pending
 
 # -----------------------------------------------------------------------------

@@ -15,13 +15,17 @@ gds   = "build/fogbank_part/final/fogbank_part.gds"
 # Modes
 # -----------------------------------------------------------------------------
 
+# The constraints read the grade's functional period, 943 ps at 1.06 GHz
+
 [[mode]]
 name = "func"
 sdc  = ["flow/constraints/fogbank_part_func.sdc"]
+vars = { FOGBANK_PERIOD_PS = "943" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/constraints/fogbank_part_shift.sdc"]
+vars = { FOGBANK_PERIOD_PS = "943" }
 
 # -----------------------------------------------------------------------------
 # Port budgets

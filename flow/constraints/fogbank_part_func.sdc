@@ -7,7 +7,9 @@
 # Clock
 # -----------------------------------------------------------------------------
 
-set period 943
+# The grade sets the functional period in ps: 943 for 1.06 GHz, 833 for
+# 1.2 GHz. The build and each grade's sign-off configuration give it.
+set period $::env(FOGBANK_PERIOD_PS)
 
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]

@@ -89,5 +89,5 @@ set_output_delay {*}$outside -min 0            [get_ports scan_out[*]]
 # is dropped. Test mode blocks it here, so the bound matters in functional
 # mode alone.
 set_input_delay -clock clk 0 [get_ports rst_n]
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $::env(FOGBANK_PERIOD_PS) -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -7,7 +7,9 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-set period     943
+# The grade sets the functional period in ps: 943 for 1.06 GHz, 833 for
+# 1.2 GHz. The build and each grade's sign-off configuration give it.
+set period     $::env(FOGBANK_PERIOD_PS)
 set tap_period 40000
 
 create_clock -name clk -period $period     [get_ports clk]

@@ -105,7 +105,9 @@ set_output_delay {*}$tap_outside -min 0           [get_ports {tdo tdo_en}]
 # Asynchronous resets
 # -----------------------------------------------------------------------------
 
-set core_period 943
+# The grade sets the functional period in ps: 943 for 1.06 GHz, 833 for
+# 1.2 GHz. The build and each grade's sign-off configuration give it.
+set core_period $::env(FOGBANK_PERIOD_PS)
 
 # rst_n only clears the core reset synchroniser, which times its own release,
 # and trst_n only clears TAP registers, whose release the test equipment times

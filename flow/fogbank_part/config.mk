@@ -22,7 +22,11 @@ export SDC_FILE            = $(FLOW_DIR)/constraints/fogbank_part_func.sdc
 # -----------------------------------------------------------------------------
 
 export CORNER          = WC
-export ASAP7_USE_VT    = RVT LVT
+# The grade's threshold flavours, from the project's make
+ifeq ($(strip $(FOGBANK_LAYOUT_VTS)),)
+$(error FOGBANK_LAYOUT_VTS is not set: run the layout through the project's make)
+endif
+export ASAP7_USE_VT    = $(FOGBANK_LAYOUT_VTS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \

@@ -88,7 +88,8 @@ $(LAYOUT_PART)/1_2_yosys.v: $(LAYOUT_PART_NETLIST)
 
 # A change to the level's settings or to any hook restarts the level too
 LAYOUT_HOOKS = $(addprefix $(LAYOUT_SCRIPTS)/,floorplan.py bumps.py tapcell.tcl scan_swap.tcl scan_stitch.tcl \
-                 place_repair.tcl place_report.tcl check_supply.tcl cts_wires.tcl cts_repair.tcl final_layers.tcl)
+                 place_repair.tcl place_report.tcl check_supply.tcl cts_wires.tcl cts_repair.tcl final_layers.tcl \
+                 scan_reorder.tcl control_trees.tcl grt_repair.tcl)
 
 $(LAYOUT_PART)/1_2_yosys.sdc: $(LAYOUT_SCRIPTS)/constraints/fogbank_part_func.sdc $(LAYOUT_SCRIPTS)/constraints/fogbank_part_layout.sdc \
                               $(wildcard $(LAYOUT_SCRIPTS)/fogbank_part/*) $(LAYOUT_HOOKS)
@@ -103,7 +104,8 @@ $(LAYOUT_TOP)/1_2_yosys.v: $(LAYOUT_TOP_NETLIST)
 
 $(LAYOUT_TOP)/1_2_yosys.sdc: $(LAYOUT_SCRIPTS)/constraints/fogbank_top_func.sdc $(LAYOUT_SCRIPTS)/constraints/fogbank_top_layout.sdc \
                              $(wildcard $(LAYOUT_SCRIPTS)/fogbank_top/*) $(LAYOUT_HOOKS) \
-                             $(wildcard $(LAYOUT_PART)/abstract/fogbank_part*.lib) $(LAYOUT_TOOL_TOP_TCL)
+                             $(wildcard $(LAYOUT_PART)/abstract/fogbank_part*.lib) \
+                             $(wildcard $(LAYOUT_PART)/abstract/fogbank_part_*_insertion.txt) $(LAYOUT_TOOL_TOP_TCL)
 	mkdir -p $(LAYOUT_TOP)
 	cat $(filter %.sdc,$^) > $@
 	rm -f $(LAYOUT_TOP)/1_synth.odb
@@ -228,7 +230,9 @@ final-part: eco-part
 # The views come from the routed partition, or from the placed one where the
 # top is only placed (CI). Own abstract: M6 keeps only the straps, so top wires
 # cross between them. Each view is remade only for a new source stage, since
-# the top redoes every stage when they change.
+# the top redoes every stage when they change. Beside each view of the routed
+# partition stands its registers' mean clock insertion, which the 1.2 GHz
+# top balances against.
 PART_VIEW_STAGE ?= 6_final
 PART_VIEW_DIR    = $(LAYOUT_PART)/abstract
 PART_VIEW_GOAL   = $(if $(filter 6_final,$(PART_VIEW_STAGE)),final-part,place-part)
@@ -241,7 +245,8 @@ abstract-part: $(PART_VIEW_GOAL)
 	    --tech-lef $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef --out $(PART_VIEW_DIR)/fogbank_part.lef; \
 	fi
 	for corner in slow typical fast; do \
-	  if [ ! $(PART_VIEW_DIR)/fogbank_part_$$corner.lib -nt $(LAYOUT_PART)/$(PART_VIEW_STAGE).odb ]; then \
+	  if [ ! $(PART_VIEW_DIR)/fogbank_part_$$corner.lib -nt $(LAYOUT_PART)/$(PART_VIEW_STAGE).odb ] || \
+	     [ $(PART_VIEW_STAGE) = 6_final -a ! -f $(PART_VIEW_DIR)/fogbank_part_$${corner}_insertion.txt ]; then \
 	    $(call level_make,fogbank_part) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/timing_model.tcl \
 	      STAGE=$(PART_VIEW_STAGE) VIEW_CORNER=$$corner ABSTRACT_DIR=$(PART_VIEW_DIR) \
 	      RUN_LOG_NAME_STEM=timing_model_$$corner || exit 1; \
@@ -323,6 +328,18 @@ paths-top:
 	$(call level_make,fogbank_top) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/named_paths.tcl STAGE=3_5_place_dp \
 	  RUN_LOG_NAME_STEM=named_paths
 	cat $(LAYOUT_TOP)/reports/named_paths.rpt
+
+# Setup ends by class of path at one stage, for the run records
+CLASS_STAGE ?= 4_1_cts
+
+.PHONY: path-classes-part path-classes-top
+path-classes-part:
+	$(call level_make,fogbank_part) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/path_classes.tcl STAGE=$(CLASS_STAGE) \
+	  CLASS_REPORT=$(LAYOUT_PART)/reports/path_classes_$(CLASS_STAGE).rpt RUN_LOG_NAME_STEM=path_classes_$(CLASS_STAGE)
+
+path-classes-top:
+	$(call level_make,fogbank_top) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/path_classes.tcl STAGE=$(CLASS_STAGE) \
+	  CLASS_REPORT=$(LAYOUT_TOP)/reports/path_classes_$(CLASS_STAGE).rpt RUN_LOG_NAME_STEM=path_classes_$(CLASS_STAGE)
 
 # -----------------------------------------------------------------------------
 # Pictures

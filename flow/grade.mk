@@ -31,9 +31,14 @@ GRADE_SUFFIX_1060 =
 GRADE_SUFFIX_1200 = _1200
 
 # Threshold flavours that synthesis and layout may use. The first gives the
-# flops, clock buffers, ties, taps and fill.
-GRADE_VTS_1060 = RVT LVT
-GRADE_VTS_1200 = RVT LVT SLVT
+# flops, clock buffers, ties, taps and fill. At 1.2 GHz, SLVT is left to the
+# layout's repair, which swaps it in on failing paths alone. Synthesis with
+# SLVT spread it over 11% of the partition's cells and routed with half the
+# setup slack.
+GRADE_SYNTH_VTS_1060  = RVT LVT
+GRADE_SYNTH_VTS_1200  = RVT LVT
+GRADE_LAYOUT_VTS_1060 = RVT LVT
+GRADE_LAYOUT_VTS_1200 = RVT LVT SLVT
 
 GRADE_BUILD   = $(GRADE_BUILD_$(GRADE))
 GRADE_SUFFIX  = $(GRADE_SUFFIX_$(GRADE))
@@ -50,9 +55,9 @@ TOP_LIMITS    = signoff/$(TOP_NAME).limits.toml
 # Where the sign-off command writes each configuration's whole run
 SIGNOFF_REPORTS = build/signoff
 
-SYNTH_VTS ?= $(GRADE_VTS_$(GRADE))
+SYNTH_VTS ?= $(GRADE_SYNTH_VTS_$(GRADE))
 
 export FOGBANK_GRADE      = $(GRADE)
 export FOGBANK_PERIOD_PS  = $(GRADE_PERIOD_PS_$(GRADE))
 export FOGBANK_PERIOD_NS  = $(GRADE_PERIOD_NS_$(GRADE))
-export FOGBANK_LAYOUT_VTS = $(GRADE_VTS_$(GRADE))
+export FOGBANK_LAYOUT_VTS = $(GRADE_LAYOUT_VTS_$(GRADE))

@@ -49,3 +49,31 @@ if { $::clock_tree_built } {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(ABSTRACT_DIR)/${design}_$corner.lib
+
+# -----------------------------------------------------------------------------
+# Mean register insertion
+# -----------------------------------------------------------------------------
+
+# The view gives the top's tree builder only the earliest and the latest
+# register, and the builder balances the latest against the top's flops. The
+# mean late arrival at the flops is written beside the view, so that the top
+# can bring the partition's registers to its own mean.
+if { $::clock_tree_built } {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if { [string match ICG* $master] || [string match fakeram* $master] } {
+      continue
+    }
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+    incr count
+  }
+  if { $count == 0 } {
+    error "no register clock pin found for the mean insertion"
+  }
+  set figure [open $::env(ABSTRACT_DIR)/${design}_${corner}_insertion.txt w]
+  puts $figure [format "mean_register_insertion_ps %.2f" [expr { $sum / $count }]]
+  puts $figure "registers $count"
+  close $figure
+}

@@ -73,6 +73,22 @@ export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 
 # -----------------------------------------------------------------------------
+# 1.2 GHz grade
+# -----------------------------------------------------------------------------
+
+# The release 1.1 partition added 1,090 hold buffers and 161 scan_en buffers
+# at 0.833 ns. As at the top, scan_en gets a planned tree, the chains are
+# regrouped by clock leaf after the tree, and hold repair alone may use the
+# kit's delay cells, on the global routes too. The router's crosstalk cures
+# stay on here, since they added no buffers in the partition.
+ifeq ($(FOGBANK_GRADE),1200)
+export POST_GLOBAL_PLACE_TCL   = $(LEVEL_DIR)/global_place.tcl
+export POST_CTS_TCL            = $(LEVEL_DIR)/cts.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
+endif
+
+# -----------------------------------------------------------------------------
 # Routing and finishing
 # -----------------------------------------------------------------------------
 

@@ -73,6 +73,21 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
 
+# At 1.2 GHz the tree is padded at the root to release 1.2's insertion at
+# the ports, and the partitions' clock pins are delayed until their
+# registers meet the top's flops on the mean (clock_targets.tcl). The target
+# is release 1.2's mean late arrival at the port registers on placement
+# estimates after the tree. The builder's leaves held 43 flops on the mean in
+# release 1.2, but at 0.833 ns it took 131 to 288 leaves from one run to the
+# next, and twice built a tree later than that target, which no padding can
+# bring back. With leaf clusters held to 44 sinks it built one 65 ps below.
+ifeq ($(FOGBANK_GRADE),1200)
+export CTS_ARGS += -sink_clustering_size 44
+export PARTITION_INSERTION_FILE  = $(BUILD)/fogbank_part/abstract/fogbank_part_slow_insertion.txt
+export CLOCK_TARGETS_TCL         = $(LEVEL_DIR)/clock_targets.tcl
+export CLOCK_INSERTION_TARGET_PS = 474.1
+endif
+
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
@@ -81,7 +96,7 @@ export SETUP_SLACK_MARGIN = 0
 # -----------------------------------------------------------------------------
 
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(LEVEL_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_repair.tcl
 
 export SKIP_REPORT_METRICS  = 1
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_layers.tcl

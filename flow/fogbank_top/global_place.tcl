@@ -16,4 +16,4 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-source [file join [file dirname [info script]] control_trees.tcl]
+source [file join [file dirname [info script]] .. control_trees.tcl]

@@ -1,11 +1,11 @@
 # =============================================================================
-# global_route.tcl
-# Top repair on the global routes
+# grt_repair.tcl
+# Repair on the global routes
 # =============================================================================
 
-# The flow's own repair at this step is turned off for the top, so that the
-# kit's delay cells can serve hold repair alone, as after the clock tree.
-# Otherwise these are the flow's steps.
+# The flow's own repair at this step is turned off where this hook serves, so
+# that the kit's delay cells can serve hold repair alone, as after the clock
+# tree. Otherwise these are the flow's steps.
 
 # Electrical repair
 estimate_parasitics -global_routing

@@ -1,6 +1,6 @@
 # =============================================================================
 # control_trees.tcl
-# Planned buffer trees for the top's wide control inputs
+# Planned buffer trees for wide control inputs
 # =============================================================================
 
 # Repair buffers a wide net for slew alone, with small buffers close to the
@@ -144,7 +144,7 @@ proc plan_region {name trunk_net loads} {
 
 # Regions by their west edge: loads west of the first partition belong to
 # the top region, others to the partition at or west of them, whose channel
-# they stand in
+# they stand in. A partition's own layout has the one region, top.
 set ::regions {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "fogbank_part" } {

@@ -12,14 +12,17 @@ import sys
 from collections import Counter, defaultdict
 
 from check_floorplan import NON_CELLS, PASS_THROUGH, Failure, read_lef, read_text, utilization
-from layout_metrics import pending_rows
+from layout_metrics import GRADES, grade_key, key_grade, pending_rows
 
-# Release targets for the layouts after release 1.1
-TOP_CELLS_MAX = 29000
-TOP_UTILIZATION_MAX = 0.70
-TOP_LOGIC_POWER_MAX_MW = 13.0
-TOP_POWER_MAX_MW = 144.7
-PART_CELLS_MAX = 16475
+# Targets of each grade. The released grade keeps release 1.2's. The 1.2 GHz
+# grade has power budgets of its own, and its placed cells are reported
+# beside the released grade's, without a bar (None).
+TARGETS = {
+    "1060": {"top_cells": 29000, "top_utilization": 0.70, "top_logic_mw": 13.0, "total_mw": 144.7,
+             "part_cells": 16475},
+    "1200": {"top_cells": None, "top_utilization": 0.70, "top_logic_mw": 15.0, "total_mw": 170.0,
+             "part_cells": None},
+}
 
 PARTITION = "fogbank_part"
 POWER_FIGURES = [("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
@@ -660,6 +663,7 @@ def main():
     parser.add_argument("--top-report", required=True, help="sign-off report.json")
     parser.add_argument("--lef", required=True, nargs="+", help="cell, SRAM and partition LEF")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--grade", required=True, choices=GRADES)
     parser.add_argument("--out", required=True, help="folder for REPORT.txt and added_cells.json")
     args = parser.parse_args()
 
@@ -671,7 +675,7 @@ def main():
 
     levels = [(PARTITION, args.part_def, args.part_netlist, args.part_plan, args.part_report),
               ("fogbank_top", args.top_def, args.top_netlist, args.top_plan, args.top_report)]
-    lines = ["Cells added in layout after synthesis", ""]
+    lines = [f"Cells added in layout after synthesis, grade {args.grade}", ""]
     figures = {}
     checks = []
     try:
@@ -713,30 +717,37 @@ def main():
     lines += table(("check", "figure", "expected", "status"), rows) + [""]
 
     # Targets
+    targets = TARGETS[args.grade]
     top, part = figures["fogbank_top"], figures[PARTITION]
     cell_area, free_area = top["utilization"]["cell_area_um2"], top["utilization"]["free_area_um2"]
     share = cell_area / free_area if free_area > 0 else float("inf")
     logic, total = top["power_mw"]["logic"], top["power_mw"]["total"]
 
+    def cells_row(level, count, limit):
+        if limit is None:
+            return ("placed cells", level, number(count), "(reported)", None)
+        return ("placed cells", level, number(count), f"<= {number(limit)}", count <= limit)
+
     rows = [
-        ("placed cells", "fogbank_top", number(top["placed_cells"]), f"<= {number(TOP_CELLS_MAX)}",
-         top["placed_cells"] <= TOP_CELLS_MAX),
+        cells_row("fogbank_top", top["placed_cells"], targets["top_cells"]),
         ("utilization", "top region", f"{share:.1%} ({cell_area:.0f} of {free_area:.0f} um2)",
-         f"<= {TOP_UTILIZATION_MAX:.0%}", share <= TOP_UTILIZATION_MAX),
-        ("logic power", "fogbank_top", f"{logic:.3f} mW", f"<= {TOP_LOGIC_POWER_MAX_MW:.1f} mW",
-         logic <= TOP_LOGIC_POWER_MAX_MW),
-        ("total power", "fogbank_top", f"{total:.3f} mW", f"<= {TOP_POWER_MAX_MW:.1f} mW",
-         total <= TOP_POWER_MAX_MW),
-        ("placed cells", PARTITION, number(part["placed_cells"]), f"<= {number(PART_CELLS_MAX)}",
-         part["placed_cells"] <= PART_CELLS_MAX),
+         f"<= {targets['top_utilization']:.0%}", share <= targets["top_utilization"]),
+        ("logic power", "fogbank_top", f"{logic:.3f} mW", f"<= {targets['top_logic_mw']:.1f} mW",
+         logic <= targets["top_logic_mw"]),
+        ("total power", "fogbank_top", f"{total:.3f} mW", f"<= {targets['total_mw']:.1f} mW",
+         total <= targets["total_mw"]),
+        cells_row(PARTITION, part["placed_cells"], targets["part_cells"]),
     ]
     lines += ["Targets", "=======", ""]
     lines.append(f"{'metric':<12} {'level':<14} {'figure':<34} {'target':<16} status")
     missed = set()
     results = []
     for metric, level, figure, target, met in rows:
-        key = "added_cells_" + re.sub(r"[^a-z0-9]+", "_", f"{metric} {level}".lower()).strip("_")
-        if met:
+        key = grade_key("added_cells_" + re.sub(r"[^a-z0-9]+", "_", f"{metric} {level}".lower()).strip("_"),
+                        args.grade)
+        if met is None:
+            status = "report"
+        elif met:
             status = "pass"
         elif key in pending:
             status = "pend"
@@ -745,14 +756,14 @@ def main():
             status = "FAIL"
             failed = True
         lines.append(f"{metric:<12} {level:<14} {figure:<34} {target:<16} {status}")
-        if not met:
+        if met is False:
             lines.append(f"{'':<12} {'':<14} missed, pending key {key}")
         if status == "pend":
             lines.append(f"{'':<12} {'':<14} pending row: {pending[key]}")
         results.append({"metric": metric, "level": level, "figure": figure, "target": target, "status": status,
                         "key": key})
     for key in sorted(pending):
-        if key.startswith("added_cells_") and key not in missed:
+        if key.startswith("added_cells_") and key_grade(key) == args.grade and key not in missed:
             lines.append(f"FAIL  nothing fails under the pending row {key}")
             failed = True
 
@@ -762,7 +773,8 @@ def main():
     with open(report_path, "w") as handle:
         handle.write(text)
     with open(json_path, "w") as handle:
-        json.dump({"levels": figures, "checks": [{"check": c, "figure": f, "expected": e} for c, f, e in checks],
+        json.dump({"grade": args.grade, "levels": figures,
+                   "checks": [{"check": c, "figure": f, "expected": e} for c, f, e in checks],
                    "targets": results, "failed": failed}, handle, indent=1)
     return 1 if failed else 0
 

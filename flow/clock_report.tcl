@@ -239,6 +239,7 @@ proc port_line {name pins flops} {
     say [format "%-34s %6s  farthest from flop mean %6.1f" "" "" \
            [expr { max([dict get $ports high] - $mean, $mean - [dict get $ports low]) }]]
   }
+  return $ports
 }
 
 # Partition alone
@@ -259,6 +260,7 @@ if { $level eq "fogbank_part" } {
 } else {
 
   # Top flops by clock
+  set port_figures [dict create]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set top [latency [named [flop_clock_pins $name] u_part* 1]]
@@ -266,7 +268,8 @@ if { $level eq "fogbank_part" } {
       fail "$name reaches no top flop"
     }
     latency_line "$name top flops" $top
-    port_line "$name top port registers" [named [port_register_pins $name] u_part* 1] $top
+    set ports [port_line "$name top port registers" [named [port_register_pins $name] u_part* 1] $top]
+    dict set port_figures $name $ports
   }
   latency_line "clk top SRAM clock pins" [latency [macro_clock_pins]]
 
@@ -295,6 +298,67 @@ if { $level eq "fogbank_part" } {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Drop-in arrival
+# -----------------------------------------------------------------------------
+
+# Chip integration balances its tree to the mean port-register arrival of
+# clk that release 1.2 gives for each corner. A layout that moves it shifts
+# the chip's hold at the page inputs and the host's output budget.
+set failed 0
+if { $level eq "fogbank_top" } {
+  foreach setting {CLOCK_PORT_REFERENCE CLOCK_PORT_TOLERANCE CLOCK_GRADE} {
+    if { ![info exists ::env($setting)] || ![string is double -strict $::env($setting)] } {
+      fail "$setting is not given as a number"
+    }
+  }
+  set reference $::env(CLOCK_PORT_REFERENCE)
+  set tolerance $::env(CLOCK_PORT_TOLERANCE)
+  if { ![dict exists $port_figures clk] || [dict size [dict get $port_figures clk]] == 0 } {
+    fail "clk reaches no top port register"
+  }
+  set mean [dict get $port_figures clk mean]
+  set offset [expr { $mean - $reference }]
+  say [format "%-34s %6s  mean %7.1f  reference %7.1f  offset %+6.1f  tolerance %4.1f" \
+         "clk top port registers, drop-in" "" $mean $reference $offset $tolerance]
+
+  # The released grade's key carries no grade, since both grades share the
+  # pending list
+  set key clock_port_mean_clk_$corner
+  if { $::env(CLOCK_GRADE) ne "1060" } {
+    append key _$::env(CLOCK_GRADE)
+  }
+  set rows [dict create]
+  set handle [open [input_file CLOCK_PENDING]]
+  foreach line [split [read $handle] "\n"] {
+    set row_key [lindex [split [string trim $line]] 0]
+    if { $row_key ne "" && ![string match "#*" $row_key] && [string first ":" $row_key] < 0 } {
+      dict set rows $row_key [string trim $line]
+    }
+  }
+  close $handle
+
+  # Estimates are no sign-off figures, so they are reported alone
+  set text [format "mean %.1f ps, %+.1f ps from release 1.2's %.1f ps, tolerance %.1f ps" \
+              $mean $offset $reference $tolerance]
+  if { $estimate } {
+    say "report  $key: $text"
+  } elseif { abs($offset) <= $tolerance } {
+    if { [dict exists $rows $key] } {
+      say "FAIL  nothing fails under the pending row $key"
+      set failed 1
+    } else {
+      say "pass  $key: $text"
+    }
+  } elseif { [dict exists $rows $key] } {
+    say "pend  $key: $text"
+    say "      pending row: [dict get $rows $key]"
+  } else {
+    say "FAIL  $key: $text"
+    set failed 1
+  }
+}
+
 # Tool reports
 set details [open [file rootname $::env(CLOCK_REPORT)]_details.rpt w]
 with_output_to_variable text { report_clock_skew -digits 1 }
@@ -303,3 +367,4 @@ with_output_to_variable text { report_clock_latency -digits 1 }
 puts $details $text
 close $details
 close $report
+exit $failed

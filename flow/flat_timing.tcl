@@ -268,10 +268,23 @@ close $handle
 
 # A pending row under which nothing fails is stale, and fails too. Estimates
 # are no sign-off figures, so they leave stale rows alone.
+# Both grades share the pending list, and the 1.2 GHz grade's keys end in
+# _1200, so that neither grade's rows stand for the other's misses
+set suffix ""
+if { [info exists ::env(FLAT_GRADE)] && $::env(FLAT_GRADE) ne "1060" } {
+  set suffix _$::env(FLAT_GRADE)
+}
+proc own_grade_key {key} {
+  if { $::suffix eq "" } {
+    return [expr { ![regexp {_[0-9]{4}$} $key] }]
+  }
+  return [string match *$::suffix $key]
+}
+
 set failed 0
 set missed {}
 foreach {kind text} $misses {
-  set key ${prefix}_$kind
+  set key ${prefix}_$kind$suffix
   lappend missed $key
   if { [dict exists $rows $key] } {
     say "pend  $key: $text"
@@ -282,7 +295,7 @@ foreach {kind text} $misses {
   }
 }
 foreach key [dict keys $rows ${prefix}_*] {
-  if { $key ni $missed && !$estimate } {
+  if { [own_grade_key $key] && $key ni $missed && !$estimate } {
     say "FAIL  nothing fails under the pending row $key"
     set failed 1
   }

@@ -3,7 +3,8 @@
 # Hand-off views of both levels and their checks
 # =============================================================================
 
-HANDOFF          = $(LAYOUT_BUILD)/handoff
+handoff_folder   = $(abspath $(1))/handoff
+HANDOFF          = $(call handoff_folder,$(LAYOUT_BUILD))
 HANDOFF_CORNERS  = slow typical fast
 HANDOFF_MODES    = func shift
 HANDOFF_TECH_LEF = $(LAYOUT_LEF_DIR)/asap7_tech_1x_201209.lef
@@ -224,3 +225,70 @@ handoff-checks-fail-on-bad-input: handoff
 	  --result $(foreach corner,$(HANDOFF_CORNERS),$(foreach column,committed netlist view, \
 	    $(corner):$(column)=$(HANDOFF_BAD)/unread/$(corner)_$(column).tsv)),cannot read line)
 	@echo "every hand-off check failed on its bad input"
+
+# -----------------------------------------------------------------------------
+# Grades
+# -----------------------------------------------------------------------------
+
+# The 1.2 GHz grade drops into the released grade's place on the chip, so
+# the top's LEF of both grades must agree in outline and pins
+GRADE_LEF_1060 ?= $(call handoff_folder,$(HANDOFF_ROOT)/$(GRADE_BUILD_1060))/fogbank_top.lef
+GRADE_LEF_1200 ?= $(call handoff_folder,$(HANDOFF_ROOT)/$(GRADE_BUILD_1200))/fogbank_top.lef
+
+compare_grades = $(PYTHON) $(LAYOUT_SCRIPTS)/compare_lef.py --reference $(1) --candidate $(2) --labels $(3)
+
+.PHONY: handoff-compare-grades handoff-compare-grades-fails-on-bad-input
+handoff-compare-grades:
+	$(call compare_grades,$(GRADE_LEF_1060),$(GRADE_LEF_1200),1060 1200)
+
+# Broken copies of the released grade's LEF, in a folder of their own. The
+# released LEF must first agree with itself, so that a comparison that always
+# fails is caught too.
+handoff-compare-grades-fails-on-bad-input: HANDOFF_BAD = $(HANDOFF_CHECKS)/compare-bad-inputs
+handoff-compare-grades-fails-on-bad-input:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@$(call compare_grades,$(GRADE_LEF_1060),$(GRADE_LEF_1060),1060 1060) > $(HANDOFF_BAD)/same.log 2>&1 \
+	  || { cat $(HANDOFF_BAD)/same.log; echo "the released LEF does not agree with itself"; exit 1; }
+	@echo "--- same: $$(tail -n 1 $(HANDOFF_BAD)/same.log)"
+	@awk 'moved == 1 && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.1); $$4 = sprintf("%.3f", $$4 + 0.1); \
+	  $$0 = "        " $$0; moved = 2 } $$1 == "PIN" && $$2 == "page_data[0]" { moved = 1 } { print }' \
+	  $(GRADE_LEF_1060) > $(HANDOFF_BAD)/moved_pin.lef
+	@awk '$$1 == "PIN" && $$2 == "page_data[0]" { skip = 1 } !skip { print } \
+	  skip && $$1 == "END" && $$2 == "page_data[0]" { skip = 0 }' $(GRADE_LEF_1060) > $(HANDOFF_BAD)/missing_pin.lef
+	@awk '$$1 == "PIN" && $$2 == "clk" { copy = 1 } copy { block = block $$0 "\n" } \
+	  copy && $$1 == "END" && $$2 == "clk" { copy = 0 } \
+	  $$1 == "OBS" { gsub(/clk/, "clk_spare", block); printf "%s", block } { print }' \
+	  $(GRADE_LEF_1060) > $(HANDOFF_BAD)/extra_pin.lef
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "clk" && $$1 == "LAYER" { sub(/M5/, "M4") } { print }' \
+	  $(GRADE_LEF_1060) > $(HANDOFF_BAD)/other_layer.lef
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "clk" && $$1 == "DIRECTION" { sub(/INPUT/, "OUTPUT") } { print }' \
+	  $(GRADE_LEF_1060) > $(HANDOFF_BAD)/other_direction.lef
+	@awk '$$1 == "SIZE" { $$2 = sprintf("%.3f", $$2 + 0.002); $$0 = "  " $$0 } { print }' \
+	  $(GRADE_LEF_1060) > $(HANDOFF_BAD)/wide_lef.lef
+	@awk '!done && $$1 == "RECT" { $$5 = ""; $$0 = "        " $$0; done = 1 } { print }' \
+	  $(GRADE_LEF_1060) > $(HANDOFF_BAD)/garbled_rect.lef
+	@head -c $$(( $$(wc -c < $(GRADE_LEF_1060)) / 2 )) $(GRADE_LEF_1060) > $(HANDOFF_BAD)/truncated.lef
+	@$(call handoff_expect_failure,moved_pin, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/moved_pin.lef,1060 copy), \
+	  pin page_data\[0\]: RECT on M5 3.556 97.116 3.580 97.200 in copy only)
+	@$(call handoff_expect_failure,missing_pin, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/missing_pin.lef,1060 copy), \
+	  pin page_data\[0\]: in 1060 only)
+	@$(call handoff_expect_failure,extra_pin, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/extra_pin.lef,1060 copy),pin clk_spare: in copy only)
+	@$(call handoff_expect_failure,other_layer, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/other_layer.lef,1060 copy),pin clk: RECT on M4 .* in copy only)
+	@$(call handoff_expect_failure,other_direction, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/other_direction.lef,1060 copy), \
+	  pin clk: DIRECTION INPUT in 1060, OUTPUT in copy)
+	@$(call handoff_expect_failure,wide_lef, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/wide_lef.lef,1060 copy), \
+	  SIZE: 474.552 BY 97.200 in 1060, 474.554 BY 97.200 in copy)
+	@$(call handoff_expect_failure,garbled_rect, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/garbled_rect.lef,1060 copy), \
+	  FAIL .*garbled_rect.lef line [0-9]*: RECT with 3 coordinates cannot be parsed)
+	@$(call handoff_expect_failure,truncated, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/truncated.lef,1060 copy),so it is truncated)
+	@$(call handoff_expect_failure,missing_file, \
+	  $(call compare_grades,$(GRADE_LEF_1060),$(HANDOFF_BAD)/missing.lef,1060 copy),cannot read LEF)
+	@echo "the grade comparison failed on every broken copy"

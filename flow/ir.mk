@@ -22,8 +22,17 @@ IR_SCALE     = 1.25
 IR_TOP_PCT   = 2.25
 IR_PART_PCT  = 0.75
 IR_TOTAL_PCT = 3.0
-IR_MACRO_MW  = fakeram7_64x256 5.0 fakeram_256x64 3.0 fakeram7_128x64 3.0
-IR_PENDING  ?= $(LAYOUT_SCRIPTS)/../signoff/pending
+IR_ROOT      = $(abspath $(LAYOUT_SCRIPTS)/..)
+IR_PENDING  ?= $(IR_ROOT)/signoff/pending
+
+# Each macro is charged the power that the grade's locked limits give its
+# level, as pairs of master and mW. A limits file without them gives no
+# pairs, which stops the analysis.
+IR_LIMITS_fogbank_part ?= $(IR_ROOT)/$(PART_LIMITS)
+IR_LIMITS_fogbank_top  ?= $(IR_ROOT)/$(TOP_LIMITS)
+ir_macro_mw = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  charges = tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]; \
+  print(*[f"{name} {value}" for name, value in charges.items()])' $(1))
 
 # Typical corner at 0.7 V, as sign-off's power check takes it, with every
 # flavour that repair may use
@@ -47,7 +56,7 @@ ir_run = $(call level_make,$(1)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/ir_drop.tcl ST
   RUN_LOG_NAME_STEM=ir_drop_$(2) IR_OUT=$(3) IR_SDC=$(LAYOUT_BUILD)/$(1)/$(call ir_sdc,$(2)) \
   IR_SPEF=$(call ir_spef,$(2),$(LAYOUT_BUILD)/$(1)) IR_LIBS='$(IR_LIBS) $(5)' \
   IR_ACTIVITY='$(IR_ACTIVITY)' IR_SIM_LOG=$(IR_SIM_LOG) IR_SCALE=$(IR_SCALE) IR_VOLTS=$(IR_VOLTS) \
-  IR_MACRO_MW='$(IR_MACRO_MW)' IR_PENDING=$(IR_PENDING) $(4)
+  IR_MACRO_MW='$(call ir_macro_mw,$(IR_LIMITS_$(1)))' IR_PENDING=$(IR_PENDING) IR_KEY_SUFFIX=$(GRADE_SUFFIX) $(4)
 
 # -----------------------------------------------------------------------------
 # Bump sources
@@ -81,10 +90,10 @@ grid-top: floorplan-top
 # and each copy's own total is what the top charges it
 IR_PART_SCOPES = $(foreach index,0 1 2 3,fogbank_tb/dut/u_part$(index))
 
-# $(1) output folder, $(2) bump sources
+# $(1) output folder, $(2) bump sources, $(3) further settings
 ir_top_run = $(call ir_run,fogbank_top,$(IR_TOP_STAGE),$(1), \
   IR_SCOPES=fogbank_tb/dut IR_LIMIT_PCT=$(IR_TOP_PCT) IR_VSRC=$(2) IR_PART_POWER=$(IR_BUILD)/part/fogbank_part_power.txt \
-  IR_PART_DROP=$(IR_BUILD)/part/fogbank_part_drop.txt IR_TOTAL_PCT=$(IR_TOTAL_PCT), \
+  IR_PART_DROP=$(IR_BUILD)/part/fogbank_part_drop.txt IR_TOTAL_PCT=$(IR_TOTAL_PCT) $(3), \
   $(LAYOUT_PART)/abstract/fogbank_part_typical.lib)
 
 .PHONY: ir-part ir-top ir
@@ -111,8 +120,9 @@ ir: ir-top
 # Bad inputs
 # -----------------------------------------------------------------------------
 
-# The drop check must fail, and say why, on a top whose bump sources are gone
-# and on one whose sources have moved off the bumps
+# The drop check must fail, and say why, on a top whose bump sources are gone,
+# on one whose sources have moved off the bumps, on activity from a run at
+# another period and without macro charges
 IR_BAD = $(IR_BUILD)/bad-inputs
 
 .PHONY: ir-fails-on-bad-input
@@ -126,4 +136,10 @@ ir-fails-on-bad-input: ir-part ir-sources
 	cp $(IR_SOURCES)/VSS.vsrc $(IR_BAD)/moved/VSS.vsrc
 	! ($(call ir_top_run,$(IR_BAD)/moved_sources,$(IR_BAD)/moved)) > $(IR_BAD)/moved_sources.log 2>&1
 	grep -q "is no bump square of VDD" $(IR_BAD)/moved_sources.log
-	@echo "the drop check failed on a top without bump sources and on one with moved sources"
+	sed -E 's/^(fogbank_tb: run workload, clk )[0-9.]+ ns/\10.500 ns/' $(IR_SIM_LOG) > $(IR_BAD)/workload_500ps.log
+	! ($(call ir_top_run,$(IR_BAD)/other_period,$(IR_SOURCES),IR_SIM_LOG=$(IR_BAD)/workload_500ps.log)) \
+	  > $(IR_BAD)/other_period.log 2>&1
+	grep -q "the workload ran at 0.500 ns" $(IR_BAD)/other_period.log
+	! ($(call ir_top_run,$(IR_BAD)/no_charges,$(IR_SOURCES),IR_MACRO_MW=)) > $(IR_BAD)/no_charges.log 2>&1
+	grep -q "no macro charges" $(IR_BAD)/no_charges.log
+	@echo "the drop check failed without bump sources, with moved sources, at another period and without charges"

@@ -149,9 +149,17 @@ if { abs($window_ps - ($window_end - $window_start) * 1000.0) > 1000.0 } {
   error "the activity files span [expr { $window_ps / 1000.0 }] ns, the window [expr { $window_end - $window_start }] ns"
 }
 
-# ASAP7 constraints are in ps
+# ASAP7 constraints are in ps. The activity is counted per cycle of the
+# layout's clock, so the workload must have run at that clock's period.
 set clock  [get_clocks clk]
-set cycles [expr { $window_ps / [get_property $clock period] }]
+set period [get_property $clock period]
+if { ![regexp -line {^fogbank_tb: run \S+, clk ([0-9.]+) ns} $text -> run_period_ns] } {
+  error "$::env(IR_SIM_LOG) gives no clock period"
+}
+if { abs($run_period_ns * 1000.0 - $period) > 0.5 } {
+  error "the workload ran at $run_period_ns ns, but the layout's clk has a period of [format %g $period] ps"
+}
+set cycles [expr { $window_ps / $period }]
 
 set clock_ports {}
 foreach each_clock [all_clocks] {
@@ -220,7 +228,16 @@ proc annotate { scope } {
 
 # Fixed charges per macro, and at the top each partition's own total
 set scale    $::env(IR_SCALE)
-set macro_mw [dict create {*}$::env(IR_MACRO_MW)]
+set charges  [expr { [info exists ::env(IR_MACRO_MW)] ? $::env(IR_MACRO_MW) : "" }]
+if { [llength $charges] == 0 || [llength $charges] % 2 != 0 } {
+  error "no macro charges as pairs of master and mW: '$charges'"
+}
+foreach {master value} $charges {
+  if { ![string is double -strict $value] || $value <= 0 } {
+    error "macro charge of $master is '$value', not a power in mW"
+  }
+}
+set macro_mw [dict create {*}$charges]
 set part_mw  [dict create]
 if { $::env(IR_PART_POWER) ne "" } {
   set table [open $::env(IR_PART_POWER)]
@@ -619,6 +636,10 @@ if { [file exists $::env(IR_PENDING)] } {
 
 set report [open $out_dir/${level}_ir.rpt w]
 set key_level [dict get {fogbank_top top fogbank_part part} $level]
+
+# Another grade's keys end in its own name, since both grades share the
+# pending list
+set key_suffix [expr { [info exists ::env(IR_KEY_SUFFIX)] ? $::env(IR_KEY_SUFFIX) : "" }]
 set misses 0
 set drops [open $out_dir/${level}_drop.txt w]
 set level_drops [dict create]
@@ -630,7 +651,8 @@ foreach entry $summary {
   puts $report [format "%-10s %10.3f" [file tail [lindex $entry 0]] [lindex $entry 2]]
 }
 puts $report ""
-puts $report "Analysed at [file tail $scope], window [format %.1f $window_start] to [format %.1f $window_end] ns ([format %.0f $cycles] cycles), $found of $driven driven nets annotated"
+puts $report "Analysed at [file tail $scope], window [format %.1f $window_start] to [format %.1f $window_end] ns ([format %.0f $cycles] cycles of [format %.0f $period] ps), $found of $driven driven nets annotated"
+puts $report "Charge per macro: [join [lmap {master value} $charges { format "%s %s mW" $master $value }] {, }]"
 puts $report [format "%-34s %10s %10s" "Power" "Peak mW" "Scaled mW"]
 foreach {group words} {cells "Cells (Liberty)" macros "Macros (Liberty)"
                        charge "Macros (charge per macro)" partitions "Partitions (own analysis)"} {
@@ -647,13 +669,13 @@ if { $::env(IR_SPEF) eq "" } {
 puts $report "Estimate: $basis"
 puts $report "Maps ${level}_VDD.png and ${level}_VSS.png: blue at no drop to red at [format %.2f $limit_mv] mV, white above"
 puts $report ""
-puts $report [format "%-5s %-16s %9s %8s %8s  %-8s %s" Net Key "Drop mV" "Drop %" "Limit %" Result "Worst instance"]
+puts $report [format "%-5s %-21s %9s %8s %8s  %-8s %s" Net Key "Drop mV" "Drop %" "Limit %" Result "Worst instance"]
 
 foreach result $results {
   lassign $result net_name worst
   lassign $worst drop_mv x y instance
   set drop_pct [expr { $drop_mv / ($volts * 1e3) * 100.0 }]
-  set key ir_${key_level}_[string tolower $net_name]_pct
+  set key ir_${key_level}_[string tolower $net_name]_pct$key_suffix
   if { $drop_pct <= $limit_pct } {
     set verdict pass
   } elseif { [lsearch -exact $pending $key] >= 0 } {
@@ -662,7 +684,7 @@ foreach result $results {
     set verdict FAIL
     incr misses
   }
-  puts $report [format "%-5s %-16s %9.2f %8.3f %8.3f  %-8s %s at (%.1f, %.1f)" \
+  puts $report [format "%-5s %-21s %9.2f %8.3f %8.3f  %-8s %s at (%.1f, %.1f)" \
     $net_name $key $drop_mv $drop_pct $limit_pct $verdict $instance $x $y]
   puts $drops "$net_name [format %.4f $drop_pct]"
   dict set level_drops $net_name $drop_pct
@@ -676,10 +698,10 @@ if { $::env(IR_PART_DROP) ne "" } {
   close $stream
   set total_pct $::env(IR_TOTAL_PCT)
   puts $report ""
-  puts $report [format "%-5s %-16s %9s %8s %8s  %-8s %s" Net Key "Top %" "Part %" "Sum %" Result "Limit %"]
+  puts $report [format "%-5s %-21s %9s %8s %8s  %-8s %s" Net Key "Top %" "Part %" "Sum %" Result "Limit %"]
   foreach net_name $nets {
     set sum [expr { [dict get $level_drops $net_name] + [dict get $part_drops $net_name] }]
-    set key ir_total_[string tolower $net_name]_pct
+    set key ir_total_[string tolower $net_name]_pct$key_suffix
     if { $sum <= $total_pct } {
       set verdict pass
     } elseif { [lsearch -exact $pending $key] >= 0 } {
@@ -688,7 +710,7 @@ if { $::env(IR_PART_DROP) ne "" } {
       set verdict FAIL
       incr misses
     }
-    puts $report [format "%-5s %-16s %9.3f %8.3f %8.3f  %-8s %.3f" $net_name $key \
+    puts $report [format "%-5s %-21s %9.3f %8.3f %8.3f  %-8s %.3f" $net_name $key \
       [dict get $level_drops $net_name] [dict get $part_drops $net_name] $sum $verdict $total_pct]
   }
   puts $report ""

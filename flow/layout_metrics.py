@@ -14,6 +14,12 @@ from check_floorplan import (M6_SHARE_MAX, NON_CELLS, Failure, check_channels, c
 
 PARTITIONS = 4
 SLVT_SHARE_MAX = 0.28
+
+# The released grade's pending keys carry no grade, and every other grade's
+# end in its own (layout_slvt_share_whole_top_1200), since both grades share
+# one pending list
+GRADES = ("1060", "1200")
+RELEASED_GRADE = "1060"
 UTILIZATION_START = 0.52
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 LOGIC = re.compile(r"_ASAP7_75t_(R|L|SL)$")
@@ -65,6 +71,15 @@ def routed_m6(path, layout, part):
     return {name: (len(tracks[name]), len(wires[name])) for name in boxes}, bool(nets and "ROUTED" in nets.group(1))
 
 
+def grade_key(key, grade):
+    return key if grade == RELEASED_GRADE else f"{key}_{grade}"
+
+
+def key_grade(key):
+    found = re.search(r"_(\d{4})$", key)
+    return found.group(1) if found and found.group(1) in GRADES else RELEASED_GRADE
+
+
 def pending_rows(path):
     """Own rows of the pending list, by key; keys with a colon are sign-off's"""
     rows = {}
@@ -87,6 +102,7 @@ def main():
     parser.add_argument("--top-plan", required=True)
     parser.add_argument("--lef", required=True, nargs="+", help="cell, SRAM and partition LEF")
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--grade", required=True, choices=GRADES)
     parser.add_argument("--estimate", action="store_true", help="placed data, figures are estimates")
     args = parser.parse_args()
 
@@ -136,10 +152,10 @@ def main():
         # SLVT share
         part_cells, part_slvt = vt_count(part)
         top_cells, top_slvt = vt_count(top)
-        chip_cells = top_cells + PARTITIONS * part_cells
-        chip_slvt = top_slvt + PARTITIONS * part_slvt
+        whole_cells = top_cells + PARTITIONS * part_cells
+        whole_slvt = top_slvt + PARTITIONS * part_slvt
         for level, count, slvt in (("fogbank_part", part_cells, part_slvt), ("fogbank_top", top_cells, top_slvt),
-                                   ("chip", chip_cells, chip_slvt)):
+                                   ("whole top", whole_cells, whole_slvt)):
             if count == 0:
                 raise Failure(f"{level} has no logic cells")
             share = slvt / count
@@ -183,7 +199,7 @@ def main():
     failed = False
     missed = set()
     for metric, level, figure, target, miss in rows:
-        key = "layout_" + re.sub(r"[^a-z0-9]+", "_", f"{metric} {level}".lower()).strip("_")
+        key = grade_key("layout_" + re.sub(r"[^a-z0-9]+", "_", f"{metric} {level}".lower()).strip("_"), args.grade)
         if target.startswith("("):
             status = "report"
         elif miss is None:
@@ -200,7 +216,7 @@ def main():
         if status == "pend":
             print(f"{'':<12} {'':<22} pending row: {pending[key]}")
     for key in sorted(pending):
-        if key.startswith("layout_") and key not in missed and not args.estimate:
+        if key.startswith("layout_") and key_grade(key) == args.grade and key not in missed and not args.estimate:
             print(f"FAIL  nothing fails under the pending row {key}")
             failed = True
     return 1 if failed else 0

@@ -15,6 +15,7 @@ OWN_PENDING  ?= $(OWN_ROOT)/signoff/pending
 OWN_SDC_DIR  ?= $(OWN_SCRIPTS)/constraints
 OWN_MODES    ?= func shift
 OWN_CORNERS  ?= slow fast
+OWN_GRADE    ?= $(GRADE)
 OWN_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 OWN_BUILD     = $(abspath $(BUILD))
 
@@ -34,8 +35,9 @@ own_libs = $(foreach vt,RVT LVT SLVT, \
            $(own_lib_dir)/fakeram_256x64.lib \
            $(own_lib_dir)/fakeram7_128x64.lib \
            $(own_lib_dir)/fakeram7_64x256.lib
-OWN_LIBS_slow = $(call own_libs,SS)
-OWN_LIBS_fast = $(call own_libs,FF)
+OWN_LIBS_slow    = $(call own_libs,SS)
+OWN_LIBS_typical = $(call own_libs,TT)
+OWN_LIBS_fast    = $(call own_libs,FF)
 
 OWN_PART_LEF ?= $(OWN_BUILD)/fogbank_part/abstract/fogbank_part.lef
 own_lefs = $(OWN_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -56,14 +58,16 @@ FLAT_TOP_NETLIST  ?= $(OWN_BUILD)/fogbank_top/final/fogbank_top.v
 FLAT_PART_SPEF    ?= $(OWN_BUILD)/fogbank_part/final/fogbank_part.spef
 FLAT_TOP_SPEF     ?= $(OWN_BUILD)/fogbank_top/final/fogbank_top.spef
 
-# ASAP7 has one set of extraction rules, so one SPEF serves both corners
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner
 # unless a corner is given its own
-FLAT_PART_SPEF_slow ?= $(FLAT_PART_SPEF)
-FLAT_PART_SPEF_fast ?= $(FLAT_PART_SPEF)
-FLAT_TOP_SPEF_slow  ?= $(FLAT_TOP_SPEF)
-FLAT_TOP_SPEF_fast  ?= $(FLAT_TOP_SPEF)
-FLAT_CLOCKS         ?= propagated
-FLAT_ESTIMATE       ?= 0
+FLAT_PART_SPEF_slow    ?= $(FLAT_PART_SPEF)
+FLAT_PART_SPEF_typical ?= $(FLAT_PART_SPEF)
+FLAT_PART_SPEF_fast    ?= $(FLAT_PART_SPEF)
+FLAT_TOP_SPEF_slow     ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_typical  ?= $(FLAT_TOP_SPEF)
+FLAT_TOP_SPEF_fast     ?= $(FLAT_TOP_SPEF)
+FLAT_CLOCKS            ?= propagated
+FLAT_ESTIMATE          ?= 0
 
 METRICS_PART_DEF  ?= $(OWN_BUILD)/fogbank_part/final/fogbank_part.def
 METRICS_TOP_DEF   ?= $(OWN_BUILD)/fogbank_top/final/fogbank_top.def
@@ -81,7 +85,7 @@ flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(OWN_LIBS_$(2))' 
   FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   FLAT_PART_SPEF=$(FLAT_PART_SPEF_$(2)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
   FLAT_SDC=$(OWN_SDC_DIR)/fogbank_top_$(1).sdc FLAT_PENDING=$(OWN_PENDING) \
-  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_ESTIMATE=$(FLAT_ESTIMATE) \
+  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_GRADE=$(OWN_GRADE) \
   FLAT_REPORT=$(OWN_OUT)/flat_timing/$(1)_$(2).rpt \
   $(OPENROAD_EXE) -threads $(OWN_THREADS) -no_init -exit $(OWN_SCRIPTS)/flat_timing.tcl \
   > $(OWN_OUT)/flat_timing/$(1)_$(2).log 2>&1
@@ -129,12 +133,26 @@ flat-timing-estimate: estimate-parasitics
 # Clock insertion delay and skew
 # -----------------------------------------------------------------------------
 
+# The typical corner runs too, because chip integration balances its tree
+# to the top's mean port-register arrival of clk at all three
+CLOCK_CORNERS ?= slow typical fast
+
+# Release 1.2's mean port-register arrival of clk in ps, as this report
+# measures it, which both grades keep within the tolerance. The sign-off
+# command's clock arrival figures of that layout were 410.8, 291.1 and 223.5.
+CLOCK_PORT_MEAN_PS_slow    ?= 416.2
+CLOCK_PORT_MEAN_PS_typical ?= 293.4
+CLOCK_PORT_MEAN_PS_fast    ?= 224.1
+CLOCK_PORT_TOLERANCE_PS    ?= 10
+
 # The partition runs first at each corner, since the top adds its own
 # insertion to the top's latency at each partition pin
 clock_session = env CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_LIBS='$(OWN_LIBS_$(2))' \
   CLOCK_PART_NETLIST=$(FLAT_PART_NETLIST) CLOCK_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   CLOCK_PART_SPEF=$(FLAT_PART_SPEF_$(2)) CLOCK_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
   CLOCK_SDC=$(OWN_SDC_DIR)/$(1)_func.sdc CLOCK_ESTIMATE=$(FLAT_ESTIMATE) \
+  CLOCK_PORT_REFERENCE=$(CLOCK_PORT_MEAN_PS_$(2)) CLOCK_PORT_TOLERANCE=$(CLOCK_PORT_TOLERANCE_PS) \
+  CLOCK_GRADE=$(OWN_GRADE) CLOCK_PENDING=$(OWN_PENDING) \
   CLOCK_PART_FIGURES=$(OWN_OUT)/clock_report/fogbank_part_$(2).txt \
   CLOCK_FIGURES=$(OWN_OUT)/clock_report/$(1)_$(2).txt \
   CLOCK_REPORT=$(OWN_OUT)/clock_report/$(1)_$(2).rpt \
@@ -145,7 +163,7 @@ clock_session = env CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_LIBS='$(OWN_LIBS_$(
 clock-report:
 	@mkdir -p $(OWN_OUT)/clock_report
 	@status=0; \
-	$(foreach corner,$(OWN_CORNERS),$(foreach level,fogbank_part fogbank_top, \
+	$(foreach corner,$(CLOCK_CORNERS),$(foreach level,fogbank_part fogbank_top, \
 	  echo "--- clock report $(level) $(corner)"; \
 	  rm -f $(OWN_OUT)/clock_report/$(level)_$(corner).txt; \
 	  $(call clock_session,$(level),$(corner)) || status=1; \
@@ -160,7 +178,7 @@ clock-report:
 
 layout_metrics = $(PYTHON) $(OWN_SCRIPTS)/layout_metrics.py $(METRICS_ESTIMATE) \
   --part-def $(1) --top-def $(2) --part-plan $(METRICS_PART_PLAN) --top-plan $(METRICS_TOP_PLAN) \
-  --lef $(own_lefs) --pending $(3)
+  --lef $(own_lefs) --pending $(3) --grade $(OWN_GRADE)
 
 .PHONY: layout-metrics layout-metrics-estimate
 layout-metrics:
@@ -180,8 +198,10 @@ ADDED_PART_NETLIST ?= $(OWN_BUILD)/fogbank_part/synth/fogbank_part.v
 ADDED_TOP_NETLIST  ?= $(OWN_BUILD)/fogbank_top/synth/fogbank_top.v
 ADDED_PART_PLAN    ?= $(METRICS_PART_PLAN)
 ADDED_TOP_PLAN     ?= $(METRICS_TOP_PLAN)
-ADDED_PART_REPORT  ?= $(OWN_BUILD)/signoff/fogbank_part/report.json
-ADDED_TOP_REPORT   ?= $(OWN_BUILD)/signoff/fogbank_top/report.json
+# The sign-off command writes its reports at the project's root for every
+# grade, under each configuration's name
+ADDED_PART_REPORT  ?= $(OWN_ROOT)/$(SIGNOFF_REPORTS)/$(PART_NAME)/report.json
+ADDED_TOP_REPORT   ?= $(OWN_ROOT)/$(SIGNOFF_REPORTS)/$(TOP_NAME)/report.json
 ADDED_OUT          ?= $(OWN_OUT)/added_cells
 
 .PHONY: added-cells
@@ -191,7 +211,7 @@ added-cells:
 	  --part-netlist $(ADDED_PART_NETLIST) --top-netlist $(ADDED_TOP_NETLIST) \
 	  --part-plan $(ADDED_PART_PLAN) --top-plan $(ADDED_TOP_PLAN) \
 	  --part-report $(ADDED_PART_REPORT) --top-report $(ADDED_TOP_REPORT) \
-	  --lef $(own_lefs) --pending $(OWN_PENDING) --out $(ADDED_OUT)
+	  --lef $(own_lefs) --pending $(OWN_PENDING) --grade $(OWN_GRADE) --out $(ADDED_OUT)
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs
@@ -217,11 +237,19 @@ expect_pending = echo "--- $(1)"; \
 own_flat = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) flat-timing $(own_estimate) \
   OWN_MODES=func OWN_CORNERS=slow OWN_OUT=$(OWN_BAD)/$(1) OWN_PENDING=$(OWN_BAD)/pending_none $(2)
 own_clock = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) clock-report $(own_estimate) \
-  OWN_CORNERS=slow OWN_OUT=$(OWN_BAD)/$(1) $(2)
+  CLOCK_CORNERS=slow OWN_OUT=$(OWN_BAD)/$(1) $(2)
+own_clock_final = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) clock-report \
+  CLOCK_CORNERS=slow OWN_OUT=$(OWN_BAD)/$(1) $(2)
 own_metrics = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) layout-metrics METRICS_ESTIMATE=--estimate \
   METRICS_PART_DEF=$(ESTIMATE_PART_DEF) METRICS_TOP_DEF=$(ESTIMATE_TOP_DEF) OWN_PENDING=$(OWN_BAD)/pending_none $(1)
 own_added = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) added-cells ADDED_OUT=$(OWN_BAD)/added_cells \
   OWN_PENDING=$(OWN_BAD)/pending_none $(1)
+
+# The drop-in bar needs a routed tree, so its cases read the final data. A
+# reference moved by twice the tolerance and 5 ps more fails on every layout
+# that meets the real one.
+own_key_suffix = $(GRADE_SUFFIX_$(OWN_GRADE))
+clock_moved_reference = $(shell awk 'BEGIN { print $(CLOCK_PORT_MEAN_PS_slow) - 2 * $(CLOCK_PORT_TOLERANCE_PS) - 5 }')
 
 # $(1) report, $(2) copy, $(3) Python statement on its figures
 edit_report = $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
@@ -237,12 +265,13 @@ own-checks-fail-on-bad-input: estimate-parasitics
 	  > $(OWN_BAD)/constraints/fogbank_top_func.sdc
 	@mkdir -p $(OWN_BAD)/fast && sed -e 's/^set period .*/set period 300/' $(OWN_SDC_DIR)/fogbank_top_func.sdc \
 	  > $(OWN_BAD)/fast/fogbank_top_func.sdc
-	@printf '%s\n' 'flat_timing_func_slow_setup  deliberate miss' 'flat_timing_func_slow_hold  deliberate miss' \
+	@printf '%s\n' 'flat_timing_func_slow_setup$(own_key_suffix)  deliberate miss' \
+	  'flat_timing_func_slow_hold$(own_key_suffix)  deliberate miss' \
 	  > $(OWN_BAD)/pending_flat
 	@awk '/^ *- u_part3 fogbank_part/ { $$7 = $$7 + 6000 } { print }' $(ESTIMATE_TOP_DEF) > $(OWN_BAD)/wide_channel.def
 	@sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(ESTIMATE_PART_DEF) > $(OWN_BAD)/all_slvt.def
 	@head -c 200000 $(ESTIMATE_TOP_DEF) > $(OWN_BAD)/truncated.def
-	@echo 'layout_channel_3_u_part2_to_u_part3  deliberate miss' > $(OWN_BAD)/pending_layout
+	@echo 'layout_channel_3_u_part2_to_u_part3$(own_key_suffix)  deliberate miss' > $(OWN_BAD)/pending_layout
 	@head -c $$(( $$(wc -c < $(ADDED_TOP_DEF)) / 2 )) $(ADDED_TOP_DEF) > $(OWN_BAD)/added_truncated.def
 	@awk '/^NETS / { nets = 1 } nets && !done && sub(/\+ ROUTED /, "+ ROUTE ") { done = 1 } { print }' \
 	  $(ADDED_PART_DEF) > $(OWN_BAD)/added_garbled_nets.def
@@ -251,6 +280,9 @@ own-checks-fail-on-bad-input: estimate-parasitics
 	@head -c $$(( $$(wc -c < $(ADDED_PART_NETLIST)) / 2 )) $(ADDED_PART_NETLIST) > $(OWN_BAD)/added_truncated.v
 	@$(call edit_report,$(ADDED_TOP_REPORT),$(OWN_BAD)/no_combinational.json,del figures["combinational_power_mw"])
 	@$(call edit_report,$(ADDED_PART_REPORT),$(OWN_BAD)/placed_plus_one.json,figures["placed_cells"] += 1)
+	@$(call edit_report,$(ADDED_TOP_REPORT),$(OWN_BAD)/power_175.json,figures["power_mw"] = 175.0)
+	@echo 'layout_slvt_share_fogbank_part$(own_key_suffix)  deliberate miss' > $(OWN_BAD)/pending_slvt
+	@echo 'clock_port_mean_clk_slow$(own_key_suffix)  deliberate miss' > $(OWN_BAD)/pending_clock
 	@$(call expect_failure,flat_missing_spef, \
 	  $(call own_flat,flat_missing_spef,FLAT_TOP_SPEF=$(OWN_BAD)/missing.spef),is missing or empty)
 	@$(call expect_failure,flat_no_annotation, \
@@ -268,12 +300,24 @@ own-checks-fail-on-bad-input: estimate-parasitics
 	@$(call expect_failure,clock_no_annotation, \
 	  $(call own_clock,clock_no_annotation,FLAT_PART_SPEF=$(OWN_BAD)/half_nets.spef),drivers have no parasitics)
 	@$(call expect_failure,clock_no_tree,$(call own_clock,clock_no_tree),so no tree is built)
+	@$(call expect_failure,clock_moved_reference, \
+	  $(call own_clock_final,clock_moved_reference,OWN_PENDING=$(OWN_BAD)/pending_none \
+	    CLOCK_PORT_MEAN_PS_slow=$(clock_moved_reference)),^FAIL  clock_port_mean_clk_slow)
+	@$(call expect_pending,clock_pending, \
+	  $(call own_clock_final,clock_pending,OWN_PENDING=$(OWN_BAD)/pending_clock \
+	    CLOCK_PORT_MEAN_PS_slow=$(clock_moved_reference)),^pend  clock_port_mean_clk_slow)
+	@$(call expect_failure,clock_stale_pending, \
+	  $(call own_clock_final,clock_stale_pending, \
+	    OWN_PENDING=$(OWN_BAD)/pending_clock),^FAIL  nothing fails .* clock_port_mean_clk_slow)
 	@$(call expect_failure,metrics_truncated_def, \
 	  $(call own_metrics,METRICS_TOP_DEF=$(OWN_BAD)/truncated.def),FAIL  .*truncated.def)
 	@$(call expect_failure,metrics_wide_channel, \
 	  $(call own_metrics,METRICS_TOP_DEF=$(OWN_BAD)/wide_channel.def),^channel 3 .*FAIL)
 	@$(call expect_failure,metrics_slvt_share, \
 	  $(call own_metrics,METRICS_PART_DEF=$(OWN_BAD)/all_slvt.def),^SLVT share   fogbank_part .*FAIL)
+	@$(call expect_failure,metrics_slvt_whole_top, \
+	  $(call own_metrics,METRICS_PART_DEF=$(OWN_BAD)/all_slvt.def \
+	    OWN_PENDING=$(OWN_BAD)/pending_slvt),^SLVT share   whole top .*FAIL)
 	@$(call expect_failure,metrics_not_routed, \
 	  $(call own_metrics,METRICS_ESTIMATE=),holds no routed nets)
 	@$(call expect_pending,metrics_pending, \
@@ -296,4 +340,6 @@ own-checks-fail-on-bad-input: estimate-parasitics
 	  $(call own_added,ADDED_TOP_DEF=$(OWN_BAD)/added_undriven.def),FAIL  fogbank_top: added cell .* cannot be traced)
 	@$(call expect_failure,added_sum, \
 	  $(call own_added,ADDED_PART_REPORT=$(OWN_BAD)/placed_plus_one.json),placed cells against the sign-off report .*FAIL)
+	@$(call expect_failure,added_power_1200, \
+	  $(call own_added,ADDED_TOP_REPORT=$(OWN_BAD)/power_175.json OWN_GRADE=1200),^total power  fogbank_top .*FAIL)
 	@echo "every own check failed on its bad input"

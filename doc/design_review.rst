@@ -13,7 +13,8 @@ Rows DR-01 to DR-12 hold the faults found in
 the first plan, rows R2-1 to R2-5 those found in the revised plan, and rows
 R3-1 to R3-13 those found in the proposal to walk and deal each page while it
 lands, which was reviewed from the statement of work and the specification
-alone before the RTL changed. The
+alone before the RTL changed. Rows G-01 to G-05 hold the faults found in
+the plan of the 1.2 GHz grade. The
 failing cases were worked at the planned ``LANES = 8``. Later work that
 changes the architecture is reviewed in the same way and adds rows.
 
@@ -354,3 +355,49 @@ in its status.
      - Rewritten with the new release and open rules.
      - none, text only
      - closed
+   * - G-01
+     - The plan of the grade still gave six top scan chains and 44 scan
+       pins, where the released top has seven chains of 797 or 798 flops
+       and 46 scan pins.
+     - high
+     - The plan and specification give 23 chains and 46 scan pins. The grade
+       has the released grade's RTL and stitch.
+     - ``make handoff-compare-grades`` (both grades' top LEF, pin by pin),
+       scan shift through all 23 chains on the grade's routed netlists
+       (``make netlist-sims GRADE=1200``)
+     - open until both grades' LEF are compared in release 1.3; all 23 chains shift on the grade (run 019)
+   * - G-02
+     - Release 1.2's power bars of 144.7 mW and 13.0 mW of top logic fail
+       at 1.2 GHz by frequency alone (161.2 and 12.98 mW), before SLVT
+       leakage.
+     - high
+     - The grade's budgets are 170 mW in all and 15.0 mW of top logic.
+       Release 1.2's bars stay with the 1.06 GHz grade.
+     - goals of ``fogbank_top_1200``, ``make added-cells GRADE=1200``
+     - closed, 160.8 mW and 12.9 mW (run 019)
+   * - G-03
+     - An extra register stage changes the 1.06 GHz grade's latency,
+       netlist and views, and release 1.2's lock check fails on the grade's
+       two new limits files.
+     - medium
+     - Any RTL change is shared by both grades, which are laid out and
+       signed off again. Release 1.3 carries both grades.
+     - release 1.3's sign-off of all four configurations from a fresh clone
+     - no RTL change; open until release 1.3 is signed off from a fresh clone
+   * - G-04
+     - At ``LANES = 8`` the ratio goal passes at 32 values per cycle, and a
+       smaller die met the outline's maximum area.
+     - medium
+     - The grade's locked goals hold at least 39.6 values per cycle and the
+       outline's area from both sides.
+     - goals of ``fogbank_top_1200``, ``make handoff-compare-grades``
+     - goals closed, 40.0 values per cycle and the outline's 46,126 um2 (run 019); LEF comparison as G-01
+   * - G-05
+     - A grade whose tree is 25 ps later at FF takes the chip's hold at the
+       page inputs from about +11 to about -14 ps.
+     - medium
+     - The grade keeps each corner's mean port-register arrival of ``clk``
+       within 10 ps of release 1.2's. The top's tree is padded at its root
+       to that insertion (Specification, section 15.3).
+     - ``make clock-report GRADE=1200``, whose bar fails beyond 10 ps
+     - closed, 413.4, 295.1 and 227.8 ps, within 2.8, 1.7 and 3.7 ps (run 019)

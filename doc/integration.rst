@@ -345,7 +345,43 @@ their synchronisers within one ``clk`` period. The budgets of the page and
 selection ports are those of the statement of work, and ``page_ready`` and ``sel_ready`` take the budget of the port they
 belong to (Specification, section 13).
 
-10 Open Items
+10 The 1.2 GHz Grade
+===================
+
+The 1.2 GHz grade drops into the 1.06 GHz grade's place. It has the same
+outline, pins, bumps, protocol and latency in cycles, and ``make
+handoff-compare-grades`` fails on any difference in the top's LEF size or
+in any pin's name, direction, layer or shapes. Its views are written as in
+section 8 with ``GRADE=1200``, into ``build/1200/handoff``, and its sign-off
+levels are ``fogbank_part_1200`` and ``fogbank_top_1200``.
+
+Table 9 gives what differs for integration.
+
+=====================================  ==========================  ==========================
+Item                                   1.06 GHz grade              1.2 GHz grade
+=====================================  ==========================  ==========================
+``clk`` period in ``func``             0.943 ns                    0.833 ns
+``clk`` insertion at SS, TT, FF       410.8, 291.1, 223.5 ps      411.8, 293.9, 227.2 ps
+(sign-off clock arrival)
+``tck`` insertion at SS, TT, FF       140.1, 97.8, 74.3 ps        150.8, 105.0, 79.2 ps
+Threshold flavours                     RVT, LVT                    RVT, LVT, SLVT (5.0% of
+                                                                   the cells)
+Placed cells, partition and top        16,475 and 24,003           16,369 and 24,263
+Power at the sustained workload        142.4 mW, top logic 11.5    160.8 mW, top logic 12.9
+                                       mW                          mW
+IR drop at 1.25 times peak, VDD, VSS   1.90%, 1.78%                2.19%, 2.06%
+Latency on an idle engine              13 to 15 cycles             13 to 15 cycles
+=====================================  ==========================  ==========================
+
+The port budgets of section 9 hold at the shorter period, so the page and
+selection ports keep their absolute delays (Specification, section 15.1).
+The chip's tree can stay balanced as for the 1.06 GHz grade, since the
+grade's mean port-register arrival of ``clk`` lies within 10 ps of it at
+every corner. ``tck`` is not padded, and arrives up to 10.7 ps later,
+within the TAP's budgets of 10 ns. The grade's Liberty views give the same
+pins at the shorter period, under the checks of section 8.3.
+
+11 Open Items
 =============
 
 The items below touch integration. ``signoff/pending`` lists every open item

@@ -928,3 +928,74 @@ the top region and of the whole top, channel width, SLVT share, latency, flat
 timing across the hierarchy, skew and insertion delay, every scan chain's
 shift, the four-state check that no control output is unknown after reset, and
 the free M6 tracks over the partitions.
+
+15 The 1.2 GHz Grade
+====================
+
+A second grade of the block closes ``clk`` at 0.833 ns (1.2 GHz) at the slow
+corner, 0.63 V and 100 C with 5% OCV. Every other figure of this
+specification holds. The grade has the same RTL, outline (474.552 x
+97.200 um), pins, bumps, macros, ``LANES = 10``, protocol and latency in
+cycles, so it drops into the 1.06 GHz grade's place. At 40 values per cycle
+it gives 48.0 billion values per second. ``GRADE=1200`` selects it in the
+build, with its own build folder and the sign-off levels
+``fogbank_part_1200`` and ``fogbank_top_1200``.
+
+15.1 Budgets
+------------
+
+The page port keeps its absolute input delay and the selection port its
+output delay, so the time left inside shrinks by the 110 ps of period. The
+partition ports keep 60% of the period outside. Table 15 gives the budgets
+at 0.833 ns, after the 30 ps setup uncertainty.
+
+==========================  ===================  ===========  ===============
+Ports                       Budget outside       Inside       Note
+==========================  ===================  ===========  ===============
+``page_*`` inputs           input delay 380 ps   423 ps       flop at pin
+``page_ready``              output delay 420 ps  383 ps       flop at pin
+``sel_*`` outputs           output delay 420 ps  383 ps       flop at pin
+``sel_ready``               input delay 380 ps   423 ps       flop at pin
+Partition ports             60%, 500 ps          303 ps       flop at pin
+TAP ports                   25% of 40 ns         30 ns
+Scan ports                  2 ns of 10 ns        8 ns
+==========================  ===================  ===========  ===============
+
+The 500 ps outside a partition leave the top about 470 ps for a link wire
+of about 420 um, which needs about 225 ps with repeaters. The asynchronous
+resets and the crossings between ``clk`` and ``tck`` are bounded by one
+functional period, 833 ps. Hold inside a partition keeps its 6 ps reserve
+for flat timing. Scan shift stays at 100 MHz and the TAP at 25 MHz.
+
+15.2 Cells
+----------
+
+Synthesis maps both grades to RVT and LVT cells. At 0.833 ns the layout's
+repair may also use SLVT cells, which it swaps in on paths that miss. SLVT
+cells are at most 28% of the cells of each level and of the whole top,
+counted by the project's own layout metrics. Hold is repaired after every
+swap with the kit's delay cells. The partition of this grade carries the
+top's cures of release 1.2: a planned ``scan_en`` tree, scan chains
+regrouped by clock leaf after the tree, and delay cells for hold repair
+alone.
+
+15.3 Clock
+----------
+
+Chip integration balances its tree to the block's mean port-register
+arrival of ``clk``, so the grade keeps that of the 1.06 GHz grade within
+10 ps at the slow, typical and fast corners. The top's tree is built below
+that insertion and padded at its root to it. Each partition's clock pin is
+then delayed until the partition's registers meet the top's flops on the
+mean, since the tree builder balances a partition's latest register rather
+than its mean.
+
+15.4 Power and IR drop
+----------------------
+
+Dynamic power rises by 1.2 / 1.06 and SLVT cells add leakage. The grade's
+budgets at the sustained workload are 170 mW in total and 15.0 mW of the
+top's own logic (clock tree, registers and gates). The IR analysis charges
+each 256x64 and 128x64 macro 3.4 mW and each 64x256 macro 5.7 mW on top of
+its Liberty power, the 1.06 GHz charges scaled by 1.2 / 1.06. The limits of
+section 12 hold, with peak power taken from the workload at 0.833 ns.

@@ -349,22 +349,23 @@ path-classes-top:
 picture-part:
 	mkdir -p $(LAYOUT_IMAGES)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_PART_LEFS)' DEF=$(PART_PLACED_DEF) \
-	  IMAGE=$(LAYOUT_IMAGES)/fogbank_part_place.png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl
+	  IMAGE=$(LAYOUT_IMAGES)/fogbank_part_place$(GRADE_SUFFIX).png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl
 
 .PHONY: picture-top
 picture-top:
 	mkdir -p $(LAYOUT_IMAGES)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_TOP_LEFS)' DEF=$(TOP_PLACED_DEF) \
-	  IMAGE=$(LAYOUT_IMAGES)/fogbank_top_place.png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl
+	  IMAGE=$(LAYOUT_IMAGES)/fogbank_top_place$(GRADE_SUFFIX).png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl
 
-# Routed levels, from their hand-off DEFs
+# Routed levels, from their hand-off DEFs. The 1.2 GHz grade's pictures
+# carry its suffix.
 .PHONY: picture-final-part picture-final-top
 picture-final-part:
 	mkdir -p $(LAYOUT_IMAGES)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_PART_LEFS)' DEF=$(PART_FINAL)/fogbank_part.def \
-	  IMAGE=$(LAYOUT_IMAGES)/fogbank_part_final.png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl
+	  IMAGE=$(LAYOUT_IMAGES)/fogbank_part_final$(GRADE_SUFFIX).png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl
 
 picture-final-top:
 	mkdir -p $(LAYOUT_IMAGES)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_TOP_LEFS)' DEF=$(TOP_FINAL)/fogbank_top.def \
-	  IMAGE=$(LAYOUT_IMAGES)/fogbank_top_final.png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl
+	  IMAGE=$(LAYOUT_IMAGES)/fogbank_top_final$(GRADE_SUFFIX).png $(LAYOUT_PICTURE_EXE) -no_init -exit $(LAYOUT_SCRIPTS)/picture.tcl

@@ -104,7 +104,8 @@ ir-part: $(IR_ACTIVITY) $(IR_SIM_LOG)
 ir-top: ir-part ir-sources $(IR_ACTIVITY) $(IR_SIM_LOG)
 	$(call ir_top_run,$(IR_BUILD)/top,$(IR_SOURCES))
 
-# The maps go to the documents, since the README and run records show them
+# The maps go to the documents, since the README and run records show them,
+# the 1.2 GHz grade's under names of its own
 IR_MAPS = part/fogbank_part_VDD:fogbank_part_ir_VDD part/fogbank_part_VSS:fogbank_part_ir_VSS \
           top/fogbank_top_VDD:fogbank_top_ir_VDD top/fogbank_top_VSS:fogbank_top_ir_VSS \
           top/fogbank_top_combined_VDD:fogbank_top_ir_combined_VDD \
@@ -113,7 +114,7 @@ IR_MAPS = part/fogbank_part_VDD:fogbank_part_ir_VDD part/fogbank_part_VSS:fogban
 ir: ir-top
 	mkdir -p $(LAYOUT_IMAGES)
 	for map in $(IR_MAPS); do \
-	  cp $(IR_BUILD)/$${map%%:*}.png $(LAYOUT_IMAGES)/$${map##*:}.png || exit 1; \
+	  cp $(IR_BUILD)/$${map%%:*}.png $(LAYOUT_IMAGES)/$${map##*:}$(GRADE_SUFFIX).png || exit 1; \
 	done
 
 # -----------------------------------------------------------------------------

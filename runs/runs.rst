@@ -78,6 +78,19 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 018   90d947a    both          clean        +63.6     0         +10.8     0         0      make signoff, both PASS
 018   90d947a    fogbank_part  release      +32.8     0         +8.8      0         0      SIGNOFF PASS --release
 018   90d947a    fogbank_top   release      +63.6     0         +10.8     0         0      SIGNOFF PASS --release
+019   8a0d0e5    fogbank_part  route        +14.0     0         +10.2     0         --     0: 0.833 ns, RVT/LVT, 17,467 cells
+019   8a0d0e5    fogbank_top   route        +39.2     0         +9.7      0         --     0: port registers 396.6 ps SS
+019   0755130    fogbank_part  route        +13.3     0         +8.1      0         --     A: SLVT in synthesis, 11.2% SLVT
+019   0755130    fogbank_part  sign-off     +18.9     0         +8.4      0         0      A: PASS but record, 29.4 mW
+019   0755130    fogbank_top   route        +46.0     0         +6.1      0         --     A: port registers 419.5 ps SS
+019   --         fogbank_part  route        +29.6     0         +10.6     0         --     B: SLVT by repair, 4.5%
+019   --         fogbank_top   route        +56.0     0         +8.9      0         --     B: port registers 400.8 ps SS
+019   --         fogbank_part  route        +19.1     0         +9.6      0         --     C: cures, 16,369 cells
+019   --         fogbank_top   route        +45.9     0         +0.1      0         --     C: port registers 440.8 ps SS
+019   --         fogbank_top   clock tree   --        --        --        --        --     C2: tree 65 ps early
+019   6fd10ca    fogbank_top   route        +52.1     0         -0.2      0         --     D: 413.4 ps SS, ECO +4.1 ps
+019   6fd10ca    fogbank_part  sign-off     +30.1     0         +9.5      0         0      16,369 cells, PASS, recorded
+019   6fd10ca    fogbank_top   sign-off     +58.0     0         +8.9      0         0      24,263 cells, PASS, recorded
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -97,3 +110,7 @@ Records:
 - Run 013: Release 1.0 from a Fresh Clone
 - Run 014: Seventh Top Scan Chain and the Views' Hold Derate
 - Run 015: Release 1.1 from a Fresh Clone
+- Run 016: Cells Added in Layout, Release 1.1
+- Run 017: Top Area and Power Recovery, Cause by Cause
+- Run 018: Release 1.2 from a Fresh Clone
+- Run 019: The 1.2 GHz Grade, Attempt by Attempt

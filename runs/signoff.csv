@@ -23,6 +23,30 @@ fogbank_part,setup_slack_ns,0.032824
 fogbank_part,synth_cells,14440
 fogbank_part,timed_endpoints,17254
 fogbank_part,wire_length_um,97915.1
+fogbank_part_1200,bench_b8_bound,30.8966
+fogbank_part_1200,bench_b8_ratio,0.9831
+fogbank_part_1200,bench_b8_recovered_ratio,0.9789
+fogbank_part_1200,bench_b8_values_per_cycle,30.3729
+fogbank_part_1200,bench_lanes,10
+fogbank_part_1200,bench_one_block_values_per_cycle,16.7503
+fogbank_part_1200,bench_three_block_values_per_cycle,35.7209
+fogbank_part_1200,bench_two_block_values_per_cycle,32.8908
+fogbank_part_1200,bench_values_per_cycle,40
+fogbank_part_1200,bench_window_end_ns,1426.51
+fogbank_part_1200,bench_window_start_ns,306.96
+fogbank_part_1200,cell_area_um2,2667.69
+fogbank_part_1200,core_area_um2,7182.22
+fogbank_part_1200,die_area_um2,7182.22
+fogbank_part_1200,excepted_endpoints,6
+fogbank_part_1200,exceptions,7
+fogbank_part_1200,hold_slack_ns,0.009489
+fogbank_part_1200,max_delays_ns,0.833
+fogbank_part_1200,period_ns,0.833
+fogbank_part_1200,power_mw,28.9498
+fogbank_part_1200,setup_slack_ns,0.030134
+fogbank_part_1200,synth_cells,15231
+fogbank_part_1200,timed_endpoints,17254
+fogbank_part_1200,wire_length_um,97730.1
 fogbank_top,bench_b8_bound,30.8966
 fogbank_top,bench_b8_ratio,0.9831
 fogbank_top,bench_b8_recovered_ratio,0.9789
@@ -49,3 +73,29 @@ fogbank_top,synth_cells,19619
 fogbank_top,throughput_ratio,1
 fogbank_top,timed_endpoints,30618
 fogbank_top,wire_length_um,359216
+fogbank_top_1200,bench_b8_bound,30.8966
+fogbank_top_1200,bench_b8_ratio,0.9831
+fogbank_top_1200,bench_b8_recovered_ratio,0.9789
+fogbank_top_1200,bench_b8_values_per_cycle,30.3729
+fogbank_top_1200,bench_lanes,10
+fogbank_top_1200,bench_one_block_values_per_cycle,16.7503
+fogbank_top_1200,bench_three_block_values_per_cycle,35.7209
+fogbank_top_1200,bench_two_block_values_per_cycle,32.8908
+fogbank_top_1200,bench_values_per_cycle,40
+fogbank_top_1200,bench_window_end_ns,1426.51
+fogbank_top_1200,bench_window_start_ns,306.96
+fogbank_top_1200,cell_area_um2,3874.26
+fogbank_top_1200,core_area_um2,36292.3
+fogbank_top_1200,die_area_um2,46126.5
+fogbank_top_1200,excepted_endpoints,434
+fogbank_top_1200,exceptions,15
+fogbank_top_1200,hold_slack_ns,0.008915
+fogbank_top_1200,logic_power_mw,12.9123
+fogbank_top_1200,max_delays_ns,0.833
+fogbank_top_1200,period_ns,0.833
+fogbank_top_1200,power_mw,160.757
+fogbank_top_1200,setup_slack_ns,0.05795
+fogbank_top_1200,synth_cells,20004
+fogbank_top_1200,throughput_ratio,1
+fogbank_top_1200,timed_endpoints,30618
+fogbank_top_1200,wire_length_um,364040

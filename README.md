@@ -5,9 +5,14 @@ computational-storage controller. It takes column pages on a 256-bit
 valid/ready page port, decodes frame-of-reference delta blocks and run-length
 blocks in four identical lane partitions (`fogbank_part`, 10 lanes each),
 evaluates a range predicate on every value and returns one selection bit per
-row on a 128-bit valid/ready selection port. It is built in ASAP7 at
-1.06 GHz (0.943 ns) with 16 SRAM macros, memory BIST and an IEEE 1149.1 TAP.
-`fogbank_top` is the block that chip integration receives.
+row on a 128-bit valid/ready selection port. It is built in ASAP7 with 16
+SRAM macros, memory BIST and an IEEE 1149.1 TAP, in two grades of the same
+RTL, outline and pins: 1.06 GHz (0.943 ns, the released grade) and 1.2 GHz
+(0.833 ns), which drops into the other's place. `fogbank_top` is the block
+that chip integration receives. `GRADE=1060` (the default) or `GRADE=1200`
+selects the grade in every make target, with its own build folder (`build`
+or `build/1200`) and sign-off configurations (`fogbank_part`, `fogbank_top`
+or `fogbank_part_1200`, `fogbank_top_1200`).
 
 ![Top level after routing](doc/images/fogbank_top_final.png)
 
@@ -15,46 +20,46 @@ The routed top: the top region with its page buffers (north) and selection
 buffers (south) at the west end, then `u_part0` to `u_part3`, with 8 um
 channels between them. The upper metals are hidden.
 
-**Status: both levels signed off.** The sign-off command gives
-`SIGNOFF PASS` for `fogbank_part` and for `fogbank_top`, also with
-`--release`, on release 1.2 (commit `90d947a`, run 018), every own check
-passes and `signoff/pending` lists nothing. Release 1.2 recovers area and
-power at the top: 24,003 placed cells against 33,268 in release 1.1
-(commit `46ab819`, run 015), and 11.5 mW of top logic power against 13.8 mW
-(section "Release 1.2").
+**Status: both grades signed off at both levels.** The 1.06 GHz grade gives
+`SIGNOFF PASS` for `fogbank_part` and `fogbank_top`, also with `--release`,
+on release 1.2 (commit `90d947a`, run 018), and its layouts are
+byte-identical on every later commit. The 1.2 GHz grade gives
+`SIGNOFF PASS` for `fogbank_part_1200` and `fogbank_top_1200` (run 019),
+with its own checks passing and `signoff/pending` listing nothing.
+Release 1.3, both grades from a fresh clone of one commit, has not been run yet.
 
 ## Targets and results
 
-Figures come from the release run 018 of commit `90d947a`
+The 1.06 GHz figures come from the release run 018 of commit `90d947a`
 ([runs/018_release.rst](runs/018_release.rst)): `make signoff` from a fresh
 clone, with the sign-off command's whole run at each level and the own
-checks. Its layouts are byte-identical to those of run 017
-([runs/017_area_recovery.rst](runs/017_area_recovery.rst)), which recorded
-`runs/signoff.csv` from commit `1ea5ab8`. Later commits change only
-documents and run records.
+checks. The grade's commits since then leave its layouts byte-identical
+(run 019). The 1.2 GHz figures come from run 019
+([runs/019_grade_1200.rst](runs/019_grade_1200.rst)) at commit `11b315f` (layout files as of `6fd10ca`):
+both levels built in the main build folder, the sign-off command's whole run
+at each level, recorded with `--record`, and `make own-checks GRADE=1200`.
 Figures that rest on the SRAMs' typical-only views are estimates. Every run
 is listed in [runs/](runs/runs.rst).
 
-| Target | Specification | Measured | Check |
-|---|---|---|---|
-| Core clock | 0.943 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | partition +32.8 ps, top +63.6 ps with the partitions' views; flat across the hierarchy +27.8 ps | sign-off slack, `make flat-timing` |
-| Hold | met at SS and FF with 8 ps uncertainty | partition +8.8 ps, top +10.8 ps (FF); flat +11.1 ps | sign-off slack, `make flat-timing` |
-| Scan shift | 100 MHz | setup +911.9 ps (partition), +746.1 ps (top); all 23 chains shift | sign-off slack, `make netlist-sims` |
-| Sustained rate | at least 0.99 of 4 x LANES values per cycle | 40.0 of 40 (ratio 1.000), LANES = 10 | bench `workload` |
-| Stream at b = 8 | at least 0.97 of its bound | 30.37 of 30.90 values per cycle (0.983), 0.979 after a slow block on each partition | bench `stream_b8`, sign-off goal |
-| Latency | at most 16 cycles without contention | 13 to 15 cycles on an idle engine (18 under contention) | `make latency` |
-| IR drop | at most 3% per rail at 1.25 times peak | 1.90% (VDD), 1.78% (VSS), estimate; command at peak: partition 0.29% of 0.6%, top 1.34% of 1.8% | `make ir`, sign-off ir |
-| Utilization | 52% starting figure; top region at most 70% after routing (release 1.2) | outline fixed at RTL freeze; routed 56.3% partition, 63.4% top region, 49.2% whole top | `make layout-metrics`, `make added-cells` |
-| Channels | at most 12 um | 8.0 to 8.05 um | `make layout-metrics` |
-| SLVT share | at most 28% of cells | 0% (RVT and LVT only) | `make layout-metrics` |
-| Clock tree | skew and insertion reported; top registers at most 25 ps apart at SS (release 1.2) | partition 168 to 221 ps, skew 15.6 ps; top 374 to 457 ps, skew 22.7 ps; partitions' registers 11.5 to 14.9 ps ahead of the top's (flat, slow corner) | `make clock-report` |
-| Scan chains | about 830 flops each, at most 840 | partition 828 and 829, top 797 and 798 | `make netlist-sims`, floorplan check |
-| Four-state reset | no control output unknown after reset | none, both levels | `make netlist-sims` |
-| Cells | partition about 24,000 (limit 48,000), top about 16,000 (limit 32,000); top at most 29,000 placed (release 1.2) | partition 14,440 at synthesis (16,475 placed), top 19,619 at synthesis (24,003 placed, 4,610 of them added in layout) | sign-off size and goals, `make added-cells` |
-| Power | top logic at most 13.0 mW, total not above release 1.1's 144.7 mW (release 1.2) | top logic 11.46 mW (clock 2.51, registers 4.80, gates 4.15), total 142.39 mW with the partitions and SRAMs; partition 25.66 mW | sign-off power and goals, `make added-cells` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage |
-| Mutants | 85% of 30 and 70% of 20 caught | partition 90% and 95%, top 100% and 85% | sign-off mutants |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passes at both levels (the top's deck runs on 96 of 480 windows a draw) | sign-off drc, lvs |
+| Target | Specification | 1.06 GHz grade | 1.2 GHz grade | Check |
+|---|---|---|---|---|
+| Core clock | 0.943 ns or 0.833 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | partition +32.8 ps, top +63.6 ps with the partitions' views; flat +27.8 ps | partition +30.1 ps, top +58.0 ps; flat +22.9 ps | sign-off slack, `make flat-timing` |
+| Hold | met at SS and FF with 8 ps uncertainty | partition +8.8 ps, top +10.8 ps (FF); flat +11.1 ps | partition +9.5 ps, top +8.9 ps (FF); flat +8.9 ps | sign-off slack, `make flat-timing` |
+| Scan shift | 100 MHz, every chain at most 840 flops | setup +911.9 ps (partition), +746.1 ps (top); all 23 chains shift | +803.0 ps, +611.7 ps; all 23 chains shift | sign-off slack, `make netlist-sims` |
+| Sustained rate | at least 0.99 of 4 x LANES values per cycle; 39.6 at 1.2 GHz | 40.0 of 40 (ratio 1.000), LANES = 10 | 40.0 of 40, 48.0 billion values per second | bench `workload`, goals |
+| Stream at b = 8 | at least 0.97 of its bound | 0.983 (0.979 after a slow block on each partition) | 0.983 | bench `stream_b8`, sign-off goal |
+| Latency | at most 16 cycles without contention | 13 to 15 cycles idle (18 under contention) | the same RTL: 13 to 15 | `make latency` |
+| IR drop | at most 3% per rail at 1.25 times peak | 1.90% (VDD), 1.78% (VSS), estimate; command at peak: partition 0.29% of 0.6%, top 1.34% of 1.8% | 2.19%, 2.06% with the grade's macro charges; command: 0.35%, 1.52% | `make ir`, sign-off ir |
+| Utilization | top region at most 70% after routing | 56.3% partition, 63.4% top region, 49.2% whole top | 56.1%, 63.3%, 49.0% | `make layout-metrics`, `make added-cells` |
+| Channels | at most 12 um | 8.0 to 8.05 um | the same outline | `make layout-metrics` |
+| SLVT share | at most 28% of cells at each level and of the whole top | 0% (RVT and LVT only) | partition 4.4%, top 6.6%, whole top 5.0% | `make layout-metrics` |
+| Clock insertion | reported; at 1.2 GHz the mean port-register arrival within 10 ps of release 1.2's | clock arrival 410.8, 291.1, 223.5 ps at SS, TT, FF; port registers 416.2, 293.4, 224.1 ps (clock report) | 411.8, 293.9, 227.2 ps; port registers 413.4, 295.1, 227.8 ps | sign-off clocks, `make clock-report` |
+| Skew | reported; top registers at most 25 ps apart at SS | top 22.7 ps; partitions' registers 11.5 to 14.9 ps ahead of the top's (flat, SS) | top 22.7 ps (command); partitions' registers 3.9 ps ahead to 9.8 ps behind the top's | `make clock-report` |
+| Four-state reset | no control output unknown after reset | none, both levels | none, both levels | `make netlist-sims` |
+| Cells | partition limit 48,000, top limit 32,000; 1.06 GHz top at most 29,000 placed | partition 16,475 placed, top 24,003 (4,610 added in layout) | partition 16,369, top 24,263 | sign-off size and goals, `make added-cells` |
+| Power | 1.06 GHz: top logic at most 13.0 mW, total at most 144.7 mW; 1.2 GHz: 15.0 and 170 mW | top logic 11.46 mW, total 142.39 mW; partition 25.66 mW | top logic 12.91 mW, total 160.76 mW; partition 28.95 mW | sign-off power and goals, `make added-cells` |
+| Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 caught | 100%, 100%; partition 90% and 95%, top 100% and 85% | 100%, 100%; partition 90% and 95%, top 100% and 85% | sign-off coverage, mutants |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passes at both levels (the top's deck on 96 of 480 windows a draw) | the same | sign-off drc, lvs |
 
 ## Test command
 
@@ -70,8 +75,13 @@ partition netlist equal to its RTL, holds the placed layouts to the
 floorplan and scan plan, runs the early sign-off checks on the placed
 partition and the placed top, proves the drain's surviving mutant equal
 from reset, and sees the floorplan, supply and proof checks fail on broken
-inputs. A clean clone of `90d947a`, release 1.2, passed it in 22.6 minutes
-on four threads.
+inputs. For the 1.2 GHz grade it checks that the grade's design
+descriptions are those of the released grade with `clk` at 0.833 ns
+(`flow/grade_designs.py`, which generates them), synthesizes both levels at
+the grade's period and runs the sign-off command's early checks on each
+synthesized netlist. A clean clone of `90d947a`, release 1.2, passed it in
+22.6 minutes on four threads, and one of `0755130`, the first with the
+grade, in 25.3 minutes.
 
 ```
 make signoff
@@ -85,15 +95,48 @@ and four-state netlist simulations, IR drop at 1.25 times peak, latency,
 ECO), each with a run on a broken input that must fail. It runs outside CI.
 
 ```
+make signoff GRADE=1200
+```
+
+does the same for the 1.2 GHz grade into `build/1200`, against the grade's
+own bars (power, clock insertion within 10 ps of release 1.2's, SLVT share).
+
+```
 make handoff
 make handoff-sims
 ```
 
-write every hand-off view of both levels into `build/handoff` with a
-manifest and check them against the layout (Integration Notes, section 8),
+write every hand-off view of both levels into `build/handoff` (with
+`GRADE=1200`, `build/1200/handoff`) with a manifest and check them against
+the layout (Integration Notes, section 8), `make handoff-compare-grades`
+compares both grades' top LEF pin by pin,
 and run MBIST, the TAP and a short workload on the routed netlists from
 unknown and from random two-state starts (run 010). Tool versions and which
 tool runs each step are in [tools/README.rst](tools/README.rst).
+
+## The 1.2 GHz grade
+
+The grade closes the same RTL at 0.833 ns and drops into the 1.06 GHz
+grade's place: the same outline, pins, bumps, macros, `LANES` = 10 and
+latency, and the same mean port-register arrival of `clk` within 10 ps at
+every corner (Specification, section 15; Integration Notes, section 10).
+Run 019 ([runs/019_grade_1200.rst](runs/019_grade_1200.rst)) laid it out
+attempt by attempt:
+
+- At 0.833 ns, release 1.2's flow with RVT and LVT cells met setup after
+  the tree at both levels (partition +14.0 ps, top +39.2 ps after routing),
+  so no RTL change was needed. The misses were in the clock.
+- SLVT is left to the layout's repair, which swaps it in on failing paths
+  alone (4.4% of the partition's cells, 6.6% of the top's). Synthesis with
+  SLVT spread it over 11% of the partition and routed with half the slack.
+- The partition takes the top's cures of release 1.2 (planned `scan_en`
+  tree, chains regrouped by clock leaf, delay cells for hold), which took
+  its hold cells from about 1,100 to about 300. The router's crosstalk cures
+  added nothing there and stay on.
+- The top's tree is held to leaves of 44 sinks, padded at its root to
+  release 1.2's insertion, and each partition's clock pin is delayed to the
+  partition's mean register insertion, since the tree builder balanced the
+  partitions' latest registers and left them 14 to 24 ps early.
 
 ## Release 1.2
 
@@ -182,7 +225,10 @@ the port pair; the partition's layout is the same.
 The pictures in `doc/images` are generated: the layouts by
 `make picture-final-top` (and `picture-top`, `picture-part` after
 placement), the IR maps of both rails and the combined map of the partition
-that the top feeds worst by `make ir`.
+that the top feeds worst by `make ir`, each with `_1200` in its name for
+the 1.2 GHz grade (`GRADE=1200`). `designs/fogbank_part_1200.json` and
+`designs/fogbank_top_1200.json` are generated by `flow/grade_designs.py`
+from the released grade's design descriptions, with `clk` at 0.833 ns.
 
 ## RTL freeze
 
@@ -220,12 +266,26 @@ utilization:
 - Tests for the surviving mutants of run 006 (run 008).
 - Seven top scan chains of 797 or 798 flops on `scan_in[22:0]`, so no chain
   is longer than a partition's 829 (run 014).
+- The 1.2 GHz grade (run 019): both levels `SIGNOFF PASS` recorded, with
+  the grade's locked limits, its own bars in the own checks (power, SLVT
+  share of each level and the whole top, clock insertion at three corners),
+  the comparison of both grades' LEF, and review rows G-01 to G-05.
 - The report of cells added in layout (run 016), and the top's area and
   power recovery (run 017): 24,003 placed cells, 63.4% of the top region,
   22.7 ps of skew and 11.46 mW of top logic power, with the release targets
   as goals and own-check bars; release 1.2 from a fresh clone (run 018).
 
 ## Open
+
+- The 1.2 GHz grade's partition clock pins are delayed by whole buffers of
+  about 20 ps, so in flat timing at SS its partitions' registers lie from
+  3.9 ps ahead of to 9.8 ps behind the top's flops, against 11.5 to 14.9 ps
+  ahead in the 1.06 GHz grade (run 019).
+- The root padding of the 1.2 GHz grade aims at release 1.2's figure on
+  placement estimates after the tree, which over five layouts came within
+  about 5 ps of the routed figure; the clock report's bar judges the result.
+- The 1.2 GHz grade's top hold at FF is +8.9 ps (1.06 GHz: +10.8 ps), after
+  the ECO stage mended one end at -0.2 ps.
 
 - The top's DRC check runs on 96 of the die's 480 windows, as the command
   draws them. The router's own check and the routing check cover the whole
@@ -248,8 +308,10 @@ utilization:
 - With the crosstalk cures off, no step of the flow and no check looks at
   noise on the wires over the SRAMs and partitions; the sign-off timing
   does not count it either.
-- The partition's layout keeps the settings of release 1.1 (crosstalk cures
-  on, no delay cells for hold); only the top was laid out again.
+- The 1.06 GHz grade's partition keeps the settings of release 1.1
+  (crosstalk cures on, no delay cells for hold), and its partitions'
+  registers run 11.5 to 14.9 ps ahead of the top's; only the 1.2 GHz grade
+  carries the cures and the clock targets.
 - The top's derate on the partition views covers their clock-to-output
   error and gives their hold checks 5% against the 3.1% that run 012
   measured on one layout (run 014). Setup and recovery checks into the

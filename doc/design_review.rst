@@ -365,7 +365,7 @@ in its status.
      - ``make handoff-compare-grades`` (both grades' top LEF, pin by pin),
        scan shift through all 23 chains on the grade's routed netlists
        (``make netlist-sims GRADE=1200``)
-     - open until both grades' LEF are compared in release 1.3; all 23 chains shift on the grade (run 019)
+     - closed, both grades' top LEF agree in 449 pins (run 020), all 23 chains shift (runs 019, 020)
    * - G-02
      - Release 1.2's power bars of 144.7 mW and 13.0 mW of top logic fail
        at 1.2 GHz by frequency alone (161.2 and 12.98 mW), before SLVT
@@ -383,7 +383,7 @@ in its status.
      - Any RTL change is shared by both grades, which are laid out and
        signed off again. Release 1.3 carries both grades.
      - release 1.3's sign-off of all four configurations from a fresh clone
-     - no RTL change; open until release 1.3 is signed off from a fresh clone
+     - closed, no RTL change; all four configurations signed off from a fresh clone of release 1.3 (run 020)
    * - G-04
      - At ``LANES = 8`` the ratio goal passes at 32 values per cycle, and a
        smaller die met the outline's maximum area.
@@ -391,7 +391,7 @@ in its status.
      - The grade's locked goals hold at least 39.6 values per cycle and the
        outline's area from both sides.
      - goals of ``fogbank_top_1200``, ``make handoff-compare-grades``
-     - goals closed, 40.0 values per cycle and the outline's 46,126 um2 (run 019); LEF comparison as G-01
+     - closed, 40.0 values per cycle, the outline's 46,126 um2 (run 019) and the LEF comparison (run 020)
    * - G-05
      - A grade whose tree is 25 ps later at FF takes the chip's hold at the
        page inputs from about +11 to about -14 ps.

@@ -91,6 +91,11 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 019   6fd10ca    fogbank_top   route        +52.1     0         -0.2      0         --     D: 413.4 ps SS, ECO +4.1 ps
 019   6fd10ca    fogbank_part  sign-off     +30.1     0         +9.5      0         0      16,369 cells, PASS, recorded
 019   6fd10ca    fogbank_top   sign-off     +58.0     0         +8.9      0         0      24,263 cells, PASS, recorded
+020   2ce06ef    all four      clean        --        0         --        0         0      make signoff, each grade PASS
+020   2ce06ef    fogbank_part  release      +32.8     0         +8.8      0         0      SIGNOFF PASS --release
+020   2ce06ef    fogbank_top   release      +63.6     0         +10.8     0         0      SIGNOFF PASS --release
+020   2ce06ef    part_1200     release      +30.1     0         +9.5      0         0      SIGNOFF PASS --release
+020   2ce06ef    top_1200      release      +58.0     0         +8.9      0         0      SIGNOFF PASS --release
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -114,3 +119,4 @@ Records:
 - Run 017: Top Area and Power Recovery, Cause by Cause
 - Run 018: Release 1.2 from a Fresh Clone
 - Run 019: The 1.2 GHz Grade, Attempt by Attempt
+- Run 020: Release 1.3, Both Grades from a Fresh Clone

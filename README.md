@@ -22,11 +22,12 @@ channels between them. The upper metals are hidden.
 
 **Status: both grades signed off at both levels.** The 1.06 GHz grade gives
 `SIGNOFF PASS` for `fogbank_part` and `fogbank_top`, also with `--release`,
-on release 1.2 (commit `90d947a`, run 018), and its layouts are
-byte-identical on every later commit. The 1.2 GHz grade gives
+on release 1.2 (commit `90d947a`, run 018) and on release 1.3, with
+byte-identical layouts. The 1.2 GHz grade gives
 `SIGNOFF PASS` for `fogbank_part_1200` and `fogbank_top_1200` (run 019),
 with its own checks passing and `signoff/pending` listing nothing.
-Release 1.3, both grades from a fresh clone of one commit, has not been run yet.
+Release 1.3 (commit `2ce06ef`, run 020) carries both grades: from a fresh
+clone, all four configurations give `SIGNOFF PASS`, also with `--release`.
 
 ## Targets and results
 
@@ -38,8 +39,10 @@ checks. The grade's commits since then leave its layouts byte-identical
 ([runs/019_grade_1200.rst](runs/019_grade_1200.rst)) at commit `11b315f` (layout files as of `6fd10ca`):
 both levels built in the main build folder, the sign-off command's whole run
 at each level, recorded with `--record`, and `make own-checks GRADE=1200`.
-Figures that rest on the SRAMs' typical-only views are estimates. Every run
-is listed in [runs/](runs/runs.rst).
+Release run 020 rebuilt both grades from a fresh clone of `2ce06ef` with
+byte-identical layouts, so these figures stand for release 1.3. Figures that
+rest on the SRAMs' typical-only views are estimates. Every run is listed in
+[runs/](runs/runs.rst).
 
 | Target | Specification | 1.06 GHz grade | 1.2 GHz grade | Check |
 |---|---|---|---|---|
@@ -113,6 +116,28 @@ compares both grades' top LEF pin by pin,
 and run MBIST, the TAP and a short workload on the routed netlists from
 unknown and from random two-state starts (run 010). Tool versions and which
 tool runs each step are in [tools/README.rst](tools/README.rst).
+
+## Release 1.3
+
+Release 1.3 carries both grades: the 1.06 GHz grade of release 1.2,
+unchanged in its layouts, and the 1.2 GHz grade of run 019. Release 1.3 is
+commit `2ce06ef`. From a fresh clone of it (run 020,
+[runs/020_release.rst](runs/020_release.rst)), both grades side by side on
+six threads each, each grade one step after another:
+
+| Step | 1.06 GHz (minutes) | 1.2 GHz (minutes) | Verdict |
+|---|---|---|---|
+| `make signoff` (`GRADE=1200`) | 75.5 | 76.3 | exit 0: partition and top `SIGNOFF PASS`, record check included, every own check passing |
+| `make handoff`, `handoff-checks` | 2.9 | 3.1 | exit 0: 22 views with a manifest; pins match the GDS at both levels, the top's view within 4.6 ps (1.06 GHz) and 2.9 ps (1.2 GHz) of the netlist |
+| `make handoff-sims` | 24.3 | 24.6 | exit 0: MBIST with a stuck bit in each macro type, TAP and workload, from X and from three random starts, at both levels |
+| `signoff run --release`, partition | 15.8 | 18.0 | `SIGNOFF PASS` (29 passed) |
+| `signoff run --release`, top | 36.7 | 35.0 | `SIGNOFF PASS` (30 passed) |
+| `make handoff-compare-grades` | 0.1 (both grades) | | exit 0: 449 pins and 607 shapes compared, no difference; fails on each of nine broken copies |
+
+The layouts of both grades are byte-identical to those of runs 018 and 019,
+and the same commit passed CI from a fresh clone in 31.7 minutes. Release
+1.2 (`90d947a`) predates the grade's locked limits, so its lock check now
+fails on them; release 1.3 takes its place.
 
 ## The 1.2 GHz grade
 
@@ -266,6 +291,10 @@ utilization:
 - Tests for the surviving mutants of run 006 (run 008).
 - Seven top scan chains of 797 or 798 flops on `scan_in[22:0]`, so no chain
   is longer than a partition's 829 (run 014).
+- Release 1.3 (commit `2ce06ef`, run 020): both grades from a fresh clone,
+  `make signoff`, hand-off views with their checks, netlist simulations,
+  `--release` at all four configurations and the comparison of both grades'
+  LEF, every step passing.
 - The 1.2 GHz grade (run 019): both levels `SIGNOFF PASS` recorded, with
   the grade's locked limits, its own bars in the own checks (power, SLVT
   share of each level and the whole top, clock insertion at three corners),

@@ -379,7 +379,8 @@ The chip's tree can stay balanced as for the 1.06 GHz grade, since the
 grade's mean port-register arrival of ``clk`` lies within 10 ps of it at
 every corner. ``tck`` is not padded, and arrives up to 10.7 ps later,
 within the TAP's budgets of 10 ns. The grade's Liberty views give the same
-pins at the shorter period, under the checks of section 8.3.
+pins at the shorter period, and the checks of section 8.3 hold its view
+within 2.9 ps of the netlist in every group of ports (run 020).
 
 11 Open Items
 =============

@@ -315,6 +315,11 @@ utilization:
   about 5 ps of the routed figure; the clock report's bar judges the result.
 - The 1.2 GHz grade's top hold at FF is +8.9 ps (1.06 GHz: +10.8 ps), after
   the ECO stage mended one end at -0.2 ps.
+- The whole-top SLVT bar cannot fail while both levels pass theirs, since
+  the whole top is a weighted mean of the two; its bad-input case fails only
+  beside a partition miss.
+- The IR check's guard against activity at another period reads the
+  testbench's clock line, and fails if that line changes.
 
 - The top's DRC check runs on 96 of the die's 480 windows, as the command
   draws them. The router's own check and the routing check cover the whole

@@ -346,7 +346,7 @@ selection ports are those of the statement of work, and ``page_ready`` and ``sel
 belong to (Specification, section 13).
 
 10 The 1.2 GHz Grade
-===================
+====================
 
 The 1.2 GHz grade drops into the 1.06 GHz grade's place. It has the same
 outline, pins, bumps, protocol and latency in cycles, and ``make
@@ -361,9 +361,14 @@ Table 9 gives what differs for integration.
 Item                                   1.06 GHz grade              1.2 GHz grade
 =====================================  ==========================  ==========================
 ``clk`` period in ``func``             0.943 ns                    0.833 ns
-``clk`` insertion at SS, TT, FF       410.8, 291.1, 223.5 ps      411.8, 293.9, 227.2 ps
-(sign-off clock arrival)
-``tck`` insertion at SS, TT, FF       140.1, 97.8, 74.3 ps        150.8, 105.0, 79.2 ps
+``clk`` insertion, SS, TT, FF (ps)     410.8, 291.1, 223.5         411.8, 293.9, 227.2
+``tck`` insertion, SS, TT, FF (ps)     140.1, 97.8, 74.3           150.8, 105.0, 79.2
+``clk`` reference, SS (ps)             385.1 early, 445.5 late     378.3 early, 445.0 late
+``clk`` reference, TT (ps)             272.0 early, 313.7 late     269.9 early, 316.0 late
+``clk`` reference, FF (ps)             208.3 early, 239.7 late     208.6 early, 243.2 late
+``tck`` reference, SS (ps)             131.1 early, 154.5 late     142.0 early, 164.8 late
+``tck`` reference, TT (ps)             91.6 early, 107.5 late      98.8 early, 114.4 late
+``tck`` reference, FF (ps)             69.7 early, 81.2 late       74.6 early, 86.0 late
 Threshold flavours                     RVT, LVT                    RVT, LVT, SLVT (5.0% of
                                                                    the cells)
 Placed cells, partition and top        16,475 and 24,003           16,369 and 24,263
@@ -377,7 +382,10 @@ The port budgets of section 9 hold at the shorter period, so the page and
 selection ports keep their absolute delays (Specification, section 15.1).
 The chip's tree can stay balanced as for the 1.06 GHz grade, since the
 grade's mean port-register arrival of ``clk`` lies within 10 ps of it at
-every corner. ``tck`` is not padded, and arrives up to 10.7 ps later,
+every corner. The insertion is the sign-off command's clock arrival, and
+the references are the arrivals of the register that each view's SDC
+counts its budgets from, as Table 7 gives them for the 1.06 GHz grade
+(run 020). ``tck`` is not padded, and arrives up to 10.7 ps later,
 within the TAP's budgets of 10 ns. The grade's Liberty views give the same
 pins at the shorter period, and the checks of section 8.3 hold its view
 within 2.9 ps of the netlist in every group of ports (run 020).

@@ -120,6 +120,12 @@ to 1.15 times the clock report's mean on the routed layout at SS, so
 padding to 474.1 ps brings the port registers to within about 5 ps of
 416.2 ps.
 
+The first run of D stopped in the tree step: the flow sources its hooks
+inside a procedure, so the list of buffer cells that the padding procedure
+read was not global. It is now declared global, and D ran as above. A
+partition sign-off run of D was also stopped by hand and started again
+with ``--record``, since the record check needs a whole run with it.
+
 Attempt D is the committed flow. Built again from the committed files in
 the main build folder, both levels' DEFs are byte-identical to D's.
 

@@ -88,6 +88,7 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 019   --         fogbank_part  route        +19.1     0         +9.6      0         --     C: cures, 16,369 cells
 019   --         fogbank_top   route        +45.9     0         +0.1      0         --     C: port registers 440.8 ps SS
 019   --         fogbank_top   clock tree   --        --        --        --        --     C2: tree 65 ps early
+019   --         fogbank_top   clock tree   --        --        --        --        --     failed: D hook variable scope
 019   6fd10ca    fogbank_top   route        +52.1     0         -0.2      0         --     D: 413.4 ps SS, ECO +4.1 ps
 019   6fd10ca    fogbank_part  sign-off     +30.1     0         +9.5      0         0      16,369 cells, PASS, recorded
 019   6fd10ca    fogbank_top   sign-off     +58.0     0         +8.9      0         0      24,263 cells, PASS, recorded

@@ -18,7 +18,9 @@ or `fogbank_part_1200`, `fogbank_top_1200`).
 
 The routed top: the top region with its page buffers (north) and selection
 buffers (south) at the west end, then `u_part0` to `u_part3`, with 8 um
-channels between them. The upper metals are hidden.
+channels between them. The upper metals are hidden. The 1.2 GHz grade's
+routed top, with the same floorplan, is
+[doc/images/fogbank_top_final_1200.png](doc/images/fogbank_top_final_1200.png).
 
 **Status: both grades signed off at both levels.** The 1.06 GHz grade gives
 `SIGNOFF PASS` for `fogbank_part` and `fogbank_top`, also with `--release`,

@@ -16,12 +16,14 @@ LATENCY_ARGS ?=
 
 # The clock gate wrapper instantiates the kit's ICG cell
 LATENCY_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-LATENCY_SOURCES = rtl/fogbank_pkg.sv \
-                  $(sort $(wildcard rtl/lib/*.sv)) \
-                  $(sort $(wildcard rtl/part/*.sv)) \
-                  $(sort $(wildcard rtl/top/*.sv)) \
+# The RTL folder, or an ECO's patched copy of it
+LATENCY_RTL    ?= rtl
+LATENCY_SOURCES = $(LATENCY_RTL)/fogbank_pkg.sv \
+                  $(sort $(wildcard $(LATENCY_RTL)/lib/*.sv)) \
+                  $(sort $(wildcard $(LATENCY_RTL)/part/*.sv)) \
+                  $(sort $(wildcard $(LATENCY_RTL)/top/*.sv)) \
                   tb/fogbank_fault_pkg.sv \
-                  $(sort $(wildcard rtl/models/*.sv)) \
+                  $(sort $(wildcard $(LATENCY_RTL)/models/*.sv)) \
                   tb/fogbank_latency_tb.sv
 
 # -----------------------------------------------------------------------------

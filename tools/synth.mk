@@ -15,9 +15,12 @@ LANES        ?=
 SYNTH_VTS    ?= RVT LVT
 SYNTH_EFFORT ?= medium
 
+# RTL folder, or an ECO's patched copy of it under the build folder
+SYNTH_RTL ?= rtl
+
 LIB_DIR      := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-PART_SOURCES := rtl/fogbank_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/part/*.sv))
-TOP_SOURCES  := $(PART_SOURCES) $(sort $(wildcard rtl/top/*.sv))
+PART_SOURCES := $(SYNTH_RTL)/fogbank_pkg.sv $(sort $(wildcard $(SYNTH_RTL)/lib/*.sv)) $(sort $(wildcard $(SYNTH_RTL)/part/*.sv))
+TOP_SOURCES  := $(PART_SOURCES) $(sort $(wildcard $(SYNTH_RTL)/top/*.sv))
 
 PART_SYNTH   := $(BUILD)/fogbank_part/synth
 TOP_SYNTH    := $(BUILD)/fogbank_top/synth

@@ -217,6 +217,12 @@ foreach {check delay} {setup max hold min} {
     lappend misses $check [format "WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $wns $tns $count]
   }
 
+  # An ECO may be held to a floor above zero
+  set floor_name FLAT_[string toupper $check]_FLOOR_PS
+  if { $wns >= 0 && [info exists ::env($floor_name)] && $::env($floor_name) ne "" && $wns < $::env($floor_name) } {
+    lappend misses ${check}_floor [format "WNS %.1f ps, under the floor of %.1f ps" $wns $::env($floor_name)]
+  }
+
   # Full paths
   with_output_to_variable text {
     report_checks -through $boundary -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \

@@ -67,6 +67,8 @@ FLAT_TOP_SPEF_slow     ?= $(FLAT_TOP_SPEF)
 FLAT_TOP_SPEF_typical  ?= $(FLAT_TOP_SPEF)
 FLAT_TOP_SPEF_fast     ?= $(FLAT_TOP_SPEF)
 FLAT_CLOCKS            ?= propagated
+FLAT_SETUP_FLOOR_PS    ?=
+FLAT_HOLD_FLOOR_PS     ?=
 FLAT_ESTIMATE          ?= 0
 
 METRICS_PART_DEF  ?= $(OWN_BUILD)/fogbank_part/final/fogbank_part.def
@@ -86,6 +88,7 @@ flat_session = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(OWN_LIBS_$(2))' 
   FLAT_PART_SPEF=$(FLAT_PART_SPEF_$(2)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
   FLAT_SDC=$(OWN_SDC_DIR)/fogbank_top_$(1).sdc FLAT_PENDING=$(OWN_PENDING) \
   FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_ESTIMATE=$(FLAT_ESTIMATE) FLAT_GRADE=$(OWN_GRADE) \
+  FLAT_SETUP_FLOOR_PS=$(FLAT_SETUP_FLOOR_PS) FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR_PS) \
   FLAT_REPORT=$(OWN_OUT)/flat_timing/$(1)_$(2).rpt \
   $(OPENROAD_EXE) -threads $(OWN_THREADS) -no_init -exit $(OWN_SCRIPTS)/flat_timing.tcl \
   > $(OWN_OUT)/flat_timing/$(1)_$(2).log 2>&1

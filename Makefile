@@ -26,10 +26,13 @@ include flow/flow.mk
 include flow/own_checks.mk
 include flow/ir.mk
 include flow/handoff.mk
+include flow/range_invert.mk
+include flow/eco_invert.mk
 include tools/netsim.mk
 include tools/handoff_sims.mk
 include tools/power_sim.mk
 include tools/latency.mk
+include tools/released_bench.mk
 include tools/proofs.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff-runs
@@ -102,24 +105,40 @@ checks-fail-on-bad-input: place-part
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Both levels to GDS, then the command on each, partition first, since the
-# top's run reads the partition's. Every step runs even when one before it
-# fails, and the target fails at the end if any did.
-SIGNOFF_STEPS = signoff-part signoff-top own-checks
+# Release 1.4 is release 1.3's databases with the range-invert ECO made in
+# them. make signoff rebuilds release 1.3, checks it byte for byte, makes the
+# ECO at both levels and runs the command on the ECO's configurations,
+# partition first, since the top's run reads the partition's, then the own
+# checks on the edited levels. signoff-base signs off release 1.3 alone under
+# its own configurations, in either grade. Every step runs even when one
+# before it fails, and the target fails at the end if any did.
+SIGNOFF_STEPS      = signoff-part-invert signoff-top-invert own-checks-invert
+SIGNOFF_BASE_STEPS = signoff-part signoff-top own-checks
 
-.PHONY: signoff signoff-part signoff-top own-checks
+signoff_steps = status=0; \
+  for step in $(1); do \
+    $(MAKE) --no-print-directory $$step || status=1; \
+  done; \
+  exit $$status
+
+.PHONY: signoff signoff-base signoff-part signoff-top signoff-part-invert signoff-top-invert own-checks
 signoff: lock
-	status=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || status=1; \
-	done; \
-	exit $$status
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-base: lock
+	$(call signoff_steps,$(SIGNOFF_BASE_STEPS))
 
 signoff-part: final-part abstract-part
 	signoff run $(PART_CONFIG)
 
 signoff-top: final-top
 	signoff run $(TOP_CONFIG)
+
+signoff-part-invert: eco-invert-part range-invert-synth
+	signoff run $(PART_INVERT_CONFIG)
+
+signoff-top-invert: eco-invert-top range-invert-synth
+	signoff run $(TOP_INVERT_CONFIG)
 
 # The project's own checks on the final layouts and netlists, each of which
 # also fails once on a broken input
@@ -138,6 +157,24 @@ own-checks: final-top
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: lock function-top function-part place-part check-part equiv-placed-part early-part \
-    early-top place-top check-top checks-fail-on-bad-input drain-mutant-proof \
-    drain-mutant-proof-fails-on-bad-input early-1200
+CI_STEPS = lock function-top function-part place-part check-part equiv-placed-part early-part \
+           early-top place-top check-top checks-fail-on-bad-input drain-mutant-proof \
+           drain-mutant-proof-fails-on-bad-input early-1200
+
+# The range-invert ECO's function, on about four threads beside the steps
+# above, and with its log printed after them
+CI_INVERT_STEPS = range-invert-copy function-invert range-invert-copy-fails-on-bad-input \
+                  released-bench released-bench-fails-on-bad-input
+
+.PHONY: ci-invert
+ci:
+	mkdir -p $(BUILD)
+	rm -f $(BUILD)/ci_invert.status
+	{ $(MAKE) --no-print-directory -j1 ci-invert > $(BUILD)/ci_invert.log 2>&1; echo $$? > $(BUILD)/ci_invert.status; } & \
+	$(MAKE) --no-print-directory -j1 $(CI_STEPS); status=$$?; \
+	wait; \
+	echo "--- range-invert ECO"; cat $(BUILD)/ci_invert.log; \
+	[ "$$(cat $(BUILD)/ci_invert.status 2>/dev/null)" = 0 ] || { echo "the range-invert ECO's steps failed"; status=1; }; \
+	exit $$status
+
+ci-invert: $(CI_INVERT_STEPS)

@@ -104,7 +104,7 @@ INVERT_OWN_SETTINGS = BUILD=$(GRADE_BUILD)/invert \
   ADDED_TOP_REPORT=$(abspath $(SIGNOFF_REPORTS))/$(TOP_NAME)_invert/report.json \
   LATENCY_RTL=$(RANGE_INVERT_COPY)/rtl
 
-OWN_CHECKS_INVERT = flat-timing clock-report layout-metrics added-cells netlist-sims ir latency
+OWN_CHECKS_INVERT = flat-timing clock-report layout-metrics added-cells netlist-sims scan-chain-lengths ir latency
 
 # Checks that hold release 1.3's design and the project's own scripts, each
 # of which also fails once on a broken input
@@ -112,7 +112,7 @@ OWN_CHECKS_RELEASE = base-identical released-bench \
                      own-checks-fail-on-bad-input netlist-sims-fail-on-bad-input ir-fails-on-bad-input \
                      latency-fails-on-bad-input eco-fails-on-bad-input base-identical-fails-on-bad-input \
                      released-bench-fails-on-bad-input eco-invert-fails-on-bad-input \
-                     flat-timing-floor-fails-on-bad-input
+                     flat-timing-floor-fails-on-bad-input scan-chain-lengths-fail-on-bad-input
 
 .PHONY: own-checks-invert
 own-checks-invert: eco-invert-top range-invert-copy
@@ -243,3 +243,32 @@ flat-timing-floor-fails-on-bad-input:
 	  OWN_MODES=func OWN_CORNERS=slow FLAT_SETUP_FLOOR_PS=1000 > $(INVERT_BUILD)/bad_floor/flat_timing.log 2>&1
 	grep -m 1 'setup_floor' $(INVERT_BUILD)/bad_floor/flat_timing.log
 	@echo "flat timing failed under a floor of 1000 ps"
+
+# -----------------------------------------------------------------------------
+# Scan chain lengths of the edited levels
+# -----------------------------------------------------------------------------
+
+# The chain tables of the netlist simulations, held to the floorplan's limit
+INVERT_CHAIN_TABLES = $(GRADE_BUILD)/invert/netsim/scan_part/chains.rpt $(GRADE_BUILD)/invert/netsim/scan_top/chains.rpt
+INVERT_CHAIN_MAX    = $$($(PYTHON) -c 'import json; print(json.load(open("$(GRADE_BUILD)/invert/fogbank_part/floorplan/plan.json"))["limits"]["chain_max"])')
+
+# $(1) chain tables
+chain_lengths = limit=$(INVERT_CHAIN_MAX) && [ -n "$$limit" ] && \
+  for table in $(1); do \
+    awk -v limit=$$limit -v table=$$table ' \
+      $$1 ~ /^[0-9]+$$/ && NF >= 5 { chains++; if ($$2 > longest) longest = $$2 } \
+      END { if (chains == 0) { print "FAIL  " table ": no chain"; exit 1 } \
+            printf "%s  %s: %d chains, the longest %d flops, limit %d\n", longest > limit ? "FAIL" : "PASS", table, chains, longest, limit; \
+            exit longest > limit }' $$table || exit 1; \
+  done
+
+.PHONY: scan-chain-lengths scan-chain-lengths-fail-on-bad-input
+scan-chain-lengths:
+	@$(call chain_lengths,$(INVERT_CHAIN_TABLES))
+
+# A table with one chain over the limit must fail
+scan-chain-lengths-fail-on-bad-input:
+	@rm -rf $(INVERT_BUILD)/bad_chains && mkdir -p $(INVERT_BUILD)/bad_chains
+	@awk '$$1 == "0" { $$2 = 841 } { print }' $(firstword $(INVERT_CHAIN_TABLES)) > $(INVERT_BUILD)/bad_chains/chains.rpt
+	@! ( $(call chain_lengths,$(INVERT_BUILD)/bad_chains/chains.rpt) ) > $(INVERT_BUILD)/bad_chains/check.log 2>&1
+	@grep -m 1 'FAIL' $(INVERT_BUILD)/bad_chains/check.log

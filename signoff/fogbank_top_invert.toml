@@ -103,9 +103,10 @@ reason = "IEEE 1149.1 test reset of the TAP, released with TMS high"
 # -----------------------------------------------------------------------------
 
 # Peak power is the sustained workload, which the bench's measured window
-# bounds. The run goes on past it to reach the rest of the logic. The ECO's
-# own workload case would match the default by name too, so the released run
-# is named.
+# bounds. The run goes on past it to reach the rest of the logic. The run
+# named test=workload reads the ECO's workload case, the released workload's
+# pages followed by pages with invert on every second column, and its window
+# covers both.
 [power]
 workload = "test=workload"
 from_ns  = "window_start_ns"

@@ -15,14 +15,18 @@ POWER_SIM          ?= $(abspath $(BUILD))/power_sim
 POWER_PART_NETLIST ?= $(BUILD)/fogbank_part/6_final.v
 POWER_TOP_NETLIST  ?= $(BUILD)/fogbank_top/6_final.v
 
+# The bench and its run, or an ECO's patched bench and case
+POWER_BENCH ?= tb/fogbank_tb.sv
+POWER_TEST  ?= workload
+
 power_sim_run = timeout $(NETSIM_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --seed 1 \
   --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) rtl/fogbank_pkg.sv tb/fogbank_fault_pkg.sv \
-  -f $(NETSIM_MODEL_LIST) $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) tb/fogbank_tb.sv --top fogbank_tb \
-  +test=workload +period_ns=$(FOGBANK_PERIOD_NS) $(1)
+  -f $(NETSIM_MODEL_LIST) $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) $(POWER_BENCH) --top fogbank_tb \
+  +test=$(POWER_TEST) +period_ns=$(FOGBANK_PERIOD_NS) $(1)
 
 power_sim_at = $$(awk '/^FIGURE window_$(1)_ns/ { printf "%d", $$3 * 1000 }' $(POWER_SIM)/workload.log)
 
-$(POWER_SIM)/workload.log: $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) tb/fogbank_tb.sv | netsim-models
+$(POWER_SIM)/workload.log: $(POWER_TOP_NETLIST) $(POWER_PART_NETLIST) $(POWER_BENCH) | netsim-models
 	mkdir -p $(@D)
 	$(call power_sim_run,) > $@.run 2>&1 || { tail -n 20 $@.run; exit 1; }
 	grep -q '^BENCH PASS' $@.run

@@ -102,7 +102,8 @@ INVERT_OWN_SETTINGS = BUILD=$(GRADE_BUILD)/invert \
   FLAT_SETUP_FLOOR_PS=$(ECO_FLAT_SETUP_FLOOR_$(GRADE)) FLAT_HOLD_FLOOR_PS=$(ECO_FLAT_HOLD_FLOOR) \
   ADDED_PART_REPORT=$(abspath $(SIGNOFF_REPORTS))/$(PART_NAME)_invert/report.json \
   ADDED_TOP_REPORT=$(abspath $(SIGNOFF_REPORTS))/$(TOP_NAME)_invert/report.json \
-  LATENCY_RTL=$(RANGE_INVERT_COPY)/rtl
+  LATENCY_RTL=$(RANGE_INVERT_COPY)/rtl POWER_BENCH=$(RANGE_INVERT_COPY)/tb/fogbank_tb.sv \
+  POWER_TEST=../../$(RANGE_INVERT_COPY)/cases/workload
 
 OWN_CHECKS_INVERT = flat-timing clock-report layout-metrics added-cells netlist-sims scan-chain-lengths ir latency
 

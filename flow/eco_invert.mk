@@ -259,8 +259,8 @@ chain_lengths = limit=$(INVERT_CHAIN_MAX) && [ -n "$$limit" ] && \
     awk -v limit=$$limit -v table=$$table ' \
       $$1 ~ /^[0-9]+$$/ && NF >= 5 { chains++; if ($$2 > longest) longest = $$2 } \
       END { if (chains == 0) { print "FAIL  " table ": no chain"; exit 1 } \
-            printf "%s  %s: %d chains, the longest %d flops, limit %d\n", longest > limit ? "FAIL" : "PASS", table, chains, longest, limit; \
-            exit longest > limit }' $$table || exit 1; \
+            printf "%s  %s: %d chains, the longest %d flops, limit %d\n", (longest > limit ? "FAIL" : "PASS"), table, chains, longest, limit; \
+            exit (longest > limit) }' $$table || exit 1; \
   done
 
 .PHONY: scan-chain-lengths scan-chain-lengths-fail-on-bad-input

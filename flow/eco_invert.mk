@@ -54,7 +54,9 @@ invert_eco = \
     $(call invert_make,$(1)) do-finish do-gds || exit 1; \
   fi; \
   mkdir -p $$level/final; \
-  $(PYTHON) $(LAYOUT_SCRIPTS)/def_names.py $$level/6_final.def $$level/final/$(1).def; \
+  $(PYTHON) $(LAYOUT_SCRIPTS)/def_names.py $$level/6_final.def $$level/final/$(1).def.new || exit 1; \
+  cmp -s $$level/final/$(1).def.new $$level/final/$(1).def && rm $$level/final/$(1).def.new \
+    || mv $$level/final/$(1).def.new $$level/final/$(1).def; \
   for kind in gds v spef sdc; do \
     cmp -s $$level/6_final.$$kind $$level/final/$(1).$$kind || cp $$level/6_final.$$kind $$level/final/$(1).$$kind; \
   done; \

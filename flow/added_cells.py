@@ -664,6 +664,8 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", help="cell, SRAM and partition LEF")
     parser.add_argument("--pending", required=True)
     parser.add_argument("--grade", required=True, choices=GRADES)
+    parser.add_argument("--part-cells-max", type=int,
+                        help="partition's placed-cell bar in place of the grade's, for an ECO")
     parser.add_argument("--out", required=True, help="folder for REPORT.txt and added_cells.json")
     args = parser.parse_args()
 
@@ -717,7 +719,9 @@ def main():
     lines += table(("check", "figure", "expected", "status"), rows) + [""]
 
     # Targets
-    targets = TARGETS[args.grade]
+    targets = dict(TARGETS[args.grade])
+    if args.part_cells_max is not None:
+        targets["part_cells"] = args.part_cells_max
     top, part = figures["fogbank_top"], figures[PARTITION]
     cell_area, free_area = top["utilization"]["cell_area_um2"], top["utilization"]["free_area_um2"]
     share = cell_area / free_area if free_area > 0 else float("inf")

@@ -206,6 +206,7 @@ ADDED_TOP_PLAN     ?= $(METRICS_TOP_PLAN)
 ADDED_PART_REPORT  ?= $(OWN_ROOT)/$(SIGNOFF_REPORTS)/$(PART_NAME)/report.json
 ADDED_TOP_REPORT   ?= $(OWN_ROOT)/$(SIGNOFF_REPORTS)/$(TOP_NAME)/report.json
 ADDED_OUT          ?= $(OWN_OUT)/added_cells
+ADDED_PART_CELLS_MAX ?=
 
 .PHONY: added-cells
 added-cells:
@@ -214,7 +215,8 @@ added-cells:
 	  --part-netlist $(ADDED_PART_NETLIST) --top-netlist $(ADDED_TOP_NETLIST) \
 	  --part-plan $(ADDED_PART_PLAN) --top-plan $(ADDED_TOP_PLAN) \
 	  --part-report $(ADDED_PART_REPORT) --top-report $(ADDED_TOP_REPORT) \
-	  --lef $(own_lefs) --pending $(OWN_PENDING) --grade $(OWN_GRADE) --out $(ADDED_OUT)
+	  --lef $(own_lefs) --pending $(OWN_PENDING) --grade $(OWN_GRADE) --out $(ADDED_OUT) \
+	  $(if $(ADDED_PART_CELLS_MAX),--part-cells-max $(ADDED_PART_CELLS_MAX))
 
 # -----------------------------------------------------------------------------
 # Own checks on bad inputs

@@ -47,6 +47,54 @@ fogbank_part_1200,setup_slack_ns,0.030134
 fogbank_part_1200,synth_cells,15231
 fogbank_part_1200,timed_endpoints,17254
 fogbank_part_1200,wire_length_um,97730.1
+fogbank_part_1200_invert,bench_b8_bound,30.8966
+fogbank_part_1200_invert,bench_b8_ratio,0.9831
+fogbank_part_1200_invert,bench_b8_recovered_ratio,0.9789
+fogbank_part_1200_invert,bench_b8_values_per_cycle,30.3729
+fogbank_part_1200_invert,bench_lanes,10
+fogbank_part_1200_invert,bench_one_block_values_per_cycle,16.7503
+fogbank_part_1200_invert,bench_three_block_values_per_cycle,35.7209
+fogbank_part_1200_invert,bench_two_block_values_per_cycle,32.8908
+fogbank_part_1200_invert,bench_values_per_cycle,40
+fogbank_part_1200_invert,bench_window_end_ns,2706
+fogbank_part_1200_invert,bench_window_start_ns,306.96
+fogbank_part_1200_invert,cell_area_um2,2673.05
+fogbank_part_1200_invert,core_area_um2,7182.22
+fogbank_part_1200_invert,die_area_um2,7182.22
+fogbank_part_1200_invert,excepted_endpoints,6
+fogbank_part_1200_invert,exceptions,7
+fogbank_part_1200_invert,hold_slack_ns,0.009506
+fogbank_part_1200_invert,max_delays_ns,0.833
+fogbank_part_1200_invert,period_ns,0.833
+fogbank_part_1200_invert,power_mw,28.9462
+fogbank_part_1200_invert,setup_slack_ns,0.030108
+fogbank_part_1200_invert,synth_cells,15237
+fogbank_part_1200_invert,timed_endpoints,17294
+fogbank_part_1200_invert,wire_length_um,97936.2
+fogbank_part_invert,bench_b8_bound,30.8966
+fogbank_part_invert,bench_b8_ratio,0.9831
+fogbank_part_invert,bench_b8_recovered_ratio,0.9789
+fogbank_part_invert,bench_b8_values_per_cycle,30.3729
+fogbank_part_invert,bench_lanes,10
+fogbank_part_invert,bench_one_block_values_per_cycle,16.7503
+fogbank_part_invert,bench_three_block_values_per_cycle,35.7209
+fogbank_part_invert,bench_two_block_values_per_cycle,32.8908
+fogbank_part_invert,bench_values_per_cycle,40
+fogbank_part_invert,bench_window_end_ns,3052.96
+fogbank_part_invert,bench_window_start_ns,337.122
+fogbank_part_invert,cell_area_um2,2684.19
+fogbank_part_invert,core_area_um2,7182.22
+fogbank_part_invert,die_area_um2,7182.22
+fogbank_part_invert,excepted_endpoints,6
+fogbank_part_invert,exceptions,7
+fogbank_part_invert,hold_slack_ns,0.006067
+fogbank_part_invert,max_delays_ns,0.943
+fogbank_part_invert,period_ns,0.943
+fogbank_part_invert,power_mw,25.6583
+fogbank_part_invert,setup_slack_ns,0.032824
+fogbank_part_invert,synth_cells,14323
+fogbank_part_invert,timed_endpoints,17294
+fogbank_part_invert,wire_length_um,98139.9
 fogbank_top,bench_b8_bound,30.8966
 fogbank_top,bench_b8_ratio,0.9831
 fogbank_top,bench_b8_recovered_ratio,0.9789
@@ -99,3 +147,55 @@ fogbank_top_1200,synth_cells,20004
 fogbank_top_1200,throughput_ratio,1
 fogbank_top_1200,timed_endpoints,30618
 fogbank_top_1200,wire_length_um,364040
+fogbank_top_1200_invert,bench_b8_bound,30.8966
+fogbank_top_1200_invert,bench_b8_ratio,0.9831
+fogbank_top_1200_invert,bench_b8_recovered_ratio,0.9789
+fogbank_top_1200_invert,bench_b8_values_per_cycle,30.3729
+fogbank_top_1200_invert,bench_lanes,10
+fogbank_top_1200_invert,bench_one_block_values_per_cycle,16.7503
+fogbank_top_1200_invert,bench_three_block_values_per_cycle,35.7209
+fogbank_top_1200_invert,bench_two_block_values_per_cycle,32.8908
+fogbank_top_1200_invert,bench_values_per_cycle,40
+fogbank_top_1200_invert,bench_window_end_ns,2706
+fogbank_top_1200_invert,bench_window_start_ns,306.96
+fogbank_top_1200_invert,cell_area_um2,3883.34
+fogbank_top_1200_invert,core_area_um2,36292.3
+fogbank_top_1200_invert,die_area_um2,46126.5
+fogbank_top_1200_invert,excepted_endpoints,434
+fogbank_top_1200_invert,exceptions,15
+fogbank_top_1200_invert,hold_slack_ns,0.008915
+fogbank_top_1200_invert,logic_power_mw,13.0319
+fogbank_top_1200_invert,max_delays_ns,0.833
+fogbank_top_1200_invert,period_ns,0.833
+fogbank_top_1200_invert,power_mw,160.864
+fogbank_top_1200_invert,setup_slack_ns,0.058408
+fogbank_top_1200_invert,synth_cells,19775
+fogbank_top_1200_invert,throughput_ratio,1
+fogbank_top_1200_invert,timed_endpoints,30713
+fogbank_top_1200_invert,wire_length_um,364431
+fogbank_top_invert,bench_b8_bound,30.8966
+fogbank_top_invert,bench_b8_ratio,0.9831
+fogbank_top_invert,bench_b8_recovered_ratio,0.9789
+fogbank_top_invert,bench_b8_values_per_cycle,30.3729
+fogbank_top_invert,bench_lanes,10
+fogbank_top_invert,bench_one_block_values_per_cycle,16.7503
+fogbank_top_invert,bench_three_block_values_per_cycle,35.7209
+fogbank_top_invert,bench_two_block_values_per_cycle,32.8908
+fogbank_top_invert,bench_values_per_cycle,40
+fogbank_top_invert,bench_window_end_ns,3052.96
+fogbank_top_invert,bench_window_start_ns,337.122
+fogbank_top_invert,cell_area_um2,3894.6
+fogbank_top_invert,core_area_um2,36292.3
+fogbank_top_invert,die_area_um2,46126.5
+fogbank_top_invert,excepted_endpoints,434
+fogbank_top_invert,exceptions,15
+fogbank_top_invert,hold_slack_ns,0.010868
+fogbank_top_invert,logic_power_mw,11.5727
+fogbank_top_invert,max_delays_ns,0.943
+fogbank_top_invert,period_ns,0.943
+fogbank_top_invert,power_mw,142.5
+fogbank_top_invert,setup_slack_ns,0.063614
+fogbank_top_invert,synth_cells,19796
+fogbank_top_invert,throughput_ratio,1
+fogbank_top_invert,timed_endpoints,30713
+fogbank_top_invert,wire_length_um,359675

@@ -14,9 +14,11 @@ the first plan, rows R2-1 to R2-5 those found in the revised plan, and rows
 R3-1 to R3-13 those found in the proposal to walk and deal each page while it
 lands, which was reviewed from the statement of work and the specification
 alone before the RTL changed. Rows G-01 to G-05 hold the faults found in
-the plan of the 1.2 GHz grade. The
-failing cases were worked at the planned ``LANES = 8``. Later work that
-changes the architecture is reviewed in the same way and adds rows.
+the plan of the 1.2 GHz grade, and rows E-01 to E-05 those found in the plan
+of the range-invert ECO of release 1.4 (Specification, section 16). The
+failing cases were worked at the planned ``LANES = 8``, and those of rows
+E-01 to E-05 at the built ``LANES = 10``. Later work that changes the
+architecture is reviewed in the same way and adds rows.
 
 Table 1 gives each fault with its failing case, its severity, the fix now in
 the specification and the test or run that covers it. Lower-case names are
@@ -401,3 +403,85 @@ in its status.
        to that insertion (Specification, section 15.3).
      - ``make clock-report GRADE=1200``, whose bar fails beyond 10 ps
      - closed, 413.4, 295.1 and 227.8 ps, within 2.8, 1.7 and 3.7 ps (run 019)
+   * - E-01
+     - The XOR changes the function of the range-compare or bitmap word
+       register. Since only register names match, a copy of each changed
+       register's fan-in cone runs back to the lane-value and bound
+       registers, 10 lanes of two 32-bit compares and the run evaluator's.
+       That is about 1,300 to 2,200 cells a partition against 2% of its
+       placed cells (about 330), and the copied compares lose the placement
+       and cell choice that closed them at 0.833 ns.
+     - high
+     - The ECO is the smallest logic edit in the routed database: new flag
+       flops with copies of the signed flops' input cones (the read muxes
+       of the table and the queue), one XOR on each lane result and on the
+       run evaluator's result, the reserved-bit check and link bit 62. The
+       resynthesized patched RTL is the reference for equivalence
+       (Specification, section 16.3).
+     - ``[frozen]`` check, ``cells_added`` goal and equivalence check of
+       each ECO configuration
+     - open, run 021 pending
+   * - E-02
+     - The routed databases of release 1.3 are filled, so with every start
+       cell locked no site is free. Removing fillers to make room was
+       expected to count each as a removed start cell under ``placement``,
+       which would then fail in all four ECO configurations.
+     - high
+     - The ECO removes only the fillers in the sites that its cells take
+       and lists them in ``reports/eco_invert_fillers.txt``. The
+       ``[frozen]`` check counts no filler as a start cell, and an
+       exception that names a removed filler fails as matching no change.
+       The fillers therefore stand in the ECO's report and not under
+       ``except``, where only ``*invert*`` stands. This departs from the
+       fix first planned, which listed them under ``except``, because its
+       premise did not hold.
+     - the ECO's filler list, ``[frozen]`` placement of each ECO
+       configuration
+     - open, run 021 pending
+   * - E-03
+     - In one partition, block A (``invert = 0``) is followed by block B
+       (``invert = 1``) at b = 32. A new prefix flop clocked from the
+       running-total stage's gated leaf does not load when the prefix stage
+       loads B's first group. The running-total stage then pairs B's group
+       with A's flag, and B's first 10 rows leave uninverted. Equivalence
+       also fails register by register.
+     - high
+     - Each new flop is clocked from the same gated clock as the signed
+       flop beside it, with the same scan enable. The result stage's flag
+       (``out_invert``) is clocked with the lane result registers.
+     - workload (folded case), with a block of ``invert = 1`` right behind
+       one of ``invert = 0`` at b = 32 in each partition, and the
+       equivalence check of each ECO configuration
+     - open, run 021 pending
+   * - E-04
+     - Upsizing an ASAP7 cell widens it, so legalization moves a locked
+       neighbour or overlaps it, and buffer removal deletes start cells.
+       Either fails ``placement`` and the goal of no moved cell.
+     - medium
+     - No timing repair runs after the edit, and the ECO script stops when
+       a start cell other than a removed filler has been moved, resized or
+       removed. The SLVT share is measured again on the ECO'd levels.
+     - ``[frozen]`` placement and the ``cells_moved`` and
+       ``cells_removed`` goals of each ECO configuration, SLVT share of
+       ``make layout-metrics`` on the ECO'd levels (``make
+       own-checks-invert``)
+     - open, run 021 pending
+   * - E-05
+     - The released cases send a descriptor with bit 5 set and expect the
+       packet to fail, and the released testbench reads IDCODE as
+       ``32'h1FB0_D001`` exactly. Putting ``invert`` in bit 5 and raising
+       the IDCODE version changes both outcomes, so the released testbench
+       would have to be edited for the ECO.
+     - medium
+     - ``invert`` takes bit 6, bit 5 stays reserved, and IDCODE is
+       unchanged. The released cases run on the ECO's RTL and netlists
+       with their outcomes held. The sign-off bench takes at most twelve
+       runs and the released top bench has twelve, so the ECO's cases are
+       folded into the workload, core_reset and tap_reset cases behind
+       the released traffic and named by path. ``bench.patch`` makes the
+       testbench dispatch on the last part of that path, which departs
+       from the plan's testbench that ran unchanged.
+     - bench, gate simulation and mutants of each ECO configuration,
+       the released testbench unchanged on the ECO's RTL (``make
+       released-bench``), ``make netlist-sims`` on the ECO'd netlists
+     - open, run 021 pending

@@ -48,18 +48,24 @@ one error beat in the output stream at its position (section 4.2).
 ------------------------
 
 A configuration packet holds its header and one descriptor word for each
-count in ``blocks``. Table 2 gives a descriptor word.
+count in ``blocks``. Release 1.4 takes bit 6, which release 1.3 reserves,
+for the invert flag (Specification, section 16). Table 2 gives a descriptor
+word of each release.
 
-=========  ===========  =====================================================
-Bits       Field        Meaning
-=========  ===========  =====================================================
-3:0        column       descriptor table entry written
-4          signed       1 compares as two's complement, 0 as unsigned
-63:5       reserved     0
-95:64      lo           lower bound, inclusive
-127:96     hi           upper bound, inclusive
-255:128    reserved     0
-=========  ===========  =====================================================
+=========  ===========  ===========  ==========================================
+Bits       1.3          1.4          Meaning
+=========  ===========  ===========  ==========================================
+3:0        column       column       descriptor table entry written
+4          signed       signed       1 compares as two's complement, 0 as
+                                     unsigned
+5          reserved     reserved     0
+6          reserved     invert       1 inverts the range result of every row
+                                     inside the value count (release 1.4)
+63:7       reserved     reserved     0
+95:64      lo           lo           lower bound, inclusive
+127:96     hi           hi           upper bound, inclusive
+255:128    reserved     reserved     0
+=========  ===========  ===========  ==========================================
 
 A configuration packet is executed only when it is exactly ``1 + blocks``
 words long, is not truncated, and every descriptor has its reserved bits at
@@ -69,7 +75,8 @@ nothing and places one error beat in the output stream. A successful
 configuration packet produces no output.
 
 Every descriptor resets to ``lo = 0``, ``hi = 32'hFFFF_FFFF``, unsigned, which
-selects every row.
+selects every row, and in release 1.4 to ``invert = 0``. A descriptor with bit
+6 set fails its packet in release 1.3 and is executed in release 1.4.
 
 1.3 Data page
 -------------
@@ -164,12 +171,16 @@ accepted ``blk_valid`` and ``blk_ready`` cycle.
 Word    Flags                 Content
 ======  ====================  ==============================================
 0       ``blk_first``         predicate: ``hi`` in 63:32, ``lo`` in 31:0
-1                             block header, with bit 63 = signed flag
+1                             block header, with bit 63 = signed flag and
+                              bit 62 = invert flag (release 1.4)
 2 ...   ``blk_last`` on last  payload quarters in order
 ======  ====================  ==============================================
 
 When a block has no payload (b = 0, or no runs), ``blk_last`` is set on
-word 1.
+word 1. The flags in word 1 are those of the block's page. They take the
+place of header bits 63 and 62, which are reserved and checked 0 before the
+block is sent (section 2.4), so bit 62 is always 0 in release 1.3. Bits 61:60
+of word 1 are 0.
 
 Every cycle with ``blk_valid`` high transfers one word, and the receiver
 never refuses it. ``blk_ready`` is driven by a flop in the receiver, and the
@@ -184,8 +195,10 @@ cycle t-1, also obeys the rule.
 
 For every block it receives, a partition returns exactly
 ``ceil(values / 64)`` bitmap words in row order on ``bm_data``. Bit i of word
-k is the predicate result of row ``64k + i`` of the block. Bits past the
-value count are 0. ``bm_last`` marks the block's last word, and ``bm_error``,
+k is the predicate result of row ``64k + i`` of the block, which in release
+1.4 is ``(lo <= v <= hi) XOR invert``. Bits past the value count are 0, and
+so are the bits of a run block past the sum of its run lengths, whatever the
+flag. ``bm_last`` marks the block's last word, and ``bm_error``,
 valid with ``bm_last``, is set when the run lengths of a run block disagree
 with its value count. ``bm_valid`` and ``bm_ready`` follow the same rule as
 ``blk_valid`` and ``blk_ready``, with the partition as sender.

@@ -390,7 +390,59 @@ within the TAP's budgets of 10 ns. The grade's Liberty views give the same
 pins at the shorter period, and the checks of section 8.3 hold its view
 within 2.9 ps of the netlist in every group of ports (run 020).
 
-11 Open Items
+11 The Range-Invert ECO (Release 1.4)
+=====================================
+
+Release 1.4 is release 1.3 (commit 2ce06ef) with the invert flag of the
+Specification, section 16, added as an ECO on its routed databases in both
+grades. The ECO adds no port and moves no pin, and the ``[frozen]`` table of
+each ECO configuration holds ports, pins, pin order and outline to those of
+release 1.3. Each ECO'd level therefore keeps the LEF of release 1.3 in its
+grade, and a socket built for release 1.3 takes release 1.4 of the same
+grade. Clocks, port budgets, latency, throughput and IDCODE are unchanged,
+and the host can tell the releases apart by the revision check of
+Interface, section 9. Every scan chain keeps its ports. The ECO's flops join
+their neighbours' chains, which stay within 840 flops (``make
+scan-chain-lengths``), and scan patterns must be made from the ECO'd
+netlists.
+
+Table 10 gives the files that carry the ECO. ``GRADE_BUILD`` is ``build`` for
+the 1.06 GHz grade and ``build/1200`` for the 1.2 GHz grade, and ``LEVEL`` is
+``fogbank_part`` or ``fogbank_top``. ``make eco-invert-part`` and ``make
+eco-invert-top`` write them for the grade that ``GRADE`` selects.
+
+================================================  ====================================  ===================================
+File                                              Content                               Written by
+================================================  ====================================  ===================================
+``GRADE_BUILD/invert/LEVEL/final/LEVEL.def``      ECO'd layout                          finishing step of the layout flow
+``GRADE_BUILD/invert/LEVEL/final/LEVEL.gds``      ECO'd layout, the top's with the      GDS merge of the layout flow
+                                                  ECO'd partition in it
+``GRADE_BUILD/invert/LEVEL/final/LEVEL.v``        ECO'd netlist                         finishing step of the layout flow
+``GRADE_BUILD/invert/LEVEL/final/LEVEL.spef``     parasitics of the ECO'd level         finishing step of the layout flow
+``GRADE_BUILD/invert/LEVEL/final/LEVEL.sdc``      constraints as the layout read them   finishing step of the layout flow
+``GRADE_BUILD/invert/fogbank_part/abstract/``     ECO'd partition's LEF and Liberty     ``make abstract-invert-part``
+                                                  views, which the top's ECO reads
+``GRADE_BUILD/invert/LEVEL/reports/``             ``eco_invert.rpt`` (edits and         ``flow/eco_invert.tcl``
+                                                  figures before and after) and
+                                                  ``eco_invert_fillers.txt``
+``GRADE_BUILD/invert/LEVEL/synth/LEVEL.v``        netlist of the patched RTL, the       ``make range-invert-synth``
+                                                  reference for equivalence
+================================================  ====================================  ===================================
+
+The base configurations still build release 1.3, from the released RTL,
+testbench, cases, model and layout scripts, which the ECO leaves unchanged.
+``make signoff-base`` signs off ``fogbank_part`` and ``fogbank_top``, and with
+``GRADE=1200`` ``fogbank_part_1200`` and ``fogbank_top_1200``, into the
+grade's build folder. ``make signoff`` rebuilds the base levels, checks them
+byte for byte against the digests of release 1.3 and signs off the ECO's
+configurations of the grade. ``make handoff-invert``,
+``handoff-checks-invert`` and ``handoff-sims-invert`` write and check the
+hand-off views of the ECO'd levels in ``GRADE_BUILD/invert/handoff``, as
+section 8 describes for release 1.3, and ``make handoff-compare-invert``
+compares each ECO'd level's LEF with release 1.3's. Run 021 gives the
+results of release 1.4.
+
+12 Open Items
 =============
 
 The items below touch integration. ``signoff/pending`` lists every open item
@@ -402,3 +454,20 @@ of the project with its figure.
   come as abstracts only. The chip's GDS must take the real macros.
 - The top's DRC runs on the windows that the sign-off command draws, not on
   the whole die. The router's own check covers the whole die.
+- The ECO removes the fillers in the sites that its cells take. They are
+  listed in each level's ``reports/eco_invert_fillers.txt`` and not under the
+  ``except`` list of the ``[frozen]`` table, where only ``*invert*`` stands.
+  The ``[frozen]`` check counts no filler as a start cell, and an exception
+  that names a removed filler fails as matching no change. This departs from
+  the fix of Design Review, E-02, which listed them under ``except``.
+- The sign-off bench takes at most twelve runs, and the released top bench
+  has twelve. The ECO's cases are therefore folded into the released
+  ``workload``, ``core_reset`` and ``tap_reset`` cases behind the released
+  traffic, and the ECO's design descriptions name them by path in place of
+  the released runs. ``eco/range_invert/bench.patch`` makes the testbench
+  dispatch on the last part of that path, which is its only change. This
+  departs from Design Review, E-05, under which the testbench ran unchanged.
+- The released testbench also runs unchanged, with its twelve released
+  runs, on the ECO's RTL (``make released-bench``), but only in the
+  project's own simulation run, not under the sign-off command, and not on
+  the ECO'd netlists.

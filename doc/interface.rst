@@ -206,7 +206,9 @@ DISCARDS       15:0     discard count, saturating
 =============  =======  ====================================================
 
 With the default parameter IDCODE reads ``32'h1FB0_D001``. Controller 0 is the
-top's and controllers 1 to 4 are those of ``u_part0`` to ``u_part3``.
+top's and controllers 1 to 4 are those of ``u_part0`` to ``u_part3``. IDCODE
+is the same in releases 1.3 and 1.4, which are told apart by the revision
+check of section 9.
 
 MBIST_CTRL is cleared in Test-Logic-Reset. Writing 1 while it holds 0 is a new
 request, and writing 0 drops the request. MBIST_STAT reads 0 from a new
@@ -349,3 +351,29 @@ reaches the selection port.
 If the request drops before MBIST starts, ``page_ready`` rises again and
 nothing is run. If it drops while MBIST runs, the run stops and no status is
 kept. The Integration Notes, section 4, give the TAP sequence.
+
+9 Revision check
+================
+
+Release 1.4 reads descriptor bit 6 as the invert flag, which release 1.3
+holds reserved (Packet, Block and Link Formats, section 1.2). Both releases
+have the same ports, rates and IDCODE, so a host tells them apart by their
+answer to one configuration packet. The packet holds one descriptor with bit
+6 set and every reserved bit clear, and it is otherwise well formed. Table 9
+gives the outcome.
+
+===========  ==============================  ==================================
+Release      Selection port                  Descriptor table
+===========  ==============================  ==================================
+1.3          one error beat at the           unchanged
+             packet's place
+1.4          no output                       the column is written, with
+                                             ``invert = 1``
+===========  ==============================  ==================================
+
+Because a passing configuration packet gives no output, the host sends a data
+page behind it. Release 1.3 places the error beat ahead of that page's
+bitmap, and release 1.4 drains the bitmap alone. Release 1.4 executes the
+packet, so the check should use a column that the host writes again before
+it reads that column's pages. A core reset also returns the column to its
+reset value.

@@ -19,7 +19,8 @@ are decoded in four identical lane partitions, a range predicate is evaluated
 on every value, and the bitmaps leave on a 128-bit valid/ready selection port.
 The engine is built in ASAP7 at 1.06 GHz (period 0.943 ns) and sustains 40
 values per cycle, or 42.4 billion values per second, with 10 lanes per
-partition.
+partition. Release 1.4 adds an invert flag to the column descriptor, made as
+an ECO on the layouts of release 1.3 (section 16).
 
 The hierarchy has two levels. Table 1 gives the names that the RTL,
 constraints, scripts and limits use.
@@ -118,7 +119,8 @@ packet is checked as a whole (Packet, Block and Link Formats, section 1.2)
 before any descriptor is written, and its descriptors are then written in
 packet order. A packet that fails a check writes nothing and becomes an error
 entry. A core reset returns every descriptor to ``lo = 0``, ``hi =
-32'hFFFF_FFFF``, unsigned.
+32'hFFFF_FFFF``, unsigned. Release 1.4 adds an invert flag to each
+descriptor, which resets to 0 (section 16).
 
 3.3 Distributor
 ---------------
@@ -325,7 +327,8 @@ design's one-cycle loop, and it must close at 0.943 ns within the SLVT limit.
 
 Each lane tests ``lo <= v <= hi``, as two's complement when the block's signed
 flag is set and as unsigned otherwise. A lane past the block's value count
-gives 0.
+gives 0. In release 1.4 the block's invert flag inverts the result of every
+row inside the value count, for lanes and runs alike (section 16).
 
 4.6 Run evaluator
 -----------------
@@ -999,3 +1002,276 @@ top's own logic (clock tree, registers and gates). The IR analysis charges
 each 256x64 and 128x64 macro 3.4 mW and each 64x256 macro 5.7 mW on top of
 its Liberty power, the 1.06 GHz charges scaled by 1.2 / 1.06. The limits of
 section 12 hold, with peak power taken from the workload at 0.833 ns.
+
+16 The Range-Invert ECO (Release 1.4)
+=====================================
+
+Release 1.4 adds an ``invert`` flag to each column descriptor, so that one
+pass selects the rows outside a range (``v < lo`` or ``v > hi``). The flag is
+added as a functional ECO on the routed databases of release 1.3 (commit
+2ce06ef) in both grades. The released RTL, testbench, cases, model and layout
+scripts stay as they are, so make still rebuilds release 1.3, and ``make
+signoff-base`` signs off its levels, ``fogbank_part`` and ``fogbank_top``, or
+``fogbank_part_1200`` and ``fogbank_top_1200`` with ``GRADE=1200``. The ECO is
+signed off under configurations of its own, ``fogbank_part_invert`` and
+``fogbank_top_invert`` at 1.06 GHz and ``fogbank_part_1200_invert`` and
+``fogbank_top_1200_invert`` at 1.2 GHz, each with its grade's limits
+unchanged.
+
+16.1 Function
+-------------
+
+Descriptor bit 6 is ``invert`` (Packet, Block and Link Formats, section 1.2).
+Bit 5 stays reserved, because the released cases use it to test the
+reserved-bit check, and the reserved bits are 5, 63:7 and 255:128. A
+descriptor with any of them set still fails the whole configuration packet,
+which writes nothing and places one error beat. A core reset returns every
+descriptor to ``invert = 0`` with its other reset values, so a host that
+never sets the bit sees the function of release 1.3. A TAP reset leaves the
+descriptor table alone.
+
+The result of a row is ``(lo <= v <= hi) XOR invert``, taken after the signed
+or unsigned compare, for every row inside the block's value count, in delta
+and run blocks alike. Rows past the value count stay 0. In a run block the
+rows past the sum of the run lengths also stay 0 and ``bm_error`` is set as
+before, whatever the flag. With ``lo > hi`` the range is empty, so
+``invert = 1`` selects every row inside the value count. A configuration
+packet changes the flag for every later page and for no earlier one, as it
+does the bounds.
+
+IDCODE is unchanged, because the released testbench reads it exactly. A host
+tells release 1.3 from release 1.4 by the revision check of Interface,
+section 9.
+
+16.2 Flag path and pipeline
+---------------------------
+
+The flag follows the signed flag at every step. It is written, latched and
+read in the same cycles as ``lo``, ``hi`` and ``signed``, so that no block is
+evaluated with the bounds of one descriptor and the flag of another. Table 16
+gives the steps.
+
+===========  ========================  ==============================================
+Step         Unit                      Change
+===========  ========================  ==============================================
+Check        page receiver             bit 6 leaves the reserved-bit check
+Parse        distributor               ``config_invert`` from bit 6, beside
+                                       ``config_signed`` from bit 4
+Store        configuration             one flop a column (16), reset to 0
+Page latch   distributor               ``predicate_invert`` for each page buffer
+                                       (2), latched with ``predicate_signed`` when a
+                                       data page starts
+Link         link word 1               bit 62 carries the flag, beside the signed
+                                       flag in bit 63
+Queue        descriptor queue          one flop an entry (4), from bit 62 of the
+                                       header word
+Pipeline     sequencer, prefix,        one flop a stage, beside the signed flop
+             running total
+Result       range predicate           ``out_invert``, loaded with the lane
+                                       results
+Runs         run evaluator             the head entry's flag
+===========  ========================  ==============================================
+
+Bits 63:60 of a page's block header are reserved and checked 0 before the
+block is dealt (Packet, Block and Link Formats, section 2.4). The
+distributor puts the signed flag in bit 63 of link word 1, and release 1.4
+puts the invert flag of the block's page buffer in bit 62, which release 1.3
+sends as 0.
+
+In the partition the range compare's result register is unchanged. The flag
+flop ``out_invert`` beside it takes the running total's flag in the same
+cycle, and the XOR stands behind the register, on the path into the bitmap
+word (``s10_selected`` in ``fogbank_part.sv``), ahead of the bitmap sender's
+value-count mask. That path has room, while an XOR ahead of the register
+would lengthen the compare's own path. The run evaluator XORs the run's held
+result (``current_bit``) with the head entry's flag on its way to the span.
+The head descriptor is popped only with the block's last span, so the flag
+belongs to the block for every span, and rows past the run sum are masked
+after the XOR.
+
+Every new flop but ``out_invert`` is clocked from the same gated clock as
+the signed flop beside it.
+The pipeline's clock gates open a stage only when it loads, so a flop on
+another gate would pair a block's bounds with the flag of the block before
+(Design Review, E-03). ``out_invert`` is clocked with the lane result
+registers.
+
+The top gains 19 flops (16 in the table, ``config_invert`` and the two page
+latches) and each partition 8 (four queue entries, one in each of the
+sequencer, prefix and running total, and ``out_invert``). No port, pipeline
+stage or loop is added, so the latency of section 6, the throughput of
+section 7, the ports, the pins and the scan ports are those of release 1.3.
+
+16.3 Build
+----------
+
+Every change to RTL, model, case generator or testbench is a patch in
+``eco/range_invert/``, made against the released files:
+
+- ``rtl.patch`` adds the flag to the RTL,
+- ``model.patch`` adds it to the reference model and adds the ECO's cases to
+  the case generator, and
+- ``bench.patch`` changes the testbench's dispatch of a run (section 16.4).
+
+``make range-invert-copy`` copies ``rtl/``, ``model/``, ``tb/`` and
+``tests/gen_cases.py`` into ``build/range_invert`` and applies the three
+patches there with no fuzz. It fails when a patch does not apply or changes a
+file outside its own set. The patched generator then writes the ECO's cases
+into ``build/range_invert/cases``, and the copy's design descriptions are
+written into ``build/range_invert/designs``. Both grades share the copy,
+which is rebuilt only when the content of an input changes. ``make
+range-invert-synth`` synthesizes the copy's RTL by the release's own
+synthesis into ``invert/LEVEL/synth`` under the grade's build folder. That
+netlist is the reference for equivalence.
+
+``make eco-invert-part`` and ``make eco-invert-top`` first make the grade's
+release 1.3 databases by the committed flow and then run ``flow/eco_invert.tcl``
+on each level's routed database, the partition first. The partition's ECO
+is one master for all four instances. ``make abstract-invert-part`` writes
+the ECO'd partition's abstract and timing views, and the top's ECO reads
+them. The script finds every cell by query and makes the smallest logic edit:
+
+- Each new flop but ``out_invert`` is a twin of the signed flop beside it,
+  with the same cell, clock net and scan enable. Its input is a copy of that
+  flop's input cone, which includes the read mux of the descriptor table or
+  queue. ``out_invert`` takes the clock net and scan enable of the lane
+  result registers.
+- Each lane result and the run evaluator's held result reach their loads
+  through one XOR with the block's flag.
+- The page receiver's reserved-bit check reads a tie-high in place of
+  descriptor bit 6.
+- Link word 1 bit 62 is driven from the page latch of the buffer being
+  dealt, in place of header bit 62.
+
+The edit copies no compare. Whole fan-in cones would take in the compares,
+about 1,300 to 2,200 cells a partition, and lose their placement and cell
+choice (Design Review, E-01).
+
+Each new cell is placed in the nearest run of filler sites to the cells that
+it serves. Only the fillers in those sites are removed, and the sites left
+over are filled again. Each new flop is stitched into the scan chain of its
+neighbour, just ahead of it. Only the touched nets are unrouted, and they are
+routed again by incremental global routing and detailed routing, with up to
+three rounds of antenna repair. No timing repair runs after the edit. The
+script stops when a start cell other than a removed filler has been moved,
+resized or removed, or when a net is left unrouted. The flow's finishing
+step then writes the final DEF, netlist, SPEF and GDS into ``invert/LEVEL``
+under the grade's build folder (``build/invert`` or ``build/1200/invert``).
+``reports/eco_invert.rpt`` gives the edits, the figures before and after,
+the cells and fillers added and the nets routed again, and
+``reports/eco_invert_fillers.txt`` lists the removed fillers.
+
+``make signoff`` makes the ECO in the grade that ``GRADE`` selects, runs
+the sign-off command on its two configurations (``signoff-part-invert`` and
+``signoff-top-invert``) and then the project's own checks
+(``own-checks-invert``). These run on the ECO'd levels (flat timing with the
+ECO's floors, clock report, layout metrics, added cells, netlist
+simulations, scan chain lengths, IR drop, and latency on the copy's RTL),
+check the rebuilt release 1.3 byte for byte against the digests in
+``flow/release_1_3.sha256`` (``make base-identical``), run the released
+testbench and cases unchanged on the copy's RTL (``make released-bench``) and
+see each of the project's checks fail once on a broken input. ``make
+signoff-base`` signs off release 1.3 alone.
+
+16.4 Verification
+-----------------
+
+Each ECO configuration names the copy's design description, so its bench,
+gate simulation, coverage and mutants run the patched RTL and netlists under
+the copy's testbench. Its ``synth`` file is the patched RTL's netlist, so the
+equivalence check proves the ECO'd netlist against the patched RTL register
+by register. Its ``[frozen]`` table starts from the grade's routed release 1.3
+DEF and keeps ports, pins, pin order, outline, placement and the clock tree.
+Every cell that the ECO adds has ``invert`` in its name, and ``*invert*`` is
+the table's only exception. The check counts no filler as a start cell, and
+an exception that names a removed filler fails as matching no change, so the
+removed fillers are listed in the ECO's report instead (Design Review,
+E-02).
+
+The sign-off bench takes at most twelve runs, and the released top bench has
+twelve. The ECO's cases are therefore folded into three released runs
+(``workload``, ``core_reset`` and ``tap_reset``). A folded case holds the
+released case's packets word for word with the same expected beats, and the
+ECO's traffic follows them in each segment, or goes just ahead of a reset
+that must find it in flight. Only the pause and event flags move. The
+patched generator stops when the released words, beats or discard count
+differ, or when a flag count changes. The copy's descriptions name each
+folded case by its path in place of the released run
+(``+test=../../build/range_invert/cases/workload``), and ``bench.patch``
+makes the testbench run the procedure named by the path's last part. That is
+the only change to the testbench. The other runs read the released cases, so
+every released outcome is still checked. Table 17 gives the ECO's traffic in
+each folded case.
+
+=============  ==============================================================
+Case           ECO traffic
+=============  ==============================================================
+workload       24 sustained pages of four equal five-bit blocks on four
+               columns, every second one inverted, in the measured window.
+               Delta and run blocks with ``invert`` in both compare modes,
+               ``lo > hi``, value counts that are not a multiple of 64 or of
+               ``LANES``, run blocks whose lengths fall short or disagree, and
+               rows that no block covers. A descriptor with bits 6 and 5 set
+               beside a good one, and one with bit 7 set. ``invert``
+               changed between two pages while the first is still in the
+               partitions. A block with ``invert = 1`` right behind one with
+               ``invert = 0`` in each partition, at b = 32 and b = 5.
+core_reset     Pages of inverted columns in flight at each of the released
+               case's three core resets (source paused inside a packet,
+               source going on, packet boundary), and pages after each reset
+               that must read ``invert = 0``. A configuration packet offered
+               in the first cycle that ``page_ready`` is high after the reset
+               at the packet boundary.
+tap_reset      ``trst_n`` falls while pages of inverted columns are in the
+               partitions. Configuration packets that flip ``invert`` on one
+               column, each followed by a page that reads it, are accepted
+               while ``trst_n`` is low and as it rises.
+=============  ==============================================================
+
+The workload's rate is measured from the second page's ``sel_last`` to the
+second-last page's in its first segment, which now holds the ECO's 24 pages
+behind the 24 released ones. At 0.943 ns the window therefore ends at
+3,053 ns instead of 1,604.5 ns (run 021), and the power check's activity covers the
+inverted pages too.
+
+CI builds the copy (``make range-invert-copy``), runs the bench of both
+ECO configurations at 1.06 GHz (``make function-invert``) and runs the
+released testbench, unchanged, with its twelve released runs on the copy's
+RTL in the simulator (``make released-bench``). ``make
+range-invert-copy-fails-on-bad-input`` shows the copy failing on a missing,
+stale or misplaced patch, on missing or unknown cases and on a missing
+released file. On the ECO'd netlists ``make own-checks-invert`` runs the
+scan shift through every chain and the four-state check that no control
+output is unknown after reset (``make netlist-sims``). Each new flop joins
+its neighbour's chain, and ``make scan-chain-lengths`` holds the chains that
+the scan run traced to the floorplan's limit of 840 flops.
+
+16.5 Targets
+------------
+
+The ECO keeps the limits of both grades and adds targets of its own. The
+cell budget is 2% of each level's placed cells in release 1.3 (16,475 and
+24,003 at 1.06 GHz, 16,369 and 24,263 at 1.2 GHz), and setup may fall at most
+5 ps below release 1.3's figure at each level and in flat timing. Table 18
+gives the targets. Run 021 gives the results.
+
+============================  ==================  ==================  ==============================
+Target                        1.06 GHz            1.2 GHz             Checked by
+============================  ==================  ==================  ==============================
+Cells added, partition        at most 329         at most 327         goal ``cells_added``
+Cells added, top              at most 480         at most 485         goal ``cells_added``
+Start cells moved or removed  none                none                goals ``cells_moved`` and
+                                                                      ``cells_removed``,
+                                                                      ``[frozen]`` placement
+Setup, partition              at least +27.8 ps   at least +25.1 ps   goal ``setup_slack_ns``
+Setup, top                    at least +58.6 ps   at least +53.0 ps   goal ``setup_slack_ns``
+Setup, flat                   at least +22.8 ps   at least +17.9 ps   flat timing floor
+Hold, each level and flat     at least +5 ps      at least +5 ps      goal ``hold_slack_ns``,
+                                                                      flat timing floor
+Scan chain                    at most 840 flops   at most 840 flops   ``make scan-chain-lengths``
+SLVT share                    section 14          section 14          layout metrics
+LEF of each level             release 1.3's       release 1.3's       ``[frozen]`` ports, pins,
+                                                                      pin order and outline,
+                                                                      ``make
+                                                                      handoff-compare-invert``
+============================  ==================  ==================  ==============================

@@ -420,7 +420,7 @@ in its status.
        (Specification, section 16.3).
      - ``[frozen]`` check, ``cells_added`` goal and equivalence check of
        each ECO configuration
-     - open, run 021 pending
+     - closed, 27 cells a partition and 38 at the top at both grades, equivalence passing at all four ECO configurations (run 021)
    * - E-02
      - The routed databases of release 1.3 are filled, so with every start
        cell locked no site is free. Removing fillers to make room was
@@ -437,7 +437,7 @@ in its status.
        premise did not hold.
      - the ECO's filler list, ``[frozen]`` placement of each ECO
        configuration
-     - open, run 021 pending
+     - closed with the change above, ``[frozen]`` placement with no change at all four ECO configurations, 37 to 63 fillers listed a level (run 021)
    * - E-03
      - In one partition, block A (``invert = 0``) is followed by block B
        (``invert = 1``) at b = 32. A new prefix flop clocked from the
@@ -452,7 +452,7 @@ in its status.
      - workload (folded case), with a block of ``invert = 1`` right behind
        one of ``invert = 0`` at b = 32 in each partition, and the
        equivalence check of each ECO configuration
-     - open, run 021 pending
+     - closed, the folded workload passes on the ECO's RTL and netlists and fails on the released RTL, equivalence passing (run 021)
    * - E-04
      - Upsizing an ASAP7 cell widens it, so legalization moves a locked
        neighbour or overlaps it, and buffer removal deletes start cells.
@@ -465,7 +465,7 @@ in its status.
        ``cells_removed`` goals of each ECO configuration, SLVT share of
        ``make layout-metrics`` on the ECO'd levels (``make
        own-checks-invert``)
-     - open, run 021 pending
+     - closed, no start cell moved, resized or removed at all four ECO configurations, SLVT share 0% and 5.0% (run 021)
    * - E-05
      - The released cases send a descriptor with bit 5 set and expect the
        packet to fail, and the released testbench reads IDCODE as
@@ -484,4 +484,4 @@ in its status.
      - bench, gate simulation and mutants of each ECO configuration,
        the released testbench unchanged on the ECO's RTL (``make
        released-bench``), ``make netlist-sims`` on the ECO'd netlists
-     - open, run 021 pending
+     - closed with the change above, the released testbench's twelve runs passing on the ECO's RTL, gate simulation at all four ECO configurations (run 021)

@@ -402,8 +402,11 @@ grade, and a socket built for release 1.3 takes release 1.4 of the same
 grade. Clocks, port budgets, latency, throughput and IDCODE are unchanged,
 and the host can tell the releases apart by the revision check of
 Interface, section 9. Every scan chain keeps its ports. The ECO's flops join
-their neighbours' chains, which stay within 840 flops (``make
-scan-chain-lengths``), and scan patterns must be made from the ECO'd
+their neighbours' chains. The partition's chains then hold 828 to 833
+flops instead of 828 or 829, and the top's own chains 797 to 811 at
+1.06 GHz and 797 to 814 at 1.2 GHz instead of 797 or 798, within the limit
+of 840 (``make
+scan-chain-lengths``, run 021). Scan patterns must be made from the ECO'd
 netlists.
 
 Table 10 gives the files that carry the ECO. ``GRADE_BUILD`` is ``build`` for

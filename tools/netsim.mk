@@ -48,11 +48,14 @@ netsim-models: $(NETSIM_VT_MODELS)
 # Simulator
 # -----------------------------------------------------------------------------
 
+# The benches' folder, or an ECO's patched copy of it
+NETSIM_TB ?= tb
+
 # Poppy starts the netlist from X, with the specify blocks of the cell models
 # off. $(1) run folder, $(2) netlists, $(3) bench, $(4) further arguments
 netsim_run = timeout $(NETSIM_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --seed 1 \
     --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) $(4) \
-    tb/fogbank_fault_pkg.sv -f $(NETSIM_MODEL_LIST) $(2) tb/netlist/$(3).sv --top $(3) \
+    $(NETSIM_TB)/fogbank_fault_pkg.sv -f $(NETSIM_MODEL_LIST) $(2) $(NETSIM_TB)/netlist/$(3).sv --top $(3) \
     > $(1)/sim.log 2>&1; \
   status=$$?; \
   if [ $$status -eq 124 ]; then echo "simulation timed out after $(NETSIM_TIMEOUT) s"; fi; \

@@ -206,7 +206,7 @@ eco-invert-fails-on-bad-input:
 # already written the partition's views, and the base levels are not remade.
 INVERT_LEVELS   = $(GRADE_BUILD)/invert
 INVERT_HANDOFF  = $(MAKE) --no-print-directory BUILD=$(INVERT_LEVELS) -o final-part -o final-top -o abstract-part
-INVERT_WORKLOAD = $(RANGE_INVERT_COPY)/cases/workload
+INVERT_WORKLOAD = $(RANGE_INVERT_COPY)/handoff/workload
 
 .PHONY: handoff-invert handoff-checks-invert handoff-checks-invert-fail-on-bad-input handoff-sims-invert \
         handoff-sims-invert-fail-on-bad-input handoff-compare-invert handoff-compare-grades-invert
@@ -220,13 +220,16 @@ handoff-checks-invert:
 handoff-checks-invert-fail-on-bad-input:
 	$(INVERT_HANDOFF) -o handoff handoff-checks-fail-on-bad-input
 
-# The traffic run is the ECO's workload case, whose first segment holds the
-# released workload's pages and then pages with invert on half the columns
+# The traffic run is the ECO's short workload, with invert on half its
+# columns, and the benches are the copy's, whose partition bench sends the
+# flag in link word 1
 handoff-sims-invert: range-invert-copy
-	$(MAKE) --no-print-directory handoff-sims BUILD=$(INVERT_LEVELS) HANDOFF_CASE=$(INVERT_WORKLOAD)
+	$(MAKE) --no-print-directory handoff-sims BUILD=$(INVERT_LEVELS) HANDOFF_CASE=$(INVERT_WORKLOAD) \
+	  NETSIM_TB=$(RANGE_INVERT_COPY)/tb
 
 handoff-sims-invert-fail-on-bad-input: range-invert-copy
-	$(MAKE) --no-print-directory handoff-sims-fail-on-bad-input BUILD=$(INVERT_LEVELS) HANDOFF_CASE=$(INVERT_WORKLOAD)
+	$(MAKE) --no-print-directory handoff-sims-fail-on-bad-input BUILD=$(INVERT_LEVELS) HANDOFF_CASE=$(INVERT_WORKLOAD) \
+	  NETSIM_TB=$(RANGE_INVERT_COPY)/tb
 
 # Each edited level's LEF must equal release 1.3's of the grade, in outline
 # and every pin

@@ -18,7 +18,7 @@ RANGE_INVERT_SCRATCH  = $(RANGE_INVERT_COPY).new
 RANGE_INVERT_PATCH_NAMES = rtl model bench
 RANGE_INVERT_MAY_rtl     = rtl/*
 RANGE_INVERT_MAY_model   = model/fogbank_model.py|tests/gen_cases.py
-RANGE_INVERT_MAY_bench   = tb/fogbank_tb.sv
+RANGE_INVERT_MAY_bench   = tb/fogbank_tb.sv|tb/netlist/fogbank_part_handoff_tb.sv
 
 RANGE_INVERT_PATCH_FILES = $(foreach name,$(RANGE_INVERT_PATCH_NAMES),$(RANGE_INVERT_PATCHES)/$(name).patch)
 
@@ -30,6 +30,10 @@ RANGE_INVERT_DESIGNS ?= design.json:fogbank_top.json \
 RANGE_INVERT_RELEASED = $(foreach pair,$(RANGE_INVERT_DESIGNS),$(firstword $(subst :, ,$(pair))))
 
 RANGE_INVERT_CASES ?= $(PYTHON) $(RANGE_INVERT_SCRATCH)/tests/gen_cases.py --invert-cases $(RANGE_INVERT_SCRATCH)/cases
+
+# The short workload of the routed-netlist runs, which are no bench runs
+RANGE_INVERT_HANDOFF_CASE ?= $(PYTHON) $(RANGE_INVERT_SCRATCH)/tests/gen_cases.py \
+  --invert-handoff $(RANGE_INVERT_SCRATCH)/handoff
 
 # The copy is remade when the content of an input changes, not its date. The
 # digest of every input is rewritten only when it differs, and the copy is
@@ -43,7 +47,7 @@ $(RANGE_INVERT_COPY).inputs: range-invert-inputs
 	  [ -f $$patch ] || { echo "FAIL  $$patch is missing"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	@{ echo '$(RANGE_INVERT_CASES)'; echo '$(RANGE_INVERT_DESIGNS)'; \
+	@{ echo '$(RANGE_INVERT_CASES)'; echo '$(RANGE_INVERT_HANDOFF_CASE)'; echo '$(RANGE_INVERT_DESIGNS)'; \
 	   find rtl model tb -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum; \
 	   sha256sum tests/gen_cases.py $(RANGE_INVERT_PATCH_FILES) $(RANGE_INVERT_RELEASED) \
 	     flow/range_invert_designs.py flow/range_invert.mk; } > $@.new
@@ -73,6 +77,7 @@ $(RANGE_INVERT_COPY)/inputs.sha256: $(RANGE_INVERT_COPY).inputs
 	cp tests/gen_cases.py $(RANGE_INVERT_SCRATCH)/tests/
 	@$(foreach name,$(RANGE_INVERT_PATCH_NAMES),$(call range_invert_patch,$(name)); )
 	PYTHONDONTWRITEBYTECODE=1 $(RANGE_INVERT_CASES) || { echo "FAIL  the patched case generator stopped"; exit 1; }
+	PYTHONDONTWRITEBYTECODE=1 $(RANGE_INVERT_HANDOFF_CASE) || { echo "FAIL  the patched case generator stopped"; exit 1; }
 	$(PYTHON) flow/range_invert_designs.py --copy $(RANGE_INVERT_COPY) --tree $(RANGE_INVERT_SCRATCH) $(range_invert_pairs)
 	rm -f $(RANGE_INVERT_SCRATCH)/*.patch.log
 	cp $< $(RANGE_INVERT_SCRATCH)/inputs.sha256

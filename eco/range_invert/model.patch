@@ -88,7 +88,7 @@
          folder.mkdir(parents=True, exist_ok=True)
          packet_lines = [f"{flags:01x}{word:064x}" for flags, word in self.words]
          packet_lines.append(f"{WORD_END:01x}{0:064x}")
-@@ -1089,6 +1091,334 @@
+@@ -1089,6 +1091,356 @@
  
  
  # ----------------------------------------------------------------------------
@@ -419,20 +419,47 @@
 +        folded.write(lanes, folder)
 +
 +
++# Routed-netlist runs
++
++# The hand-off runs replay a case's first segment on the netlists from
++# unknown and random starts, so their workload is short: sustained pages on
++# four columns, every second one inverted, in both compare modes, and mixed
++# pages of the inverted columns.
++def handoff_workload(lanes):
++    run = Run("workload", 17)
++    rng = run.rng
++    signed = model.Descriptor(lo=-3000 & MASK32, hi=3000, signed=True)
++    unsigned = model.Descriptor(lo=0xFFFF_F000, hi=MASK32)
++    table = [(3, signed), (4, inverted(signed)), (5, unsigned), (6, inverted(unsigned))]
++    run.send(descriptor_packet(table))
++    size = block_size(lanes, 5, 4)
++    for index in range(8):
++        run.send(sustained_page(rng, table[index % 4][0], size))
++    for column, descriptor in table[1::2]:
++        run.send(random_page(rng, column, descriptor, max_blocks=3))
++    run.stop()
++    return run
++
++
 +# ----------------------------------------------------------------------------
  # Main
  # ----------------------------------------------------------------------------
  
-@@ -1104,8 +1434,13 @@
+@@ -1104,8 +1456,18 @@
      parser = argparse.ArgumentParser(description="write tests/cases from the reference model")
      parser.add_argument("--lanes", type=int, help="override the LANES read from the package")
      parser.add_argument("--only", nargs="+", metavar="CASE", help="write these cases and leave the others")
 +    parser.add_argument("--invert-cases", type=pathlib.Path, metavar="FOLDER",
 +                        help="write only the range-invert cases, into FOLDER")
++    parser.add_argument("--invert-handoff", type=pathlib.Path, metavar="FOLDER",
++                        help="write only the range-invert workload of the routed-netlist runs, into FOLDER")
      arguments = parser.parse_args()
      lanes = arguments.lanes or package_lanes()
 +    if arguments.invert_cases:
 +        write_folded(arguments.invert_cases, lanes)
++        return
++    if arguments.invert_handoff:
++        handoff_workload(lanes).write(lanes, arguments.invert_handoff)
 +        return
      builders = {
          "workload": lambda: workload(lanes),

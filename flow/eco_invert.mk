@@ -222,10 +222,14 @@ handoff-checks-invert-fail-on-bad-input:
 
 # The traffic run is the ECO's short workload, with invert on half its
 # columns, and the benches are the copy's, whose partition bench sends the
-# flag in link word 1
+# flag in link word 1. A top run from a random start spends most of its time
+# in five MBIST runs, and took over 30 minutes beside two sign-off runs, so
+# each run is given an hour.
+INVERT_HANDOFF_TIMEOUT = 3600
+
 handoff-sims-invert: range-invert-copy
 	$(MAKE) --no-print-directory handoff-sims BUILD=$(INVERT_LEVELS) HANDOFF_CASE=$(INVERT_WORKLOAD) \
-	  NETSIM_TB=$(RANGE_INVERT_COPY)/tb
+	  NETSIM_TB=$(RANGE_INVERT_COPY)/tb HANDOFF_TIMEOUT=$(INVERT_HANDOFF_TIMEOUT)
 
 handoff-sims-invert-fail-on-bad-input: range-invert-copy
 	$(MAKE) --no-print-directory handoff-sims-fail-on-bad-input BUILD=$(INVERT_LEVELS) HANDOFF_CASE=$(INVERT_WORKLOAD) \

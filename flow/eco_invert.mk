@@ -115,10 +115,18 @@ INVERT_OWN_SETTINGS = BUILD=$(GRADE_BUILD)/invert \
 
 OWN_CHECKS_INVERT = flat-timing clock-report layout-metrics added-cells netlist-sims scan-chain-lengths ir latency
 
+# The own checks on broken inputs, which break copies of the edited levels'
+# data, and of release 1.3's placement where they need an estimate
+INVERT_BAD_SETTINGS = $(INVERT_OWN_SETTINGS) \
+  ESTIMATE_PART_DEF=$(abspath $(GRADE_BUILD))/fogbank_part/3_5_place_dp.def \
+  ESTIMATE_TOP_DEF=$(abspath $(GRADE_BUILD))/fogbank_top/3_5_place_dp.def \
+  ESTIMATE_PART_NETLIST=$(GRADE_BUILD)/fogbank_part/3_5_place_dp.v \
+  ESTIMATE_TOP_NETLIST=$(GRADE_BUILD)/fogbank_top/3_5_place_dp.v
+
 # Checks that hold release 1.3's design and the project's own scripts, each
 # of which also fails once on a broken input
-OWN_CHECKS_RELEASE = base-identical released-bench \
-                     own-checks-fail-on-bad-input netlist-sims-fail-on-bad-input ir-fails-on-bad-input \
+OWN_CHECKS_RELEASE = base-identical released-bench own-checks-invert-fail-on-bad-input \
+                     netlist-sims-fail-on-bad-input ir-fails-on-bad-input \
                      latency-fails-on-bad-input eco-fails-on-bad-input base-identical-fails-on-bad-input \
                      released-bench-fails-on-bad-input eco-invert-fails-on-bad-input \
                      flat-timing-floor-fails-on-bad-input scan-chain-lengths-fail-on-bad-input
@@ -134,15 +142,21 @@ own-checks-invert: eco-invert-top range-invert-copy
 	done; \
 	exit $$status
 
+.PHONY: own-checks-invert-fail-on-bad-input
+own-checks-invert-fail-on-bad-input:
+	$(MAKE) --no-print-directory own-checks-fail-on-bad-input $(INVERT_BAD_SETTINGS)
+
 # -----------------------------------------------------------------------------
 # Release 1.3 rebuilt
 # -----------------------------------------------------------------------------
 
 # The ECO starts from release 1.3's databases, which the committed flow
-# rebuilds byte for byte. The digests of both grades' final files stand in
-# BASE_DIGESTS, written by base-digests from a rebuild of the release.
+# rebuilds byte for byte. The digests of both grades' final DEF and netlist
+# and the partition's LEF stand in BASE_DIGESTS, written by base-digests from
+# a rebuild of the release. The GDS is left out, because its records carry
+# the time at which it was written.
 BASE_DIGESTS = flow/release_1_3.sha256
-BASE_FILES   = $(foreach level,fogbank_part fogbank_top,$(foreach kind,def gds v, \
+BASE_FILES   = $(foreach level,fogbank_part fogbank_top,$(foreach kind,def v, \
                  $(GRADE_BUILD)/$(level)/final/$(level).$(kind))) \
                $(GRADE_BUILD)/fogbank_part/abstract/fogbank_part.lef
 

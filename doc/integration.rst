@@ -470,6 +470,10 @@ of the project with its figure.
   the released runs. ``eco/range_invert/bench.patch`` makes the testbench
   dispatch on the last part of that path, which is its only change. This
   departs from Design Review, E-05, under which the testbench ran unchanged.
+  The same patch makes the partition's hand-off bench send the flag in link
+  word 1, and ``make handoff-sims-invert`` runs a short workload of 450
+  words with ``invert`` on half its columns, which the patched generator
+  writes into ``build/range_invert/handoff``.
 - The released testbench also runs unchanged, with its twelve released
   runs, on the ECO's RTL (``make released-bench``), but only in the
   project's own simulation run, not under the sign-off command, and not on

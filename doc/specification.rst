@@ -1111,7 +1111,8 @@ Every change to RTL, model, case generator or testbench is a patch in
 - ``rtl.patch`` adds the flag to the RTL,
 - ``model.patch`` adds it to the reference model and adds the ECO's cases to
   the case generator, and
-- ``bench.patch`` changes the testbench's dispatch of a run (section 16.4).
+- ``bench.patch`` changes the testbench's dispatch of a run (section 16.4)
+  and makes the partition's hand-off bench send the flag in link word 1.
 
 ``make range-invert-copy`` copies ``rtl/``, ``model/``, ``tb/`` and
 ``tests/gen_cases.py`` into ``build/range_invert`` and applies the three
@@ -1167,8 +1168,9 @@ the sign-off command on its two configurations (``signoff-part-invert`` and
 (``own-checks-invert``). These run on the ECO'd levels (flat timing with the
 ECO's floors, clock report, layout metrics, added cells, netlist
 simulations, scan chain lengths, IR drop, and latency on the copy's RTL),
-check the rebuilt release 1.3 byte for byte against the digests in
-``flow/release_1_3.sha256`` (``make base-identical``), run the released
+check the rebuilt release 1.3's final DEF and netlist and the partition's
+LEF byte for byte against the digests in ``flow/release_1_3.sha256``
+(``make base-identical``), run the released
 testbench and cases unchanged on the copy's RTL (``make released-bench``) and
 see each of the project's checks fail once on a broken input. ``make
 signoff-base`` signs off release 1.3 alone.
@@ -1199,7 +1201,7 @@ differ, or when a flag count changes. The copy's descriptions name each
 folded case by its path in place of the released run
 (``+test=../../build/range_invert/cases/workload``), and ``bench.patch``
 makes the testbench run the procedure named by the path's last part. That is
-the only change to the testbench. The other runs read the released cases, so
+the only change to the top-level testbench. The other runs read the released cases, so
 every released outcome is still checked. Table 17 gives the ECO's traffic in
 each folded case.
 

@@ -15,6 +15,9 @@ give the sign-off command's figures on the routed layout, hold at the fast
 corner. Rows marked stopped or failed are runs whose miss led to the change
 named in their record; a dash there means the run did not reach the figure. Overflow is that of global routing and DRC the command's count. A
 dash means the stage that gives the figure was not run.
+Rows from run 021 on name the range-invert ECO's configurations short:
+``part_invert`` for ``fogbank_part_invert`` and ``part1200_inv`` for
+``fogbank_part_1200_invert``, and so for the top.
 
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
@@ -97,6 +100,15 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 020   2ce06ef    fogbank_top   release      +63.6     0         +10.8     0         0      SIGNOFF PASS --release
 020   2ce06ef    part_1200     release      +30.1     0         +9.5      0         0      SIGNOFF PASS --release
 020   2ce06ef    top_1200      release      +58.0     0         +8.9      0         0      SIGNOFF PASS --release
+021   f6ef95a    part_invert   sign-off     +32.8     0         +6.1      0         0      16,502 cells, PASS, recorded
+021   f6ef95a    top_invert    sign-off     +63.6     0         +10.9     0         0      24,041 cells, PASS, recorded
+021   f6ef95a    part1200_inv  sign-off     +30.1     0         +9.5      0         0      16,396 cells, PASS, recorded
+021   f6ef95a    top1200_inv   sign-off     +58.4     0         +8.9      0         0      24,301 cells, PASS, recorded
+021   cf31b7e    all four      clean        --        0         --        0         0      sign-off PASS, two own-check faults
+021   9969e96    part_invert   release      +32.8     0         +6.1      0         0      SIGNOFF PASS --release
+021   9969e96    top_invert    release      +63.6     0         +10.9     0         0      SIGNOFF PASS --release
+021   9969e96    part1200_inv  release      +30.1     0         +9.5      0         0      SIGNOFF PASS --release
+021   9969e96    top1200_inv   release      +58.4     0         +8.9      0         0      SIGNOFF PASS --release
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -121,3 +133,4 @@ Records:
 - Run 018: Release 1.2 from a Fresh Clone
 - Run 019: The 1.2 GHz Grade, Attempt by Attempt
 - Run 020: Release 1.3, Both Grades from a Fresh Clone
+- Run 021: Release 1.4, the Range-Invert ECO at Both Grades

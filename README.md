@@ -12,7 +12,14 @@ RTL, outline and pins: 1.06 GHz (0.943 ns, the released grade) and 1.2 GHz
 that chip integration receives. `GRADE=1060` (the default) or `GRADE=1200`
 selects the grade in every make target, with its own build folder (`build`
 or `build/1200`) and sign-off configurations (`fogbank_part`, `fogbank_top`
-or `fogbank_part_1200`, `fogbank_top_1200`).
+or `fogbank_part_1200`, `fogbank_top_1200`). Release 1.4 adds an `invert`
+flag to each column descriptor (descriptor bit 6), so that one pass selects
+the rows outside a range. It is made as a functional ECO on release 1.3's
+routed databases of both grades and signed off under configurations of its
+own (`fogbank_part_invert`, `fogbank_top_invert`,
+`fogbank_part_1200_invert`, `fogbank_top_1200_invert`); the released RTL,
+testbench, cases, model and layout scripts are unchanged
+(Specification, section 16).
 
 ![Top level after routing](doc/images/fogbank_top_final.png)
 
@@ -22,14 +29,19 @@ channels between them. The upper metals are hidden. The 1.2 GHz grade's
 routed top, with the same floorplan, is
 [doc/images/fogbank_top_final_1200.png](doc/images/fogbank_top_final_1200.png).
 
-**Status: both grades signed off at both levels.** The 1.06 GHz grade gives
-`SIGNOFF PASS` for `fogbank_part` and `fogbank_top`, also with `--release`,
-on release 1.2 (commit `90d947a`, run 018) and on release 1.3, with
-byte-identical layouts. The 1.2 GHz grade gives
-`SIGNOFF PASS` for `fogbank_part_1200` and `fogbank_top_1200` (run 019),
-with its own checks passing and `signoff/pending` listing nothing.
-Release 1.3 (commit `2ce06ef`, run 020) carries both grades: from a fresh
-clone, all four configurations give `SIGNOFF PASS`, also with `--release`.
+**Status: release 1.4 signed off at its four ECO configurations.** The
+range-invert ECO gives `SIGNOFF PASS` at `fogbank_part_invert`,
+`fogbank_top_invert`, `fogbank_part_1200_invert` and
+`fogbank_top_1200_invert`, with `[frozen]`, equivalence against the patched
+RTL and every ECO goal passing, and every own check passes on the edited
+levels (run 021, [runs/021_range_invert.rst](runs/021_range_invert.rst),
+at commit `f6ef95a`). Release 1.4 is commit `9969e96`: from a fresh clone, both grades' ECO
+configurations give `SIGNOFF PASS` also with `--release`, the hand-off
+views of the edited levels pass their checks with each level's LEF equal to
+release 1.3's, and the routed-netlist simulations pass (run 021). The committed flow still rebuilds release 1.3
+(commit `2ce06ef`) byte for byte (`make base-identical`), and run 020's
+`SIGNOFF PASS` at its own four configurations stands for it
+(`make signoff-base` repeats them).
 
 ## Targets and results
 
@@ -84,40 +96,132 @@ inputs. For the 1.2 GHz grade it checks that the grade's design
 descriptions are those of the released grade with `clk` at 0.833 ns
 (`flow/grade_designs.py`, which generates them), synthesizes both levels at
 the grade's period and runs the sign-off command's early checks on each
-synthesized netlist. A clean clone of `90d947a`, release 1.2, passed it in
-22.6 minutes on four threads, and one of `0755130`, the first with the
-grade, in 25.3 minutes.
+synthesized netlist. Beside these steps, on about four more threads, it
+builds the range-invert ECO's patched copy, runs the sign-off command's
+lock, design and bench checks on `fogbank_part_invert` and
+`fogbank_top_invert`, sees the copy fail on seven broken inputs, and runs
+the released testbench's twelve runs unchanged on the copy's RTL
+(`make released-bench`, which also fails once on each of two broken
+inputs). A clean clone of `90d947a`, release 1.2, passed it in 22.6 minutes
+on four threads, and one of `0755130`, the first with the grade, in 25.3
+minutes.
+A clean clone of `5a06b40`, with the ECO's steps, passed it in 38.7
+minutes, and one of `9969e96` in 49.1 minutes, each while both grades'
+release runs loaded the machine (a load of 30 to 40 on 15 cores).
 
 ```
 make signoff
 ```
 
-rebuilds both levels from a clean checkout to GDS, with the ECO stage after
-routing, runs the sign-off command on the partition and then on the top, and
-runs the project's own checks (`own-checks`: flat timing, clock report,
-layout metrics, cells added in layout with the release targets, scan shift
-and four-state netlist simulations, IR drop at 1.25 times peak, latency,
-ECO), each with a run on a broken input that must fail. It runs outside CI.
+signs off release 1.4. It rebuilds both levels of release 1.3 from a clean
+checkout to GDS, with the ECO stage after routing, and checks their final
+DEF and netlist and the partition's LEF byte for byte against
+`flow/release_1_3.sha256` (the GDS records its write time). It then applies the patches in
+`eco/range_invert/` to a copy in `build/range_invert`, synthesizes the
+copy's RTL (the equivalence reference), makes the range-invert ECO on each
+level's routed database (`flow/eco_invert.tcl`, into `build/invert`), runs
+the sign-off command on `fogbank_part_invert` and then `fogbank_top_invert`,
+and runs the project's own checks on the edited levels
+(`own-checks-invert`: flat timing with the ECO's floors, clock report,
+layout metrics, cells added, scan shift and four-state netlist simulations,
+chain lengths, IR drop at 1.25 times peak, latency), the released testbench
+unchanged on the copy's RTL, and each own check on a broken input that must
+fail. It runs outside CI.
 
 ```
 make signoff GRADE=1200
 ```
 
-does the same for the 1.2 GHz grade into `build/1200`, against the grade's
-own bars (power, clock insertion within 10 ps of release 1.2's, SLVT share).
+does the same for the 1.2 GHz grade into `build/1200` and
+`build/1200/invert`, against the grade's own bars (power, clock insertion
+within 10 ps of release 1.2's, SLVT share). `make signoff-base` (with
+`GRADE=1200` for that grade) signs off release 1.3 alone under its own
+configurations, with the own checks of the base levels.
 
 ```
 make handoff
 make handoff-sims
 ```
 
-write every hand-off view of both levels into `build/handoff` (with
-`GRADE=1200`, `build/1200/handoff`) with a manifest and check them against
-the layout (Integration Notes, section 8), `make handoff-compare-grades`
-compares both grades' top LEF pin by pin,
+write every hand-off view of release 1.3's levels into `build/handoff`
+(with `GRADE=1200`, `build/1200/handoff`) with a manifest and check them
+against the layout (Integration Notes, section 8), `make
+handoff-compare-grades` compares both grades' top LEF pin by pin,
 and run MBIST, the TAP and a short workload on the routed netlists from
-unknown and from random two-state starts (run 010). Tool versions and which
+unknown and from random two-state starts (run 010). For release 1.4, `make
+handoff-invert`, `handoff-checks-invert` and `handoff-sims-invert` do the
+same for the edited levels into `build/invert/handoff` (with a short
+workload of the ECO's with `invert` on half its columns), `make
+handoff-compare-invert` compares each edited level's LEF with release
+1.3's, and `make handoff-compare-grades-invert` compares both grades'
+edited tops. Tool versions and which
 tool runs each step are in [tools/README.rst](tools/README.rst).
+
+## Release 1.4
+
+Release 1.4 is release 1.3's routed databases of both grades with the
+range-invert ECO made in them. A descriptor with bit 6 set selects the rows
+outside its range, `(lo <= v <= hi) XOR invert` for every row inside a
+block's value count; bit 5 stays reserved, IDCODE is unchanged, and a host
+tells the releases apart by one configuration packet with bit 6 set
+(Interface, section 9). Ports, pins, LEF, latency and throughput are
+release 1.3's. The ECO adds 27 cells to each partition and 38 to the top:
+flag flops beside the signed flops on the same gated clocks, XORs on the
+lane results behind their register, the reserved-bit check and link bit 62
+(Specification, section 16). The ECO's cases are folded into the released
+workload, core-reset and TAP-reset cases behind the released traffic,
+since the bench takes at most twelve runs.
+
+The figures below come from run 021 at commit `f6ef95a`: the sign-off
+command's whole run at each ECO configuration, recorded with `--record`,
+and the own checks on the edited levels. Release 1.3's figures are those of
+the table above.
+
+| Figure | Target | 1.06 GHz, 1.3 | 1.06 GHz, 1.4 | 1.2 GHz, 1.3 | 1.2 GHz, 1.4 |
+|---|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | both levels | both ECO configurations | both levels | both ECO configurations |
+| Cells added by the ECO | at most 2%: 329 and 480; 327 and 485 | | partition 27, top 38 | | 27, 38 |
+| Start cells moved, removed | none | | none (fillers removed: 37, 61) | | none (40, 63) |
+| Setup, partition and top (SS) | at most 5 ps below 1.3 | +32.8, +63.6 ps | +32.8, +63.6 ps | +30.1, +58.0 ps | +30.1, +58.4 ps |
+| Hold, partition and top (FF) | at least +5 ps | +8.8, +10.8 ps | +6.1, +10.9 ps | +9.5, +8.9 ps | +9.5, +8.9 ps |
+| Flat setup (SS), hold (FF) | at least +22.8 or +17.9 ps, and +5 ps | +27.8, +11.1 ps | +27.8, +7.1 ps | +22.9, +8.9 ps | +22.9, +8.9 ps |
+| Power, total and top logic | 144.7 and 13.0 mW; 170 and 15.0 mW | 142.39, 11.46 mW | 142.50, 11.57 mW | 160.76, 12.91 mW | 160.86, 13.03 mW |
+| IR drop at 1.25 times peak, VDD and VSS | at most 3% | 1.90%, 1.78% | 1.90%, 1.78% | 2.19%, 2.06% | 2.19%, 2.06% |
+| Top region utilization | at most 70% | 63.4% | 63.5% | 63.3% | 63.4% |
+| SLVT share, whole top | at most 28% | 0% | 0% | 5.0% | 5.0% |
+| Longest scan chain | at most 840 flops | 829 | 833 | 829 | 833 |
+| Port registers' `clk` arrival, SS | within 10 ps of release 1.2's | 416.2 ps | 416.3 ps | 413.4 ps | 413.4 ps |
+| Sustained rate, b = 8 ratio | 0.99 of 40; 0.97 | 40.0, 0.983 | 40.0 over a window with `invert` pages, 0.983 | 40.0, 0.983 | 40.0, 0.983 |
+| Latency, idle | at most 16 cycles | 13 to 15 | 13 to 15 | 13 to 15 | 13 to 15 |
+| Coverage, mutants | 90%; 85% and 70% | 100%; 90%, 95% and 100%, 85% | the same | the same | the same |
+| LEF of each level | release 1.3's | | equal in outline and all 153 and 449 pins | | the same; both grades' tops equal |
+
+From a fresh clone (run 021), both grades side by side on six threads
+each, each grade one step after another. `make signoff` ran at `cf31b7e`:
+all four ECO configurations gave `SIGNOFF PASS` with the record check and
+every own check on the edited levels passed, but two own checks failed on
+faults of their own (the rebuild check's digests then held the GDS, which
+records its write time, and the bad-input cases read release 1.3's
+sign-off report). `9969e96` fixed both; the clone was fast-forwarded to it,
+both checks passed there at each grade, and the remaining steps ran there.
+No commit in between changes an input of the sign-off runs.
+
+| Step | 1.06 GHz (minutes) | 1.2 GHz (minutes) | Verdict |
+|---|---|---|---|
+| `make signoff` (`GRADE=1200`), at `cf31b7e` | 84.0 | 85.8 | both ECO configurations `SIGNOFF PASS` (30 and 31 passed, record check included); own checks on the edited levels pass; two own-check faults, fixed at `9969e96` |
+| `make base-identical own-checks-invert-fail-on-bad-input`, at `9969e96` | under 3 | under 3 | exit 0: release 1.3 rebuilt byte for byte; each own check fails on its broken input |
+| `make handoff-invert`, `handoff-checks-invert` | 4.7 | 6.5 | exit 0: 22 views with a manifest; pins match the GDS, the top's view within 5 ps of the netlist in all 32 group checks |
+| `make handoff-checks-invert-fail-on-bad-input` | 6.2 | 5.9 | exit 0 |
+| `make handoff-compare-invert` | 0.0 | 0.0 | exit 0: each level's LEF equal to release 1.3's (153 and 449 pins) |
+| `make handoff-sims-invert` | 57.6 | 55.9 | exit 0: all 8 runs pass (MBIST of the 16 macros, the TAP, the ECO's short workload, from X and three random starts) |
+| `make handoff-sims-invert-fail-on-bad-input` | 0.7 | 0.7 | exit 0 |
+| `signoff run --release`, partition | 25.6 | 25.2 | `SIGNOFF PASS` (30 passed) |
+| `signoff run --release`, top | 52.7 | 52.0 | `SIGNOFF PASS` (31 passed) |
+| `make handoff-compare-grades-invert` | 0.0 (both grades) | | exit 0: 449 pins and 607 shapes, no difference |
+
+The random-start top runs took 50 to 52 minutes each beside the sign-off
+runs, against about 20 for release 1.3's on a lighter load, so the ECO's
+hand-off runs have an hour each.
 
 ## Release 1.3
 
@@ -277,6 +381,14 @@ utilization:
 
 ## Closed
 
+- Release 1.4, the range-invert ECO at both grades (run 021): patches
+  applied to a copy, the ECO script on release 1.3's routed databases,
+  `SIGNOFF PASS` at the four ECO configurations with every ECO goal, the
+  own checks on the edited levels, the hand-off views of the edited levels
+  with their LEF equal to release 1.3's, and review rows E-01 to E-05; from
+  a fresh clone, `SIGNOFF PASS` with `--release` at all four ECO
+  configurations, the hand-off checks and all routed-netlist simulations at
+  `9969e96`.
 - Specification, formats, interface and integration notes, review table
   with the review of dealing during landing.
 - Reference model, generated cases, self-checking testbench of 12 runs and
@@ -308,6 +420,26 @@ utilization:
 
 ## Open
 
+- The ECO configurations' bench is the released testbench with one patch,
+  its dispatch on the last part of a case path, because the sign-off bench
+  takes at most twelve runs and the ECO's cases are folded into three
+  released ones. The released testbench runs unchanged on the ECO's RTL in
+  `make released-bench`, but not under the sign-off command and not on the
+  ECO'd netlists.
+- `flow/release_1_3.sha256` holds the digests of run 021's rebuild of
+  release 1.3, since release 1.3's records held none. The ECO'd levels'
+  sign-off figures on unchanged paths equal release 1.3's recorded ones.
+- The ECO's `[frozen]` tables list no removed filler under `except`, since
+  the check counts no filler as a start cell; the fillers stand in each
+  level's `reports/eco_invert_fillers.txt` (design review, row E-02).
+- No whole `make signoff` has run at `9969e96` itself. In the fresh clone
+  it ran at `cf31b7e`, where every sign-off run passed and it failed on two
+  own-check faults; after their fix the two checks, the hand-off steps and
+  `--release` ran at `9969e96` (run 021).
+- CI took 38.7 and 49.1 minutes at `5a06b40` and `9969e96` on a machine
+  loaded by both grades' release runs, against an aim of about 20. The ECO's steps run beside the
+  release's steps on threads of their own, and no run of release 1.4's CI
+  on a quiet machine was made.
 - The 1.2 GHz grade's partition clock pins are delayed by whole buffers of
   about 20 ps, so in flat timing at SS its partitions' registers lie from
   3.9 ps ahead of to 9.8 ps behind the top's flops, against 11.5 to 14.9 ps

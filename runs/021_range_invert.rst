@@ -294,9 +294,11 @@ own checks' lists and the documents, and no input of the sign-off runs.
   the partition's critical one, and the flow read about 35 ps less setup on
   it, below zero. The XOR now stands behind the register, with a flag flop
   beside it, and the partition's setup is unchanged.
-- **First sign-off runs.** The first whole runs of both partitions failed
-  the record check alone, as no row of the new configurations stood in
-  ``runs/signoff.csv``. They were run again with ``--record``.
+- **First sign-off runs.** The first whole run of the 1.06 GHz partition
+  failed the record check alone, as no row of the new configurations stood
+  in ``runs/signoff.csv``. The 1.2 GHz partition's run and the 1.06 GHz
+  top's were stopped, since they would fail it too, and all four were run
+  again with ``--record``.
 - **Hand-off runs.** The first ``make handoff-sims-invert`` replayed the
   folded workload's first segment (2,502 words, five times the released
   blocks case's 511). The partition's runs failed at bitmap word 1000, the

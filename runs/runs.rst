@@ -100,6 +100,9 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 020   2ce06ef    fogbank_top   release      +63.6     0         +10.8     0         0      SIGNOFF PASS --release
 020   2ce06ef    part_1200     release      +30.1     0         +9.5      0         0      SIGNOFF PASS --release
 020   2ce06ef    top_1200      release      +58.0     0         +8.9      0         0      SIGNOFF PASS --release
+021   dec7db8    part_invert   sign-off     +32.8     0         +6.1      0         0      failed: record, no row yet
+021   dec7db8    part1200_inv  sign-off     --        --        --        0         --     stopped, rerun to record
+021   dec7db8    top_invert    sign-off     --        --        --        0         --     stopped, rerun to record
 021   f6ef95a    part_invert   sign-off     +32.8     0         +6.1      0         0      16,502 cells, PASS, recorded
 021   f6ef95a    top_invert    sign-off     +63.6     0         +10.9     0         0      24,041 cells, PASS, recorded
 021   f6ef95a    part1200_inv  sign-off     +30.1     0         +9.5      0         0      16,396 cells, PASS, recorded

@@ -258,8 +258,10 @@ class Engine:
                 bitmap, error = block_bitmap(block, payload, descriptor)
                 page.bitmap |= bitmap << start
                 page.blocks_sent += 1
-                if error:
-                    page.reasons.append(f"block {index}: run lengths disagree")
+            else:
+                error = block.kind == BLOCK_RUN and run_values(block, payload)[1]
+            if error:
+                page.reasons.append(f"block {index}: run lengths disagree")
             start += block.values
             position += 1 + block.payload_quarters()
 

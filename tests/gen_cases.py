@@ -504,7 +504,35 @@ def blocks_run():
     run.stop()
     queued_blocks(run, 12)
     run.stop()
+    empty_run_blocks(run)
+    run.stop()
     return run
+
+
+# An empty run block is retired without being sent, and its run lengths
+# must still add up to 0. Each page puts it between a delta block of 64
+# values and one of 79, and column 0 holds its reset descriptor.
+def empty_run_blocks(run):
+    run.send(descriptor_packet([(0, model.Descriptor())]))
+    head = delta_block(7, 2, [1] * 64)
+    tail = delta_block(9, 3, [0] * 79)
+    middle = [
+        [(5, 1)],
+        [(5, 37)],
+        [(5, 100)],
+        [(5, 0)] * 3,
+        [(5, 0)] * 4 + [(5, 20)],
+        [(5, 0)] * 12,
+        [(5, 0)] * 11 + [(5, 1)],
+        [(5, 0)] * 5 + [(6, 3)] + [(5, 0)] * 6,
+    ]
+    for runs in middle:
+        run.send(data_page(0, [head, run_block(0, runs), tail]))
+
+    # first and last in the page
+    run.send(data_page(0, [run_block(0, [(5, 2)]), head, tail]))
+    run.send(data_page(0, [head, delta_block(9, 3, [0] * 64), run_block(0, [(5, 2)])]))
+    run.send(data_page(0, [run_block(0, [(5, 0)] * 2), head, delta_block(9, 3, [0] * 64), run_block(0, [(5, 0)])]))
 
 
 # The partition's own sign-off runs the workload alone, so the workload ends
@@ -702,7 +730,24 @@ def malformed_run():
     run.send(config_packet([descriptor_word(1, 0, 5)], count=2))
     run.send(page)
     run.stop()
+    walk_stops_landing(run, delta)
+    run.stop()
     return run
+
+
+# Two blocks declared, the first failing, in a packet of 9 words, so that
+# words still land after the walk has stopped, then a page of 2 words
+def walk_stops_landing(run, delta):
+    failing = [
+        ([block_header(model.BLOCK_DELTA, 64, 2, reserved=8)] + [0] * 2, None),
+        ([block_header(5, 64, 2)] + [0] * 2, None),
+        ([block_header(model.BLOCK_DELTA, 0, 111)], None),
+        (delta(64), 63),
+    ]
+    for block, rows in failing:
+        words = data_page(1, [block, delta(64)], rows=rows)
+        run.send(words + [0] * (9 - len(words)))
+        run.send(data_page(1, [delta(64, width=2)]))
 
 
 # ----------------------------------------------------------------------------
@@ -1066,7 +1111,48 @@ def mbist_run():
     run.send(descriptor_packet([(0, descriptor)]))
     traffic(run, descriptor, 4)
     run.stop()
+    mbist_races(run)
     return run
+
+
+# Counts of the bench's sweeps, one packet each
+RACE_OFFSETS = 6
+RACE_RESET_OFFSETS = 11
+DROP_OFFSETS = 9
+TORN_RESETS = 14 + 5
+
+
+# A page or configuration packet whose word 0 meets an MBIST request. Column
+# 0 selects no row, so March data in a bitmap shows, and each configuration
+# packet changes every column, which a page on each column then reads.
+def mbist_races(run):
+    rng = run.rng
+    run.send(descriptor_packet([(0, model.Descriptor(lo=5, hi=4))]))
+    run.stop()
+    for _ in range(RACE_OFFSETS):
+        run.send(data_page(0, [delta_block(rng.getrandbits(32), 4, random_deltas(rng, 612, 4))]))
+        run.stop()
+
+    for index in range(RACE_OFFSETS):
+        table = []
+        for column in range(16):
+            if (column + index) % 2:
+                table.append((column, model.Descriptor(lo=5, hi=4)))
+            else:
+                low = 1 + (9 * column + 13 * index) % 100
+                table.append((column, model.Descriptor(lo=low, hi=low + 10 + 3 * column)))
+        run.send(descriptor_packet(table))
+        run.stop()
+        for column in range(16):
+            run.send(data_page(column, [delta_block(0, 1, [1] * 158)]))
+        run.stop()
+
+    # offered from the first edge after a core reset, rows past its block
+    # at 0 and flagged, since every descriptor selects all rows again
+    for _ in range(RACE_RESET_OFFSETS):
+        run.cut()
+        run.send(data_page(0, [delta_block(rng.getrandbits(32), 4, random_deltas(rng, 320, 4))], rows=612))
+        run.stop()
 
 
 def mbist_resets_run():
@@ -1084,6 +1170,19 @@ def mbist_resets_run():
 
     # request dropped while pages are in flight
     traffic(run, descriptor, 6, dense=True)
+    run.stop()
+
+    # one-beat pages held by the host while MBIST requests wait
+    for _ in range(DROP_OFFSETS + 1):
+        run.send(data_page(0, [delta_block(straddling_base(run.rng, descriptor, 100, 5), 5,
+                                           random_deltas(run.rng, 100, 5))]))
+        run.stop()
+
+    # core resets at the status capture of a failing run, then traffic
+    for _ in range(TORN_RESETS):
+        run.cut()
+    run.send(descriptor_packet([(0, descriptor)]))
+    traffic(run, descriptor, 2)
     run.stop()
     return run
 

@@ -36,6 +36,7 @@ include tools/handoff_sims.mk
 include tools/power_sim.mk
 include tools/latency.mk
 include tools/released_bench.mk
+include tools/status_check.mk
 include tools/proofs.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff-runs

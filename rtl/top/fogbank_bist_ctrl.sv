@@ -60,6 +60,12 @@ module fogbank_bist_ctrl (
     // before traffic or a new run starts.
     localparam logic [3:0] RELEASE_LAST = 4'd15;
 
+    // HOLD reads engine_idle from its third cycle on. page_ready is a flop
+    // computed from the old bist_hold, so a word 0 can still be taken at the
+    // second edge after bist_hold rises, and engine_idle, registered from the
+    // idle terms, shows it a cycle later.
+    localparam logic [1:0] HOLD_LAST = 2'd2;
+
     typedef enum logic [1:0] {
         IDLE,
         HOLD,
@@ -72,6 +78,7 @@ module fogbank_bist_ctrl (
     logic       request;
     logic       request_taken;
     logic [3:0] release_count;
+    logic [1:0] hold_count;
     logic [2:0] ready_delay;
     logic [3:0] part_done;
     logic [3:0] part_fail;
@@ -118,7 +125,7 @@ module fogbank_bist_ctrl (
             HOLD: begin
                 if (!request) begin
                     next_state = IDLE;
-                end else if (engine_idle) begin
+                end else if ((hold_count == HOLD_LAST) && engine_idle) begin
                     next_state = RUN;
                 end
             end
@@ -140,6 +147,7 @@ module fogbank_bist_ctrl (
             state         <= IDLE;
             request_taken <= 1'b0;
             release_count <= 4'd0;
+            hold_count    <= 2'd0;
             bist_hold     <= 1'b0;
             bist_run      <= 1'b0;
             bist_active   <= 1'b0;
@@ -150,6 +158,12 @@ module fogbank_bist_ctrl (
                 request_taken <= 1'b0;
             end else if (state == IDLE) begin
                 request_taken <= 1'b1;
+            end
+
+            if (state != HOLD) begin
+                hold_count <= 2'd0;
+            end else if (hold_count != HOLD_LAST) begin
+                hold_count <= hold_count + 2'd1;
             end
 
             if (state == RUN) begin
@@ -168,16 +182,24 @@ module fogbank_bist_ctrl (
     always_ff @(posedge clk) begin
         if (rst) begin
             all_done <= 1'b0;
-            done     <= 5'd0;
-            fail     <= 5'd0;
         end else if ((state == IDLE) && (next_state == HOLD)) begin
             all_done <= 1'b0;
-            done     <= 5'd0;
-            fail     <= 5'd0;
         end else if ((state == RUN) && request && finished) begin
             all_done <= 1'b1;
-            done     <= {part_done, 1'b1};
-            fail     <= {part_fail, |engine_fail};
+        end
+    end
+
+    // Done and fail stay out of the core reset. The TAP takes them two tck
+    // edges after it has seen all_done rise, so a core reset that cleared
+    // them there could tear the value it takes. They change only where
+    // all_done rises or is cleared by a new request.
+    always_ff @(posedge clk) begin
+        if ((state == IDLE) && (next_state == HOLD)) begin
+            done <= 5'd0;
+            fail <= 5'd0;
+        end else if ((state == RUN) && request && finished) begin
+            done <= {part_done, 1'b1};
+            fail <= {part_fail, |engine_fail};
         end
     end
 

@@ -232,6 +232,18 @@ module fogbank_distributor (
     logic [63:0]   deal_header;
     logic [14:0]   row_sum;
     logic          malformed;
+
+    // Run lengths of an empty run block
+    logic          lengths_wanted;
+    logic          lengths_start;
+    logic          lengths_reading;
+    logic [5:0]    lengths_word;
+    logic          lengths_last_read;
+    logic          lengths_data_valid;
+    logic [5:0]    lengths_data_word;
+    logic          lengths_nonzero;
+    logic          lengths_checked;
+    logic          lengths_bad;
     logic [1:0]    turn;
 
     // Block tags
@@ -664,7 +676,8 @@ module fogbank_distributor (
     // Dealer
     // ------------------------------------------------------------------------
 
-    assign deal_take = deal_valid && !deal_terminal && !deal_fail && (deal_empty || deal);
+    assign deal_take = deal_valid && !deal_terminal && !deal_fail
+                       && ((deal_empty && !lengths_wanted) || deal);
 
     always_ff @(posedge clk) begin
         if (state != WALK) begin
@@ -704,6 +717,9 @@ module fogbank_distributor (
             if (deal_valid && deal_fail) begin
                 malformed <= 1'b1;
             end
+            if (deal_take && lengths_bad) begin
+                malformed <= 1'b1;
+            end
             if (deal_take) begin
                 row_sum <= deal_row_end;
             end
@@ -716,6 +732,77 @@ module fogbank_distributor (
             turn <= 2'd0;
         end else if (deal) begin
             turn <= turn + 2'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Run lengths of an empty run block
+    // ------------------------------------------------------------------------
+
+    // An empty block is not sent, so no partition adds up its run lengths.
+    // Before such a run block is retired, the walker reads its run
+    // descriptors, and any nonzero length marks the page malformed. The
+    // reads wait until the packet has landed and the header fetch has
+    // stopped behind the held block, so they never meet a fetch read.
+    assign lengths_wanted = deal_valid && deal_empty && deal_payload
+                            && !deal_terminal && !deal_fail && !lengths_checked;
+
+    assign lengths_start = (state == WALK)
+                           && lengths_wanted
+                           && !lengths_reading
+                           && !lengths_data_valid
+                           && record_landed
+                           && !walker_read
+                           && ((fetch == FETCH_DONE) || ((fetch == FETCH_NEXT) && check_valid));
+
+    assign lengths_last_read = lengths_word == deal_last_quarter[7:2];
+
+    always_ff @(posedge clk) begin
+        if (state != WALK) begin
+            lengths_reading <= 1'b0;
+        end else if (lengths_start) begin
+            lengths_reading <= 1'b1;
+        end else if (lengths_reading && lengths_last_read) begin
+            lengths_reading <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (lengths_start) begin
+            lengths_word <= deal_first_quarter[7:2];
+        end else if (lengths_reading) begin
+            lengths_word <= lengths_word + 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (state != WALK) begin
+            lengths_data_valid <= 1'b0;
+        end else begin
+            lengths_data_valid <= lengths_reading;
+        end
+        lengths_data_word <= lengths_word;
+    end
+
+    // Quarters of the word outside the block's descriptors are not counted
+    always_comb begin
+        lengths_nonzero = 1'b0;
+        for (int quarter = 0; quarter < 4; quarter++) begin
+            if (({lengths_data_word, 2'(quarter)} >= deal_first_quarter)
+                && ({lengths_data_word, 2'(quarter)} <= deal_last_quarter)
+                && (walk_data[64*quarter+32 +: 15] != 15'd0)) begin
+                lengths_nonzero = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((state != WALK) || deal_take) begin
+            lengths_checked <= 1'b0;
+            lengths_bad     <= 1'b0;
+        end else if (lengths_data_valid) begin
+            lengths_checked <= lengths_data_word == deal_last_quarter[7:2];
+            lengths_bad     <= lengths_bad || lengths_nonzero;
         end
     end
 
@@ -811,12 +898,16 @@ module fogbank_distributor (
             walker_read <= ((next_state == WALK)
                             && ((state != WALK) || ((fetch == FETCH_NEXT) && check_move && !header_terminal))
                             && record_landed)
-                           || ((state == WALK) && seek_read)
+                           || ((state == WALK) && !walk_end && seek_read)
+                           || lengths_start
+                           || (lengths_reading && !lengths_last_read)
                            || (next_state == CONFIG_READ);
         end
     end
 
-    assign walker_address = (state == CONFIG_READ) ? config_index[5:0] : fetch_quarter_next[7:2];
+    assign walker_address = (state == CONFIG_READ) ? config_index[5:0]
+                          : lengths_reading      ? lengths_word
+                                                 : fetch_quarter_next[7:2];
 
     assign walk_enable  = walker_read;
     assign walk_address = walker_address;
@@ -971,7 +1062,13 @@ module fogbank_distributor (
     // The early decode matches the walker's state, and only a landed page
     // is read
     a_walker_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
-        walker_read |-> (((state == WALK) && (fetch == FETCH_READ) && record_landed) || (state == CONFIG_READ)));
+        walker_read |-> (((state == WALK) && (fetch == FETCH_READ) && record_landed)
+                         || ((state == WALK) && lengths_reading && record_landed)
+                         || (state == CONFIG_READ)));
+
+    // Run-length reads take the port only while the header fetch is stopped
+    a_lengths_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
+        lengths_reading |-> ((fetch == FETCH_DONE) || (fetch == FETCH_NEXT)) && !check_move);
 
     a_config_read : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
         (state == CONFIG_READ) |-> walker_read);

@@ -129,11 +129,12 @@ module fogbank_tap #(
     );
 
     // Done and fail are stable while all_done is high, so they are taken
-    // on its synchronised rising edge. A new request clears them first, so
-    // an old all_done still in the synchroniser is never taken.
+    // on its synchronised rising edge, also after the request has dropped.
+    // A new request clears them first. TRST marks all_done as seen, so an
+    // all_done still high from an earlier run is not taken again.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
-            all_done_seen <= 1'b0;
+            all_done_seen <= 1'b1;
             request_seen  <= 1'b0;
             done_status   <= 5'd0;
             fail_status   <= 5'd0;
@@ -143,7 +144,7 @@ module fogbank_tap #(
             if (mbist_request && !request_seen) begin
                 done_status <= 5'd0;
                 fail_status <= 5'd0;
-            end else if (mbist_request && all_done_sync && !all_done_seen) begin
+            end else if (all_done_sync && !all_done_seen) begin
                 done_status <= done;
                 fail_status <= fail;
             end

@@ -59,6 +59,7 @@ module fogbank_tap #(
 
     logic        all_done_sync;
     logic        all_done_seen;
+    logic [1:0]  trst_settle;
     logic        request_seen;
     logic [4:0]  done_status;
     logic [4:0]  fail_status;
@@ -130,16 +131,21 @@ module fogbank_tap #(
 
     // Done and fail are stable while all_done is high, so they are taken
     // on its synchronised rising edge, also after the request has dropped.
-    // A new request clears them first. TRST marks all_done as seen, so an
-    // all_done still high from an earlier run is not taken again.
+    // A new request clears them first. TRST marks all_done as seen until the
+    // synchroniser has flushed, three edges after its release, so that an
+    // all_done from a run that ended before or during TRST is not taken.
     always_ff @(posedge tck or negedge trst_n) begin
         if (!trst_n) begin
+            trst_settle   <= 2'd0;
             all_done_seen <= 1'b1;
             request_seen  <= 1'b0;
             done_status   <= 5'd0;
             fail_status   <= 5'd0;
         end else begin
-            all_done_seen <= all_done_sync;
+            if (trst_settle != 2'd3) begin
+                trst_settle <= trst_settle + 2'd1;
+            end
+            all_done_seen <= all_done_sync || (trst_settle != 2'd3);
             request_seen  <= mbist_request;
             if (mbist_request && !request_seen) begin
                 done_status <= 5'd0;

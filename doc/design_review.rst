@@ -159,7 +159,8 @@ in its status.
        0, and a Capture-DR then read a pass.
      - medium
      - The TAP captures fail on the rising edge of the synchronised done
-       and holds it until Test-Logic-Reset or a new request.
+       and holds it until ``trst_n`` or a new request. Done and fail are
+       not cleared by a core reset, so the captured value is never torn.
      - mbist, with a stuck bit in a page buffer model, then ``rst_n``
        about one ``tck`` cycle before a status capture that must show the
        failure

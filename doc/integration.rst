@@ -115,24 +115,23 @@ Step  TAP operation                                 Effect
 2     Shift-IR ``1000``, Update-IR                  MBIST_CTRL selected
 3     Shift-DR ``1``, Update-DR                     request raised, MBIST_STAT cleared
 4     wait                                          ``page_ready`` falls after the current
-                                                    packet, the engine drains, then about
-                                                    2,600 ``clk`` cycles of MBIST run
+                                                    packet, the engine drains, then MBIST
+                                                    runs (Specification, section 9.1)
 5     Shift-IR ``1001``, Update-IR                  MBIST_STAT selected
 6     Capture-DR and Shift-DR of 10 bits, repeated  done when bits 4:0 read ``11111``
       until done
 7     read bits 9:5                                 0 for a pass, and a 1 names the failing
                                                     controller (bit 5 the top, bits 6 to 9
                                                     ``u_part0`` to ``u_part3``)
-8     Shift-IR ``1000``, Shift-DR ``0``,            request dropped, status kept
-      Update-DR
+8     Shift-IR ``1000``, Shift-DR ``0``,            request dropped, status kept until
+      Update-DR                                     ``trst_n`` or the next request
 ====  ============================================  ==========================================
 
 Traffic resumes when the run ends, at step 6. Step 8 must not be left out,
 because a request that is still high starts MBIST again after every core
-reset. The MBIST simulations of the routed netlists (runs 010 and 015) measure the
-page port held for 2,583 ``clk`` cycles (2.4 us at 1.06 GHz), about 61
-``tck`` cycles at 25 MHz after the engine has drained, and each partition's
-engines for 2,565 cycles. Polling every 16 ``tck`` cycles is enough.
+reset. The Specification, section 9.1, gives the length of a run, and
+polling every 16 ``tck`` cycles is enough. Interface, section 5.2, gives the
+first ``tck`` edge at which a Capture-DR reads the status.
 
 5 Scan
 ======

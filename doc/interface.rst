@@ -213,8 +213,15 @@ check of section 9.
 MBIST_CTRL is cleared in Test-Logic-Reset. Writing 1 while it holds 0 is a new
 request, and writing 0 drops the request. MBIST_STAT reads 0 from a new
 request until the run ends. When the synchronised ``all_done`` rises, the TAP
-captures done and fail of every controller and holds them until
-Test-Logic-Reset or a new request. A core reset does not clear them.
+captures done and fail of every controller, also when the request has already
+dropped, and holds them until ``trst_n`` falls or a new request is made.
+Test-Logic-Reset reached through ``tms`` clears MBIST_CTRL and keeps the
+status, and a core reset does not clear it either.
+
+A Capture-DR of MBIST_STAT reads a finished run's status at the fifth rising
+edge of ``tck`` after ``page_ready`` rises at the run's end, or at any later
+edge. The count allows one edge for the synchroniser in silicon, and a
+zero-delay simulation reads the status from the fourth edge.
 
 DISCARDS reads a holding register in the ``tck`` domain. The holding register
 is refreshed continuously from the count through a request/acknowledge
@@ -312,15 +319,23 @@ MBIST_CTRL is still 1 when the core leaves reset, MBIST runs again, and
 
 ``trst_n`` is asynchronous to every clock. While it is low the TAP is held in
 Test-Logic-Reset with IDCODE selected, ``tdo`` and ``tdo_en`` are 0,
-MBIST_CTRL and MBIST_STAT are 0 and the DISCARDS holding register is 0. The
-first rising edge of ``tck`` that acts on ``tms`` is the first one at least 10
-ns after ``trst_n`` rises. DISCARDS again reads the count 16 ``tck`` cycles
-after that.
+MBIST_CTRL and MBIST_STAT are 0 and the DISCARDS holding register is 0.
+``trst_n`` must rise at least 10 ns before the first rising edge of ``tck``
+that is to act on ``tms``. The TAP takes ``trst_n`` as an asynchronous clear
+with no removal check, so an earlier edge may act or not. DISCARDS again reads
+the count 16 ``tck`` cycles after the first edge that acts.
+
+MBIST_STAT then reads 0 until a new run ends, because ``trst_n`` marks an
+``all_done`` that is still high as already seen. The exception is a run that
+ends less than three ``tck`` cycles before ``trst_n`` rises, whose status can
+still be captured after the reset. A run ends at the latest three ``clk``
+cycles after ``trst_n`` falls, so holding ``trst_n`` low for four rising edges
+of ``tck`` rules the exception out.
 
 The page and selection ports are unaffected unless an MBIST request was
 pending or running. In that case the request drops, a running MBIST stops and
 the memories return to the datapath with no core reset. ``page_ready`` can
-rise again within 8 rising edges of ``clk`` after ``trst_n`` falls. Packets
+rise again within 21 rising edges of ``clk`` after ``trst_n`` falls. Packets
 accepted before the request keep their outputs.
 
 7.3 Partition reset
@@ -341,16 +356,22 @@ of section 3.3.
 
 An MBIST request never takes a memory from traffic. When the request reaches
 ``clk``, the page port accepts the rest of any packet whose word 0 it has
-taken, and ``page_ready`` then stays low. Every accepted packet is processed
-and its output drained as if no request had been made, and the host must go on
-taking beats. When nothing is left in flight, the five controllers run
-together. When all are done, the status is latched, ``bist_run`` falls, the
-wrappers return to the datapath and ``page_ready`` can rise. No MBIST access
-reaches the selection port.
+taken, and ``page_ready`` then stays low. No word 0 is accepted from the fifth
+rising edge of ``clk`` after the Update-DR that raises the request, or from
+the sixth when the request changes within the synchroniser's setup or hold
+window. Every accepted packet is processed and its output drained as if no
+request had been made, and the host must go on taking beats. When nothing is
+left in flight, the five controllers run together. When all are done, the
+status is latched, ``bist_run`` falls, the wrappers return to the datapath and
+``page_ready`` can rise. The Specification, section 9.1, gives the length of a
+run. No MBIST access reaches the selection port.
 
 If the request drops before MBIST starts, ``page_ready`` rises again and
 nothing is run. If it drops while MBIST runs, the run stops and no status is
-kept. The Integration Notes, section 4, give the TAP sequence.
+kept, and ``page_ready`` can rise again within 21 rising edges of ``clk``
+after the Update-DR that drops the request. A request dropped after the run
+has ended keeps the status (section 5.2). The Integration Notes, section 4,
+give the TAP sequence.
 
 9 Revision check
 ================

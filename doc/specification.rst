@@ -603,8 +603,9 @@ Signal                 Direction   Method
 =====================  ==========  ==============================================
 MBIST request          tck to clk  ``fogbank_sync2``
 MBIST done and fail    clk to tck  ``all_done`` through ``fogbank_sync2``, the
-                                   done and fail bits held stable while it is
-                                   high and read only when it is seen high
+                                   done and fail bits held stable from its rise
+                                   until a new request, through a core reset
+                                   too, and read when it is seen to rise
 Discard count          clk to tck  request and acknowledge, each through
                                    ``fogbank_sync2``, into a holding register
 =====================  ==========  ==============================================
@@ -662,18 +663,21 @@ A core reset alone (``rst_n``) empties every buffer and discards every page in
 flight, including a packet partly received and a page partly drained. The
 links' block registers, the block tags that wait for the merge and the page
 buffer releases that wait for the links are cleared with them. It returns the
-descriptor table to its reset values, clears the discard count and the MBIST
-status of the ``clk`` domain, and stops a running MBIST. The TAP keeps its
-state, instruction and MBIST status. Its view of the discard count follows the
+descriptor table to its reset values, clears the discard count and
+``all_done``, and stops a running MBIST. The done and fail bits behind
+``all_done`` are not reset, so that a core reset at the TAP's status capture
+cannot tear the value taken (section 9.2). The TAP keeps its state,
+instruction and MBIST status. Its view of the discard count follows the
 cleared count, because the crossing goes on copying the count during the
 reset. After the release ``page_ready`` stays low until the MBIST request
 synchroniser has been sampled, at least 3 cycles after the top leaves reset. A
 request that is still high then starts MBIST again before traffic resumes.
 
 A TAP reset alone (``trst_n``) returns the TAP to Test-Logic-Reset, selects
-IDCODE, clears the MBIST status held in the TAP and drops the MBIST request. A
-running MBIST then ends and the memories return to the datapath with no core
-reset. Traffic is not otherwise affected.
+IDCODE, clears the MBIST status held in the TAP and drops the MBIST request. It
+also marks ``all_done`` as seen, so that an ``all_done`` still high from an
+earlier run is not captured again. A running MBIST then ends and the memories
+return to the datapath with no core reset. Traffic is not otherwise affected.
 
 The port behaviour during and after each reset, with cycle counts, is given in
 Interface, section 7.
@@ -691,27 +695,39 @@ up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
 
 A rising request, or a request that is still high when the core leaves reset,
 sets a hold. The page receiver lowers ``page_ready`` at the next packet
-boundary. When nothing is in flight in the top or the partitions and both
-selection buffers have drained, the top raises ``bist_run`` to its own engines
-and to the four partitions. When all five controllers are done, it latches
-done and fail for each, drops ``bist_run`` and raises ``all_done``, which
-stays high until a new request or a core reset. The wrappers are then back on
-the datapath and the hold drops. ``page_ready`` can then rise with no core
-reset.
+boundary. Because ``page_ready`` is a flop computed from the hold, a word 0
+can still be taken at the second edge after the hold rises, and the registered
+idle state shows that packet a cycle later. The hold therefore reads the idle
+state only from its third cycle. When nothing is in flight in the top or the
+partitions and both selection buffers have drained, the top raises
+``bist_run`` to its own engines and to the four partitions. When all five
+controllers are done, it latches done and fail for each, drops ``bist_run``
+and raises ``all_done``, which stays high until a new request or a core reset.
+The wrappers are then back on the datapath and the hold drops. ``page_ready``
+can then rise with no core reset.
 
 If the request falls while MBIST runs, the engines stop at once, the memories
-return to the datapath and no status is kept. The 256-word macros set the
-length of a run at about 10 x 256 = 2,560 ``clk`` cycles, or about 2.4 us
-after the engine has drained (an estimate from the march length).
+return to the datapath and no status is kept. A request that falls after the
+run has ended keeps the status.
+
+On an idle engine a run takes 2,587 ``clk`` cycles (2.44 us at 1.06 GHz),
+from the edge at which the request leaves its synchroniser to ``page_ready``
+high. The hold takes 4 of them before ``bist_run`` rises. ``bist_run`` is
+high for 2,566, of which the march of the 256-word macros takes 10 x 256 =
+2,560, and the release takes 17.
 
 9.2 TAP status capture
 ----------------------
 
 The TAP captures done and fail on the rising edge of the synchronised
-``all_done`` and holds them until Test-Logic-Reset or a new request. A core
-reset therefore cannot turn a failed run into a pass. The discard count that
-the TAP shows is the holding register of section 8.2. It saturates at 65,535
-and follows the count to 0 during a core reset.
+``all_done``, whether or not the request is still high, and holds them until
+``trst_n`` or a new request. A Test-Logic-Reset reached through ``tms`` keeps
+them. Done and fail change only when ``all_done`` rises or a new request
+clears them, and a core reset clears ``all_done`` but leaves them, so the TAP
+never takes a value that a core reset has torn. A core reset therefore cannot
+turn a failed run into a pass. The discard count that the TAP shows is the
+holding register of section 8.2. It saturates at 65,535 and follows the count
+to 0 during a core reset.
 
 10 Test
 =======

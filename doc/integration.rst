@@ -56,18 +56,18 @@ host must do the following:
   page whose bitmap the host has not received in full.
 - The host drops the beats of any page whose ``sel_last`` it had not seen
   when ``rst_n`` fell.
-- The source may drive ``page_valid`` at any time. ``page_ready`` stays low
-  through the 16th rising edge of ``clk`` after ``rst_n`` rises and is high
-  by the 20th (Interface, section 7.1), or later when an MBIST request is
-  still pending.
+- The source may drive ``page_valid`` at any time. ``page_ready`` rises
+  after the reset as Interface, section 7.1, gives, or later when an MBIST
+  request is still pending.
 
 ``rst_n`` and ``trst_n`` need no order between them. At power-up both must
 be held low until ``clk`` and ``tck`` run, and ``rst_n`` then as above. MBIST
 needs no core reset before or after it.
 
 A source that goes on sending the rest of a packet after ``rst_n`` rises loses
-that packet. The engine finds its next packet by the header signature,
-discards the words before it and places one error beat in the stream.
+that packet. The engine takes the first word accepted after the release as a
+word 0, discards it with every word up to and including the next
+``page_last``, and places one error beat in the stream.
 
 2.2 Error beats
 ---------------

@@ -108,8 +108,10 @@ page port accepts one word per cycle while a page buffer is free. A page
 buffer is handed back while the links still read the end of its previous
 page, so ``page_ready`` can also fall inside a packet, for a cycle in which a
 link read of that buffer is due or while the landing has caught up with the
-words still to be read. The selection port offers at most one beat per two
-cycles, because each beat is two words of a 64-bit selection buffer.
+words still to be read. The selection port sends one beat per two cycles on
+average, because each beat is two words of a 64-bit selection buffer. While
+``sel_ready`` is low the drain holds a second beat, so after ``sel_ready`` has
+been low two beats can be transferred in consecutive cycles.
 
 3.2 Stream outcomes
 -------------------
@@ -136,6 +138,13 @@ set (Packet, Block and Link Formats, section 4.2). The discard count saturates
 at 65,535. A malformed page of up to 128 rows with no selected row drains as a
 beat that looks the same as an error beat. Both mark a failed packet.
 
+Outputs carry no packet number, and a configuration packet that passes has no
+output. Until a later output arrives, the host therefore cannot tell a failed
+configuration packet from a following malformed page of up to 128 rows with
+no selected row. A host that must know which packet failed sends a further
+packet and, once that packet's output has arrived, attributes the beats by
+their count.
+
 3.3 Link and bitmap return
 --------------------------
 
@@ -152,15 +161,23 @@ never needs to hold a word back once valid is high.
 Table 4 gives the figures that a testbench can check against the ports.
 Throughput figures for other shapes are in the Specification, section 7.
 
-===============================================  =============================
+===============================================  ===============================
 Figure                                           Value
-===============================================  =============================
+===============================================  ===============================
 Latency per bitmap word, b = 8, idle engine      13 cycles planned, limit 16
 Sustained rate, four 640-value blocks at b = 5   ``4 x LANES`` = 40 values
                                                  per cycle, ratio at least 0.99
-Selection port                                   at most one beat per 2 cycles
-Run evaluation                                   at most one run per 2 cycles
-===============================================  =============================
+Selection port                                   one beat per 2 cycles on
+                                                 average, two in consecutive
+                                                 cycles after ``sel_ready``
+                                                 was low
+Run evaluation, runs of up to 64 rows            3 cycles a run from
+                                                 ``blk_first`` to ``bm_last``
+                                                 (393 to 395 cycles for a block
+                                                 of 128 one-row runs)
+Run evaluation, a run of more than 64 rows       2 cycles per 64-row bitmap
+                                                 word
+===============================================  ===============================
 
 5 TAP
 =====
@@ -289,8 +306,10 @@ Table 8 gives what the top's ports show.
 ============================  =======================  ========================================
 Port                          While ``rst_n`` is low   After ``rst_n`` rises
 ============================  =======================  ========================================
-``page_ready``                0 from A3                0 through R16, then 1 by R20 at the
-                                                       latest when no MBIST request is pending
+``page_ready``                0 from A3                0 through R16, and has risen by R20
+                                                       when no MBIST request is pending. It
+                                                       can fall again once the words taken
+                                                       from R17 on fill both page buffers.
 other page port inputs        not taken from A3        the first word accepted is taken as a
                                                        word 0
 ``sel_valid``                 0 from A4                0 until the first output is ready

@@ -335,11 +335,17 @@ row inside the value count, for lanes and runs alike (section 16).
 
 The run evaluator reads one run descriptor at a time from the 128-word run
 buffer, tests the run's value once and expands the result over the run's
-length. It evaluates at most one run per two cycles, because the run buffer
-has a single port for the receiver's writes and its own reads. A run of length
-0 covers no row. When the run lengths do not add up to the block's value
-count, rows past their sum are 0, rows past the value count are dropped, and
-``bm_error`` is set with the block's ``bm_last``.
+length. The run buffer has a single port, which the receiver's writes take
+first. A run is therefore read only in a cycle without a write, and at most
+every second cycle, because a read waits for the data of the one before. The
+link writes a block's runs at up to one per cycle, so a block whose runs hold
+up to 64 rows each takes one cycle to land each run and two to read and
+evaluate it. A run of more than 64 rows gives one span per bitmap word, and
+its words leave as fast as the merge raises ``bm_ready`` (section 6). The
+rates that result are given in Interface, Table 4. A run of length 0 covers no
+row. When the run lengths do not add up to the block's value count, rows past
+their sum are 0, rows past the value count are dropped, and ``bm_error`` is
+set with the block's ``bm_last``.
 
 4.7 Bitmap sender
 -----------------
@@ -538,13 +544,15 @@ own last word lands, and its tags have gone before its links can start.
 7.2 Rate by page shape
 ----------------------
 
-The rate of ``4 x LANES`` holds for pages whose blocks are equal and a
-multiple of four in number. A page holds a selection buffer from the cycle it
-opens until its last beat is accepted, and only two pages can hold one. For a
-3,072-row page at b = 5 and ``LANES = 10`` the holding time is the decode time
-of its longest partition queue, plus 15 cycles of pipeline and drain start,
-plus 48 cycles of drain (24 beats at two cycles each), a fixed 63 cycles in
-all.
+The rate of ``4 x LANES`` holds for pages whose blocks are equal, a multiple
+of four in number and each a multiple of ``LANES`` values, because a block's
+last group can be partly empty (section 4.3). Four blocks of 512 values reach
+39.4 values per cycle at ``LANES = 10``. A page holds a selection buffer from
+the cycle it opens until its last beat is accepted, and only two pages can
+hold one. For a 3,072-row page at b = 5 and ``LANES = 10`` the holding time is
+the decode time of its longest partition queue, plus 15 cycles of pipeline and
+drain start, plus 48 cycles of drain (24 beats at two cycles each), a fixed 63
+cycles in all.
 
 With one block per page, two partitions work at a time, and two pages take 308
 + 63 = 371 cycles. With two blocks per page, two pages take 154 + 63 = 217
@@ -568,8 +576,7 @@ The rates are in values per cycle. With four blocks per page the same count
 keeps the full rate while a block's decode time is at least the 15 cycles of
 pipeline and drain start plus the page's drain time. At b = 5 and ``LANES =
 10`` that holds for blocks of about 400 values or more (pages of about 1,600
-rows). Run blocks are evaluated at up to one run per two cycles, and a run
-block's bitmap leaves at most one word per cycle.
+rows). Run blocks go at the rates of Interface, Table 4.
 
 8 Clocks, modes and resets
 ==========================

@@ -134,7 +134,9 @@ Bits       Field        Meaning
 Runs cover the block's rows in order. The run lengths must add up to the
 block's value count. Where they do not, rows past the sum are 0 and rows past
 the value count are dropped, and the block's error flag is set (section 3.2).
-A run of length 0 covers no row.
+A run of length 0 covers no row. An empty block is held to the same rule, so a
+run block with value count 0 and a run of nonzero length makes its page
+malformed, although the block is not sent (section 3.1).
 
 2.4 Page checks
 ---------------
@@ -152,7 +154,8 @@ first block that fails a check. A block fails when:
 A failing block and every block after it are not sent. The page is
 malformed, and so is a page whose row count is over 16,384, a truncated
 packet, a page whose block value counts do not add up to its row count, or a
-page with a run block whose run lengths disagree with its value count.
+page with a run block whose run lengths disagree with its value count, an
+empty run block included.
 A malformed page still yields a bitmap of its clipped row count, with every
 row that no sent block covered at 0, and ``sel_error`` set on its last beat.
 
@@ -163,9 +166,11 @@ row that no sent block covered at 0, and ``sel_error`` set on its last beat.
 --------------
 
 The distributor sends each block of nonzero value count to one partition, in
-turn from ``u_part0`` to ``u_part3`` and on across pages. Empty blocks are
-not sent and take no turn. Table 5 gives the link words of one block, one per
-accepted ``blk_valid`` and ``blk_ready`` cycle.
+turn from ``u_part0`` to ``u_part3`` and on across pages. Empty blocks are not
+sent and take no turn. The distributor itself reads the run descriptors of an
+empty run block that has runs, once the packet has landed, and marks the page
+malformed when a length is nonzero. Table 5 gives the link words of one block,
+one per accepted ``blk_valid`` and ``blk_ready`` cycle.
 
 ======  ====================  ==============================================
 Word    Flags                 Content

@@ -149,7 +149,11 @@ Blocks of nonzero value count are dealt to the partitions in turn, from
 ``u_part0`` to ``u_part3`` and on across pages. Each link holds the block
 that it sends and, in its block register, the next block dealt to it, so a
 block can be dealt while its page still lands (section 3.4). An empty block
-is sent to no partition and takes no part in the merge's count.
+is sent to no partition and takes no part in the merge's count. An empty run
+block that has runs is retired only after the packet has landed and the
+header fetch has stopped behind it. The walker then reads the block's run
+descriptors through its own read, one page word per cycle, and any nonzero
+length marks the page malformed.
 
 A page opens when it has started and one of the two selection buffers is
 free. It then takes that selection buffer and its place in the output order.

@@ -393,20 +393,20 @@ paths without the views, is the judge of both on each layout.
 9 Port Budgets
 ==============
 
-Each port's budget outside the block is an input or output delay on its
-clock, counted from the arrival at the block's registers that section 1
-gives. Minimum delays are 0, so hold at every port is the block's own. Table
-10 gives the budgets of both modes. In ``func`` the scan ports keep their
-shift budget, and ``scan_en`` and ``test_mode`` are held at 0. In ``shift``
-``test_mode`` is held at 1 and ``scan_en`` is free, so shift and capture are
-both timed at 100 MHz.
+Each port's budget outside the block is an input or output delay on its clock,
+counted from the arrival at the block's registers that section 1 gives.
+Minimum delays are 0, so hold at every port is the block's own. Table 10 gives
+the budgets of both modes. In ``func`` the scan ports carry nothing, because
+``scan_en`` and ``test_mode`` are held at 0, and they take a nominal 100 ps.
+In ``shift`` ``test_mode`` is held at 1 and ``scan_en`` is free, so shift and
+capture are both timed at 100 MHz.
 
 ======================================  =====================  =====================
 Ports                                   ``func`` (0.943 ns)    ``shift`` (10 ns)
 ======================================  =====================  =====================
 ``page_*`` inputs, ``sel_ready``        input 380 ps           input 380 ps
 ``page_ready``, ``sel_*`` outputs       output 420 ps          output 420 ps
-``scan_in``, ``scan_out``               2 ns                   2 ns
+``scan_in``, ``scan_out``               100 ps                 2 ns
 ``tdi``, ``tms``, ``tdo``, ``tdo_en``   10 ns of 40 ns         10 ns of 40 ns
 ``rst_n``, ``trst_n``                   asynchronous           asynchronous
 ======================================  =====================  =====================

@@ -648,7 +648,7 @@ Interface, section 5.2, allow for that.
 ----------
 
 ``rst_n`` is asynchronous at the port. ``fogbank_reset_sync`` takes it through
-two flops with an asynchronous clear and then one plain flop, and the
+two flops with an asynchronous clear and then two plain flops, and the
 synchronised reset changes only on a ``clk`` edge in both directions. No flop,
 ready output, clock gate enable or synchronous reset sees a reset edge between
 ``clk`` edges. The top synchronises ``rst_n``, drives each partition's
@@ -909,7 +909,7 @@ Ports                       Budget outside       Inside       Note
 ``sel_ready``               input delay 380 ps   533 ps       flop at pin
 Partition ports             60%, 566 ps          347 ps       flop at pin
 TAP ports                   25% of 40 ns         30 ns
-Scan ports                  2 ns of 10 ns        8 ns
+Scan ports in ``shift``     2 ns of 10 ns        8 ns
 ==========================  ===================  ===========  ===============
 
 ``page_ready`` takes the selection port's output delay and ``sel_ready`` the
@@ -988,7 +988,7 @@ Ports                       Budget outside       Inside       Note
 ``sel_ready``               input delay 380 ps   423 ps       flop at pin
 Partition ports             60%, 500 ps          303 ps       flop at pin
 TAP ports                   25% of 40 ns         30 ns
-Scan ports                  2 ns of 10 ns        8 ns
+Scan ports in ``shift``     2 ns of 10 ns        8 ns
 ==========================  ===================  ===========  ===============
 
 The 500 ps outside a partition leave the top about 470 ps for a link wire

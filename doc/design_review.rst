@@ -59,7 +59,7 @@ in its status.
        channel stage each way.
      - latency run (``make latency``), probing the SRAM wrappers at b = 8
      - closed, 13 to 15 cycles on an idle engine at ``LANES = 10``, and up
-       to 17 on a four-block page, where a word can wait for the selection
+       to 18 on a four-block page, where a word can wait for the selection
        buffer's write port
    * - DR-03
      - With write priority in the block FIFO, a read at b = 5 that met a
@@ -94,7 +94,7 @@ in its status.
        equal blocks in multiples of four, and derives the rate for one to
        three blocks (16.6, 28.3 and 33.0 values per cycle at ``LANES =
        10``).
-     - shapes, which measures 16.6, 29.0 and 35.6
+     - shapes, which measures 16.8, 32.9 and 35.7
      - closed
    * - DR-06
      - In a page of blocks of 64, 0 and 64 values, the empty block

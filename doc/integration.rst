@@ -56,18 +56,18 @@ host must do the following:
   page whose bitmap the host has not received in full.
 - The host drops the beats of any page whose ``sel_last`` it had not seen
   when ``rst_n`` fell.
-- The source may drive ``page_valid`` at any time. ``page_ready`` stays low
-  through the 16th rising edge of ``clk`` after ``rst_n`` rises and is high
-  by the 20th (Interface, section 7.1), or later when an MBIST request is
-  still pending.
+- The source may drive ``page_valid`` at any time. ``page_ready`` rises
+  after the reset as Interface, section 7.1, gives, or later when an MBIST
+  request is still pending.
 
 ``rst_n`` and ``trst_n`` need no order between them. At power-up both must
 be held low until ``clk`` and ``tck`` run, and ``rst_n`` then as above. MBIST
 needs no core reset before or after it.
 
 A source that goes on sending the rest of a packet after ``rst_n`` rises loses
-that packet. The engine finds its next packet by the header signature,
-discards the words before it and places one error beat in the stream.
+that packet. The engine takes the first word accepted after the release as a
+word 0, discards it with every word up to and including the next
+``page_last``, and places one error beat in the stream.
 
 2.2 Error beats
 ---------------
@@ -115,24 +115,23 @@ Step  TAP operation                                 Effect
 2     Shift-IR ``1000``, Update-IR                  MBIST_CTRL selected
 3     Shift-DR ``1``, Update-DR                     request raised, MBIST_STAT cleared
 4     wait                                          ``page_ready`` falls after the current
-                                                    packet, the engine drains, then about
-                                                    2,600 ``clk`` cycles of MBIST run
+                                                    packet, the engine drains, then MBIST
+                                                    runs (Specification, section 9.1)
 5     Shift-IR ``1001``, Update-IR                  MBIST_STAT selected
 6     Capture-DR and Shift-DR of 10 bits, repeated  done when bits 4:0 read ``11111``
       until done
 7     read bits 9:5                                 0 for a pass, and a 1 names the failing
                                                     controller (bit 5 the top, bits 6 to 9
                                                     ``u_part0`` to ``u_part3``)
-8     Shift-IR ``1000``, Shift-DR ``0``,            request dropped, status kept
-      Update-DR
+8     Shift-IR ``1000``, Shift-DR ``0``,            request dropped, status kept until
+      Update-DR                                     ``trst_n`` or the next request
 ====  ============================================  ==========================================
 
 Traffic resumes when the run ends, at step 6. Step 8 must not be left out,
 because a request that is still high starts MBIST again after every core
-reset. The MBIST simulations of the routed netlists (runs 010 and 015) measure the
-page port held for 2,583 ``clk`` cycles (2.4 us at 1.06 GHz), about 61
-``tck`` cycles at 25 MHz after the engine has drained, and each partition's
-engines for 2,565 cycles. Polling every 16 ``tck`` cycles is enough.
+reset. The Specification, section 9.1, gives the length of a run, and
+polling every 16 ``tck`` cycles is enough. Interface, section 5.2, gives the
+first ``tck`` edge at which a Capture-DR reads the status.
 
 5 Scan
 ======
@@ -394,20 +393,20 @@ paths without the views, is the judge of both on each layout.
 9 Port Budgets
 ==============
 
-Each port's budget outside the block is an input or output delay on its
-clock, counted from the arrival at the block's registers that section 1
-gives. Minimum delays are 0, so hold at every port is the block's own. Table
-10 gives the budgets of both modes. In ``func`` the scan ports keep their
-shift budget, and ``scan_en`` and ``test_mode`` are held at 0. In ``shift``
-``test_mode`` is held at 1 and ``scan_en`` is free, so shift and capture are
-both timed at 100 MHz.
+Each port's budget outside the block is an input or output delay on its clock,
+counted from the arrival at the block's registers that section 1 gives.
+Minimum delays are 0, so hold at every port is the block's own. Table 10 gives
+the budgets of both modes. In ``func`` the scan ports carry nothing, because
+``scan_en`` and ``test_mode`` are held at 0, and they take a nominal 100 ps.
+In ``shift`` ``test_mode`` is held at 1 and ``scan_en`` is free, so shift and
+capture are both timed at 100 MHz.
 
 ======================================  =====================  =====================
 Ports                                   ``func`` (0.943 ns)    ``shift`` (10 ns)
 ======================================  =====================  =====================
 ``page_*`` inputs, ``sel_ready``        input 380 ps           input 380 ps
 ``page_ready``, ``sel_*`` outputs       output 420 ps          output 420 ps
-``scan_in``, ``scan_out``               2 ns                   2 ns
+``scan_in``, ``scan_out``               100 ps                 2 ns
 ``tdi``, ``tms``, ``tdo``, ``tdo_en``   10 ns of 40 ns         10 ns of 40 ns
 ``rst_n``, ``trst_n``                   asynchronous           asynchronous
 ======================================  =====================  =====================

@@ -344,12 +344,10 @@ that is to act on ``tms``. The TAP takes ``trst_n`` as an asynchronous clear
 with no removal check, so an earlier edge may act or not. DISCARDS again reads
 the count 16 ``tck`` cycles after the first edge that acts.
 
-MBIST_STAT then reads 0 until a new run ends, because ``trst_n`` marks an
-``all_done`` that is still high as already seen. The exception is a run that
-ends less than three ``tck`` cycles before ``trst_n`` rises, whose status can
-still be captured after the reset. A run ends at the latest three ``clk``
-cycles after ``trst_n`` falls, so holding ``trst_n`` low for four rising edges
-of ``tck`` rules the exception out.
+MBIST_STAT then reads 0 until a new run ends. ``trst_n`` marks ``all_done``
+as already seen until the third rising edge of ``tck`` after ``trst_n``
+rises, by when the synchroniser holds every ``all_done`` that rose before the
+release, so a run that ended before or during the reset is never captured.
 
 The page and selection ports are unaffected unless an MBIST request was
 pending or running. In that case the request drops, a running MBIST stops and

@@ -686,8 +686,9 @@ request that is still high then starts MBIST again before traffic resumes.
 
 A TAP reset alone (``trst_n``) returns the TAP to Test-Logic-Reset, selects
 IDCODE, clears the MBIST status held in the TAP and drops the MBIST request. It
-also marks ``all_done`` as seen, so that an ``all_done`` still high from an
-earlier run is not captured again. A running MBIST then ends and the memories
+also marks ``all_done`` as seen until three ``tck`` edges after its release,
+when the synchroniser has flushed, so that no run that ended before or during
+the reset is captured. A running MBIST then ends and the memories
 return to the datapath with no core reset. Traffic is not otherwise affected.
 
 The port behaviour during and after each reset, with cycle counts, is given in

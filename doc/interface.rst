@@ -108,8 +108,10 @@ page port accepts one word per cycle while a page buffer is free. A page
 buffer is handed back while the links still read the end of its previous
 page, so ``page_ready`` can also fall inside a packet, for a cycle in which a
 link read of that buffer is due or while the landing has caught up with the
-words still to be read. The selection port offers at most one beat per two
-cycles, because each beat is two words of a 64-bit selection buffer.
+words still to be read. The selection port sends one beat per two cycles on
+average, because each beat is two words of a 64-bit selection buffer. While
+``sel_ready`` is low the drain holds a second beat, so after ``sel_ready`` has
+been low two beats can be transferred in consecutive cycles.
 
 3.2 Stream outcomes
 -------------------
@@ -136,6 +138,13 @@ set (Packet, Block and Link Formats, section 4.2). The discard count saturates
 at 65,535. A malformed page of up to 128 rows with no selected row drains as a
 beat that looks the same as an error beat. Both mark a failed packet.
 
+Outputs carry no packet number, and a configuration packet that passes has no
+output. Until a later output arrives, the host therefore cannot tell a failed
+configuration packet from a following malformed page of up to 128 rows with
+no selected row. A host that must know which packet failed sends a further
+packet and, once that packet's output has arrived, attributes the beats by
+their count.
+
 3.3 Link and bitmap return
 --------------------------
 
@@ -152,15 +161,23 @@ never needs to hold a word back once valid is high.
 Table 4 gives the figures that a testbench can check against the ports.
 Throughput figures for other shapes are in the Specification, section 7.
 
-===============================================  =============================
+===============================================  ===============================
 Figure                                           Value
-===============================================  =============================
+===============================================  ===============================
 Latency per bitmap word, b = 8, idle engine      13 cycles planned, limit 16
 Sustained rate, four 640-value blocks at b = 5   ``4 x LANES`` = 40 values
                                                  per cycle, ratio at least 0.99
-Selection port                                   at most one beat per 2 cycles
-Run evaluation                                   at most one run per 2 cycles
-===============================================  =============================
+Selection port                                   one beat per 2 cycles on
+                                                 average, two in consecutive
+                                                 cycles after ``sel_ready``
+                                                 was low
+Run evaluation, runs of up to 64 rows            3 cycles a run from
+                                                 ``blk_first`` to ``bm_last``
+                                                 (393 to 395 cycles for a block
+                                                 of 128 one-row runs)
+Run evaluation, a run of more than 64 rows       2 cycles per 64-row bitmap
+                                                 word
+===============================================  ===============================
 
 5 TAP
 =====
@@ -213,8 +230,15 @@ check of section 9.
 MBIST_CTRL is cleared in Test-Logic-Reset. Writing 1 while it holds 0 is a new
 request, and writing 0 drops the request. MBIST_STAT reads 0 from a new
 request until the run ends. When the synchronised ``all_done`` rises, the TAP
-captures done and fail of every controller and holds them until
-Test-Logic-Reset or a new request. A core reset does not clear them.
+captures done and fail of every controller, also when the request has already
+dropped, and holds them until ``trst_n`` falls or a new request is made.
+Test-Logic-Reset reached through ``tms`` clears MBIST_CTRL and keeps the
+status, and a core reset does not clear it either.
+
+A Capture-DR of MBIST_STAT reads a finished run's status at the fifth rising
+edge of ``tck`` after ``page_ready`` rises at the run's end, or at any later
+edge. The count allows one edge for the synchroniser in silicon, and a
+zero-delay simulation reads the status from the fourth edge.
 
 DISCARDS reads a holding register in the ``tck`` domain. The holding register
 is refreshed continuously from the count through a request/acknowledge
@@ -282,8 +306,10 @@ Table 8 gives what the top's ports show.
 ============================  =======================  ========================================
 Port                          While ``rst_n`` is low   After ``rst_n`` rises
 ============================  =======================  ========================================
-``page_ready``                0 from A3                0 through R16, then 1 by R20 at the
-                                                       latest when no MBIST request is pending
+``page_ready``                0 from A3                0 through R16, and has risen by R20
+                                                       when no MBIST request is pending. It
+                                                       can fall again once the words taken
+                                                       from R17 on fill both page buffers.
 other page port inputs        not taken from A3        the first word accepted is taken as a
                                                        word 0
 ``sel_valid``                 0 from A4                0 until the first output is ready
@@ -312,15 +338,21 @@ MBIST_CTRL is still 1 when the core leaves reset, MBIST runs again, and
 
 ``trst_n`` is asynchronous to every clock. While it is low the TAP is held in
 Test-Logic-Reset with IDCODE selected, ``tdo`` and ``tdo_en`` are 0,
-MBIST_CTRL and MBIST_STAT are 0 and the DISCARDS holding register is 0. The
-first rising edge of ``tck`` that acts on ``tms`` is the first one at least 10
-ns after ``trst_n`` rises. DISCARDS again reads the count 16 ``tck`` cycles
-after that.
+MBIST_CTRL and MBIST_STAT are 0 and the DISCARDS holding register is 0.
+``trst_n`` must rise at least 10 ns before the first rising edge of ``tck``
+that is to act on ``tms``. The TAP takes ``trst_n`` as an asynchronous clear
+with no removal check, so an earlier edge may act or not. DISCARDS again reads
+the count 16 ``tck`` cycles after the first edge that acts.
+
+MBIST_STAT then reads 0 until a new run ends. ``trst_n`` marks ``all_done``
+as already seen until the third rising edge of ``tck`` after ``trst_n``
+rises, by when the synchroniser holds every ``all_done`` that rose before the
+release, so a run that ended before or during the reset is never captured.
 
 The page and selection ports are unaffected unless an MBIST request was
 pending or running. In that case the request drops, a running MBIST stops and
 the memories return to the datapath with no core reset. ``page_ready`` can
-rise again within 8 rising edges of ``clk`` after ``trst_n`` falls. Packets
+rise again within 21 rising edges of ``clk`` after ``trst_n`` falls. Packets
 accepted before the request keep their outputs.
 
 7.3 Partition reset
@@ -341,16 +373,22 @@ of section 3.3.
 
 An MBIST request never takes a memory from traffic. When the request reaches
 ``clk``, the page port accepts the rest of any packet whose word 0 it has
-taken, and ``page_ready`` then stays low. Every accepted packet is processed
-and its output drained as if no request had been made, and the host must go on
-taking beats. When nothing is left in flight, the five controllers run
-together. When all are done, the status is latched, ``bist_run`` falls, the
-wrappers return to the datapath and ``page_ready`` can rise. No MBIST access
-reaches the selection port.
+taken, and ``page_ready`` then stays low. No word 0 is accepted from the fifth
+rising edge of ``clk`` after the Update-DR that raises the request, or from
+the sixth when the request changes within the synchroniser's setup or hold
+window. Every accepted packet is processed and its output drained as if no
+request had been made, and the host must go on taking beats. When nothing is
+left in flight, the five controllers run together. When all are done, the
+status is latched, ``bist_run`` falls, the wrappers return to the datapath and
+``page_ready`` can rise. The Specification, section 9.1, gives the length of a
+run. No MBIST access reaches the selection port.
 
 If the request drops before MBIST starts, ``page_ready`` rises again and
 nothing is run. If it drops while MBIST runs, the run stops and no status is
-kept. The Integration Notes, section 4, give the TAP sequence.
+kept, and ``page_ready`` can rise again within 21 rising edges of ``clk``
+after the Update-DR that drops the request. A request dropped after the run
+has ended keeps the status (section 5.2). The Integration Notes, section 4,
+give the TAP sequence.
 
 9 Revision check
 ================

@@ -149,7 +149,11 @@ Blocks of nonzero value count are dealt to the partitions in turn, from
 ``u_part0`` to ``u_part3`` and on across pages. Each link holds the block
 that it sends and, in its block register, the next block dealt to it, so a
 block can be dealt while its page still lands (section 3.4). An empty block
-is sent to no partition and takes no part in the merge's count.
+is sent to no partition and takes no part in the merge's count. An empty run
+block that has runs is retired only after the packet has landed and the
+header fetch has stopped behind it. The walker then reads the block's run
+descriptors through its own read, one page word per cycle, and any nonzero
+length marks the page malformed.
 
 A page opens when it has started and one of the two selection buffers is
 free. It then takes that selection buffer and its place in the output order.
@@ -335,11 +339,17 @@ row inside the value count, for lanes and runs alike (section 16).
 
 The run evaluator reads one run descriptor at a time from the 128-word run
 buffer, tests the run's value once and expands the result over the run's
-length. It evaluates at most one run per two cycles, because the run buffer
-has a single port for the receiver's writes and its own reads. A run of length
-0 covers no row. When the run lengths do not add up to the block's value
-count, rows past their sum are 0, rows past the value count are dropped, and
-``bm_error`` is set with the block's ``bm_last``.
+length. The run buffer has a single port, which the receiver's writes take
+first. A run is therefore read only in a cycle without a write, and at most
+every second cycle, because a read waits for the data of the one before. The
+link writes a block's runs at up to one per cycle, so a block whose runs hold
+up to 64 rows each takes one cycle to land each run and two to read and
+evaluate it. A run of more than 64 rows gives one span per bitmap word, and
+its words leave as fast as the merge raises ``bm_ready`` (section 6). The
+rates that result are given in Interface, Table 4. A run of length 0 covers no
+row. When the run lengths do not add up to the block's value count, rows past
+their sum are 0, rows past the value count are dropped, and ``bm_error`` is
+set with the block's ``bm_last``.
 
 4.7 Bitmap sender
 -----------------
@@ -538,13 +548,15 @@ own last word lands, and its tags have gone before its links can start.
 7.2 Rate by page shape
 ----------------------
 
-The rate of ``4 x LANES`` holds for pages whose blocks are equal and a
-multiple of four in number. A page holds a selection buffer from the cycle it
-opens until its last beat is accepted, and only two pages can hold one. For a
-3,072-row page at b = 5 and ``LANES = 10`` the holding time is the decode time
-of its longest partition queue, plus 15 cycles of pipeline and drain start,
-plus 48 cycles of drain (24 beats at two cycles each), a fixed 63 cycles in
-all.
+The rate of ``4 x LANES`` holds for pages whose blocks are equal, a multiple
+of four in number and each a multiple of ``LANES`` values, because a block's
+last group can be partly empty (section 4.3). Four blocks of 512 values reach
+39.4 values per cycle at ``LANES = 10``. A page holds a selection buffer from
+the cycle it opens until its last beat is accepted, and only two pages can
+hold one. For a 3,072-row page at b = 5 and ``LANES = 10`` the holding time is
+the decode time of its longest partition queue, plus 15 cycles of pipeline and
+drain start, plus 48 cycles of drain (24 beats at two cycles each), a fixed 63
+cycles in all.
 
 With one block per page, two partitions work at a time, and two pages take 308
 + 63 = 371 cycles. With two blocks per page, two pages take 154 + 63 = 217
@@ -568,8 +580,7 @@ The rates are in values per cycle. With four blocks per page the same count
 keeps the full rate while a block's decode time is at least the 15 cycles of
 pipeline and drain start plus the page's drain time. At b = 5 and ``LANES =
 10`` that holds for blocks of about 400 values or more (pages of about 1,600
-rows). Run blocks are evaluated at up to one run per two cycles, and a run
-block's bitmap leaves at most one word per cycle.
+rows). Run blocks go at the rates of Interface, Table 4.
 
 8 Clocks, modes and resets
 ==========================
@@ -603,8 +614,9 @@ Signal                 Direction   Method
 =====================  ==========  ==============================================
 MBIST request          tck to clk  ``fogbank_sync2``
 MBIST done and fail    clk to tck  ``all_done`` through ``fogbank_sync2``, the
-                                   done and fail bits held stable while it is
-                                   high and read only when it is seen high
+                                   done and fail bits held stable from its rise
+                                   until a new request, through a core reset
+                                   too, and read when it is seen to rise
 Discard count          clk to tck  request and acknowledge, each through
                                    ``fogbank_sync2``, into a holding register
 =====================  ==========  ==============================================
@@ -636,7 +648,7 @@ Interface, section 5.2, allow for that.
 ----------
 
 ``rst_n`` is asynchronous at the port. ``fogbank_reset_sync`` takes it through
-two flops with an asynchronous clear and then one plain flop, and the
+two flops with an asynchronous clear and then two plain flops, and the
 synchronised reset changes only on a ``clk`` edge in both directions. No flop,
 ready output, clock gate enable or synchronous reset sees a reset edge between
 ``clk`` edges. The top synchronises ``rst_n``, drives each partition's
@@ -662,18 +674,22 @@ A core reset alone (``rst_n``) empties every buffer and discards every page in
 flight, including a packet partly received and a page partly drained. The
 links' block registers, the block tags that wait for the merge and the page
 buffer releases that wait for the links are cleared with them. It returns the
-descriptor table to its reset values, clears the discard count and the MBIST
-status of the ``clk`` domain, and stops a running MBIST. The TAP keeps its
-state, instruction and MBIST status. Its view of the discard count follows the
+descriptor table to its reset values, clears the discard count and
+``all_done``, and stops a running MBIST. The done and fail bits behind
+``all_done`` are not reset, so that a core reset at the TAP's status capture
+cannot tear the value taken (section 9.2). The TAP keeps its state,
+instruction and MBIST status. Its view of the discard count follows the
 cleared count, because the crossing goes on copying the count during the
 reset. After the release ``page_ready`` stays low until the MBIST request
 synchroniser has been sampled, at least 3 cycles after the top leaves reset. A
 request that is still high then starts MBIST again before traffic resumes.
 
 A TAP reset alone (``trst_n``) returns the TAP to Test-Logic-Reset, selects
-IDCODE, clears the MBIST status held in the TAP and drops the MBIST request. A
-running MBIST then ends and the memories return to the datapath with no core
-reset. Traffic is not otherwise affected.
+IDCODE, clears the MBIST status held in the TAP and drops the MBIST request. It
+also marks ``all_done`` as seen until three ``tck`` edges after its release,
+when the synchroniser has flushed, so that no run that ended before or during
+the reset is captured. A running MBIST then ends and the memories
+return to the datapath with no core reset. Traffic is not otherwise affected.
 
 The port behaviour during and after each reset, with cycle counts, is given in
 Interface, section 7.
@@ -691,27 +707,39 @@ up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0).
 
 A rising request, or a request that is still high when the core leaves reset,
 sets a hold. The page receiver lowers ``page_ready`` at the next packet
-boundary. When nothing is in flight in the top or the partitions and both
-selection buffers have drained, the top raises ``bist_run`` to its own engines
-and to the four partitions. When all five controllers are done, it latches
-done and fail for each, drops ``bist_run`` and raises ``all_done``, which
-stays high until a new request or a core reset. The wrappers are then back on
-the datapath and the hold drops. ``page_ready`` can then rise with no core
-reset.
+boundary. Because ``page_ready`` is a flop computed from the hold, a word 0
+can still be taken at the second edge after the hold rises, and the registered
+idle state shows that packet a cycle later. The hold therefore reads the idle
+state only from its third cycle. When nothing is in flight in the top or the
+partitions and both selection buffers have drained, the top raises
+``bist_run`` to its own engines and to the four partitions. When all five
+controllers are done, it latches done and fail for each, drops ``bist_run``
+and raises ``all_done``, which stays high until a new request or a core reset.
+The wrappers are then back on the datapath and the hold drops. ``page_ready``
+can then rise with no core reset.
 
 If the request falls while MBIST runs, the engines stop at once, the memories
-return to the datapath and no status is kept. The 256-word macros set the
-length of a run at about 10 x 256 = 2,560 ``clk`` cycles, or about 2.4 us
-after the engine has drained (an estimate from the march length).
+return to the datapath and no status is kept. A request that falls after the
+run has ended keeps the status.
+
+On an idle engine a run takes 2,587 ``clk`` cycles (2.44 us at 1.06 GHz),
+from the edge at which the request leaves its synchroniser to ``page_ready``
+high. The hold takes 4 of them before ``bist_run`` rises. ``bist_run`` is
+high for 2,566, of which the march of the 256-word macros takes 10 x 256 =
+2,560, and the release takes 17.
 
 9.2 TAP status capture
 ----------------------
 
 The TAP captures done and fail on the rising edge of the synchronised
-``all_done`` and holds them until Test-Logic-Reset or a new request. A core
-reset therefore cannot turn a failed run into a pass. The discard count that
-the TAP shows is the holding register of section 8.2. It saturates at 65,535
-and follows the count to 0 during a core reset.
+``all_done``, whether or not the request is still high, and holds them until
+``trst_n`` or a new request. A Test-Logic-Reset reached through ``tms`` keeps
+them. Done and fail change only when ``all_done`` rises or a new request
+clears them, and a core reset clears ``all_done`` but leaves them, so the TAP
+never takes a value that a core reset has torn. A core reset therefore cannot
+turn a failed run into a pass. The discard count that the TAP shows is the
+holding register of section 8.2. It saturates at 65,535 and follows the count
+to 0 during a core reset.
 
 10 Test
 =======
@@ -882,7 +910,7 @@ Ports                       Budget outside       Inside       Note
 ``sel_ready``               input delay 380 ps   533 ps       flop at pin
 Partition ports             60%, 566 ps          347 ps       flop at pin
 TAP ports                   25% of 40 ns         30 ns
-Scan ports                  2 ns of 10 ns        8 ns
+Scan ports in ``shift``     2 ns of 10 ns        8 ns
 ==========================  ===================  ===========  ===============
 
 ``page_ready`` takes the selection port's output delay and ``sel_ready`` the
@@ -961,7 +989,7 @@ Ports                       Budget outside       Inside       Note
 ``sel_ready``               input delay 380 ps   423 ps       flop at pin
 Partition ports             60%, 500 ps          303 ps       flop at pin
 TAP ports                   25% of 40 ns         30 ns
-Scan ports                  2 ns of 10 ns        8 ns
+Scan ports in ``shift``     2 ns of 10 ns        8 ns
 ==========================  ===================  ===========  ===============
 
 The 500 ps outside a partition leave the top about 470 ps for a link wire

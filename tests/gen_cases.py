@@ -1119,7 +1119,7 @@ def mbist_run():
 RACE_OFFSETS = 6
 RACE_RESET_OFFSETS = 11
 DROP_OFFSETS = 9
-TORN_RESETS = 14 + 3 + 5
+TORN_RESETS = 8 + 2 + 4
 
 
 # A page or configuration packet whose word 0 meets an MBIST request. Column

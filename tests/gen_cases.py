@@ -1147,11 +1147,12 @@ def mbist_races(run):
             run.send(data_page(column, [delta_block(0, 1, [1] * 158)]))
         run.stop()
 
-    # offered from the first edge after a core reset, rows past its block
-    # at 0 and flagged, since every descriptor selects all rows again
+    # offered from the first edge after a core reset, when every descriptor
+    # selects all rows again, so the page's run lengths set its bitmap: they
+    # cover 400 of its 612 rows and flag it
     for _ in range(RACE_RESET_OFFSETS):
         run.cut()
-        run.send(data_page(0, [delta_block(rng.getrandbits(32), 4, random_deltas(rng, 320, 4))], rows=612))
+        run.send(data_page(0, [run_block(612, random_runs(rng, model.Descriptor(), 400, 30))]))
         run.stop()
 
 

@@ -189,15 +189,12 @@ module fogbank_bist_ctrl (
         end
     end
 
-    // Done and fail stay out of the core reset. The TAP takes them two tck
-    // edges after it has seen all_done rise, so a core reset that cleared
-    // them there could tear the value it takes. They change only where
-    // all_done rises or is cleared by a new request.
+    // Done and fail load only where all_done rises, and neither a core reset
+    // nor a new request clears them. The TAP takes them two tck edges after
+    // it has seen all_done rise, and a clear inside that window could tear
+    // the value it takes. The next load is a whole run later.
     always_ff @(posedge clk) begin
-        if ((state == IDLE) && (next_state == HOLD)) begin
-            done <= 5'd0;
-            fail <= 5'd0;
-        end else if ((state == RUN) && request && finished) begin
+        if ((state == RUN) && request && finished) begin
             done <= {part_done, 1'b1};
             fail <= {part_fail, |engine_fail};
         end

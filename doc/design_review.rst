@@ -161,9 +161,10 @@ in its status.
      - The TAP captures fail on the rising edge of the synchronised done
        and holds it until ``trst_n`` or a new request. Done and fail are
        not cleared by a core reset, so the captured value is never torn.
-     - mbist, with a stuck bit in a page buffer model, then ``rst_n``
-       about one ``tck`` cycle before a status capture that must show the
-       failure
+     - mbist_resets, a failing run followed by core resets stepped around
+       the status capture, whose status must read whole or 0, and
+       ``make status-check``, which holds done and fail stable at the TAP
+       from the rise of ``all_done`` to a ``clk`` period past its load edge
      - closed
    * - DR-11
      - A stock abstract blocks every layer that holds a shape. The

@@ -614,9 +614,9 @@ Signal                 Direction   Method
 =====================  ==========  ==============================================
 MBIST request          tck to clk  ``fogbank_sync2``
 MBIST done and fail    clk to tck  ``all_done`` through ``fogbank_sync2``, the
-                                   done and fail bits held stable from its rise
-                                   until a new request, through a core reset
-                                   too, and read when it is seen to rise
+                                   done and fail bits loaded only where it
+                                   rises, through a core reset too, and read
+                                   when it is seen to rise
 Discard count          clk to tck  request and acknowledge, each through
                                    ``fogbank_sync2``, into a holding register
 =====================  ==========  ==============================================
@@ -734,9 +734,9 @@ high for 2,566, of which the march of the 256-word macros takes 10 x 256 =
 The TAP captures done and fail on the rising edge of the synchronised
 ``all_done``, whether or not the request is still high, and holds them until
 ``trst_n`` or a new request. A Test-Logic-Reset reached through ``tms`` keeps
-them. Done and fail change only when ``all_done`` rises or a new request
-clears them, and a core reset clears ``all_done`` but leaves them, so the TAP
-never takes a value that a core reset has torn. A core reset therefore cannot
+them. Done and fail are loaded only at the edge at which ``all_done`` rises.
+Neither a new request nor a core reset clears them, although both clear
+``all_done``, so the TAP never takes a value that a clear has torn. A core reset therefore cannot
 turn a failed run into a pass. The discard count that the TAP shows is the
 holding register of section 8.2. It saturates at 65,535 and follows the count
 to 0 during a core reset.

@@ -9,12 +9,13 @@ STATUS_CHECK_BUILD   ?= $(BUILD)/status_check
 STATUS_CHECK_RUNS    ?= mbist mbist_resets
 STATUS_CHECK_THREADS ?= 2
 STATUS_CHECK_TIMEOUT ?= 600
+STATUS_CHECK_RTL     ?= rtl
 
 STATUS_CHECK_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-STATUS_CHECK_SOURCES = rtl/fogbank_pkg.sv \
-                       $(sort $(wildcard rtl/lib/*.sv)) \
-                       $(sort $(wildcard rtl/part/*.sv)) \
-                       $(sort $(wildcard rtl/top/*.sv)) \
+STATUS_CHECK_SOURCES = $(STATUS_CHECK_RTL)/fogbank_pkg.sv \
+                       $(sort $(wildcard $(STATUS_CHECK_RTL)/lib/*.sv)) \
+                       $(sort $(wildcard $(STATUS_CHECK_RTL)/part/*.sv)) \
+                       $(sort $(wildcard $(STATUS_CHECK_RTL)/top/*.sv)) \
                        tb/fogbank_fault_pkg.sv \
                        $(sort $(wildcard rtl/models/*.sv)) \
                        tb/fogbank_tb.sv \
@@ -45,3 +46,19 @@ status-check:
 	  ( $(call status_check_run,$$run) ) || status=1; \
 	done; \
 	exit $$status
+
+# A controller whose core reset clears done and fail must fail the check
+STATUS_CHECK_BAD = $(BUILD)/bad-inputs/status_check
+
+.PHONY: status-check-fails-on-bad-input
+
+status-check-fails-on-bad-input:
+	@rm -rf $(STATUS_CHECK_BAD) && mkdir -p $(STATUS_CHECK_BAD)
+	@cp -r rtl $(STATUS_CHECK_BAD)/rtl
+	@perl -0pi -e 's/(\n        )(if \(\(state == RUN\) && request && finished\) begin\n            done <=)/$$1if (rst) begin\n            done <= 5\x27d0;\n            fail <= 5\x27d0;\n        end else $$2/' \
+	  $(STATUS_CHECK_BAD)/rtl/top/fogbank_bist_ctrl.sv
+	@grep -q "done <= 5'd0" $(STATUS_CHECK_BAD)/rtl/top/fogbank_bist_ctrl.sv || { echo "FAIL  the bad copy was not made"; exit 1; }
+	@! $(MAKE) --no-print-directory status-check STATUS_CHECK_RTL=$(STATUS_CHECK_BAD)/rtl \
+	    STATUS_CHECK_BUILD=$(STATUS_CHECK_BAD)/runs STATUS_CHECK_RUNS=mbist_resets > $(STATUS_CHECK_BAD)/check.log 2>&1
+	@grep -m 1 'changed from' $(STATUS_CHECK_BAD)/check.log
+	@echo "the status check failed on a controller whose core reset clears done and fail"

@@ -163,7 +163,8 @@ own-checks: final-top
 
 CI_STEPS = lock function-top function-part place-part check-part equiv-placed-part early-part \
            early-top place-top check-top checks-fail-on-bad-input drain-mutant-proof \
-           drain-mutant-proof-fails-on-bad-input early-1200
+           drain-mutant-proof-fails-on-bad-input early-1200 \
+           status-check status-check-fails-on-bad-input
 
 # The range-invert ECO's function, on about four threads beside the steps
 # above, and with its log printed after them

@@ -94,14 +94,14 @@ eco-invert-top: final-top abstract-invert-part
 # -----------------------------------------------------------------------------
 
 # The checks of the base levels, run on the edited ones. Flat timing is
-# held to the ECO's floors: setup at most 5 ps below release 1.3's flat
+# held to the ECO's floors: setup at most 5 ps below the base levels' flat
 # figure of the grade (+27.8 and +22.9 ps) and hold at least +5 ps.
 ECO_FLAT_SETUP_FLOOR_1060 = 22.8
 ECO_FLAT_SETUP_FLOOR_1200 = 17.9
 ECO_FLAT_HOLD_FLOOR       = 5.0
 
-# The partition's placed cells may grow by the ECO's 2% of release 1.3's
-# count (16,475 + 329 and 16,369 + 327)
+# The partition's placed cells may grow by the ECO's 2% of the base
+# partition's count (16,475 + 329 and 16,369 + 327)
 ECO_PART_CELLS_MAX_1060 = 16804
 ECO_PART_CELLS_MAX_1200 = 16696
 
@@ -110,28 +110,30 @@ INVERT_OWN_SETTINGS = BUILD=$(INVERT_LEVELS) \
   ADDED_PART_REPORT=$(abspath $(SIGNOFF_REPORTS))/$(PART_NAME)_invert/report.json \
   ADDED_TOP_REPORT=$(abspath $(SIGNOFF_REPORTS))/$(TOP_NAME)_invert/report.json \
   ADDED_PART_CELLS_MAX=$(ECO_PART_CELLS_MAX_$(GRADE)) \
-  LATENCY_RTL=$(RANGE_INVERT_COPY)/rtl POWER_BENCH=$(RANGE_INVERT_COPY)/tb/fogbank_tb.sv \
+  LATENCY_RTL=$(RANGE_INVERT_COPY)/rtl STATUS_CHECK_RTL=$(RANGE_INVERT_COPY)/rtl \
+  POWER_BENCH=$(RANGE_INVERT_COPY)/tb/fogbank_tb.sv \
   POWER_TEST=../../$(RANGE_INVERT_COPY)/cases/workload
 
 OWN_CHECKS_INVERT = flat-timing crosstalk-timing crosstalk-nets clock-report layout-metrics added-cells \
-                    netlist-sims scan-chain-lengths ir latency
+                    netlist-sims scan-chain-lengths ir latency status-check
 
 # The own checks on broken inputs, which break copies of the edited levels'
-# data, and of release 1.3's placement where they need an estimate
+# data, and of the base levels' placement where they need an estimate
 INVERT_BAD_SETTINGS = $(INVERT_OWN_SETTINGS) \
   ESTIMATE_PART_DEF=$(abspath $(GRADE_BUILD))/fogbank_part/3_5_place_dp.def \
   ESTIMATE_TOP_DEF=$(abspath $(GRADE_BUILD))/fogbank_top/3_5_place_dp.def \
   ESTIMATE_PART_NETLIST=$(GRADE_BUILD)/fogbank_part/3_5_place_dp.v \
   ESTIMATE_TOP_NETLIST=$(GRADE_BUILD)/fogbank_top/3_5_place_dp.v
 
-# Checks that hold release 1.3's design and the project's own scripts, each
+# Checks that hold the base levels' design and the project's own scripts, each
 # of which also fails once on a broken input
 OWN_CHECKS_RELEASE = base-identical released-bench own-checks-invert-fail-on-bad-input \
                      netlist-sims-fail-on-bad-input ir-fails-on-bad-input \
                      latency-fails-on-bad-input eco-fails-on-bad-input base-identical-fails-on-bad-input \
                      released-bench-fails-on-bad-input eco-invert-fails-on-bad-input \
                      flat-timing-floor-fails-on-bad-input scan-chain-lengths-fail-on-bad-input \
-                     crosstalk-timing-fails-on-bad-input crosstalk-nets-fails-on-bad-input
+                     crosstalk-timing-fails-on-bad-input crosstalk-nets-fails-on-bad-input \
+                     status-check status-check-fails-on-bad-input
 
 .PHONY: own-checks-invert
 own-checks-invert: eco-xtalk-top range-invert-copy
@@ -149,15 +151,16 @@ own-checks-invert-fail-on-bad-input:
 	$(MAKE) --no-print-directory own-checks-fail-on-bad-input $(INVERT_BAD_SETTINGS)
 
 # -----------------------------------------------------------------------------
-# Release 1.3 rebuilt
+# Base levels rebuilt
 # -----------------------------------------------------------------------------
 
-# The ECO starts from release 1.3's databases, which the committed flow
-# rebuilds byte for byte. The digests of both grades' final DEF and netlist
-# and the partition's LEF stand in BASE_DIGESTS, written by base-digests from
-# a rebuild of the release. The GDS is left out, because its records carry
-# the time at which it was written.
-BASE_DIGESTS = flow/release_1_3.sha256
+# The ECO starts from the base levels' databases, release 1.3's partition
+# and the top of the mended RTL, which the committed flow rebuilds byte for
+# byte. The digests of both grades' final DEF and netlist and the
+# partition's LEF stand in BASE_DIGESTS, written by base-digests from a
+# rebuild. The GDS is left out, because its records carry the time at which
+# it was written.
+BASE_DIGESTS = flow/base_levels.sha256
 BASE_FILES   = $(foreach level,fogbank_part fogbank_top,$(foreach kind,def v, \
                  $(GRADE_BUILD)/$(level)/final/$(level).$(kind))) \
                $(GRADE_BUILD)/fogbank_part/abstract/fogbank_part.lef
@@ -170,11 +173,11 @@ base_check = lines=$$(grep -c '  $(GRADE_BUILD)/fogbank_' $(1)); \
 .PHONY: base-identical base-digests base-identical-fails-on-bad-input
 base-identical: final-top abstract-part
 	@$(call base_check,$(BASE_DIGESTS))
-	@echo "release 1.3 rebuilt byte for byte, grade $(GRADE)"
+	@echo "base levels rebuilt byte for byte, grade $(GRADE)"
 
 base-digests: final-top abstract-part
 	@{ grep -v '  $(GRADE_BUILD)/fogbank_' $(BASE_DIGESTS) 2>/dev/null || \
-	   printf '%s\n' '# Digests of release 1.3 as the committed flow rebuilds it, written by' '# make base-digests at each grade'; \
+	   printf '%s\n' '# Digests of the base levels as the committed flow rebuilds them, written' '# by make base-digests at each grade'; \
 	   sha256sum $(BASE_FILES); } > $(BASE_DIGESTS).new
 	@mv $(BASE_DIGESTS).new $(BASE_DIGESTS)
 
@@ -252,11 +255,11 @@ handoff-sims-invert-fail-on-bad-input: range-invert-copy
 	$(MAKE) --no-print-directory handoff-sims-fail-on-bad-input BUILD=$(INVERT_LEVELS) HANDOFF_CASE=$(INVERT_WORKLOAD) \
 	  NETSIM_TB=$(RANGE_INVERT_COPY)/tb
 
-# Each edited level's LEF must equal release 1.3's of the grade, in outline
+# Each edited level's LEF must equal its base level's of the grade, in outline
 # and every pin
 handoff-compare-invert: abstract-top
-	$(call compare_grades,$(PART_VIEW_DIR)/fogbank_part.lef,$(call handoff_folder,$(INVERT_LEVELS))/fogbank_part.lef,1.3 1.4)
-	$(call compare_grades,$(TOP_VIEW_DIR)/fogbank_top.lef,$(call handoff_folder,$(INVERT_LEVELS))/fogbank_top.lef,1.3 1.4)
+	$(call compare_grades,$(PART_VIEW_DIR)/fogbank_part.lef,$(call handoff_folder,$(INVERT_LEVELS))/fogbank_part.lef,base edited)
+	$(call compare_grades,$(TOP_VIEW_DIR)/fogbank_top.lef,$(call handoff_folder,$(INVERT_LEVELS))/fogbank_top.lef,base edited)
 
 # Both grades' edited tops must agree
 handoff-compare-grades-invert:

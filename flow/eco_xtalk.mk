@@ -13,21 +13,35 @@ XTALK_TOP   = $(XTALK_BUILD)/fogbank_top
 
 # Paths that miss setup by less than this at coupling factor 2 have their
 # data nets spaced; register inputs that miss hold by less than this at
-# factor 0 get delay cells. The margins cover the flat reading, which is up
-# to 6.4 ps worse at setup and 3.5 ps worse at hold than the top's alone.
-XTALK_SETUP_MARGIN_PS ?= 15
+# factor 0 get delay cells. The margins cover the flat reading, which was up
+# to 35 ps worse at setup, on a partition's scan output to its port, and
+# 9.4 ps worse at hold than the top's alone.
+XTALK_SETUP_MARGIN_PS ?= 40
 
-# At 1.2 GHz no repair is made. Its page inputs, whose input cells are the
-# kit's weakest delay cells driving 50 to 85 um of wire, lose setup to any
-# spacing detour or delay cell (run 022), and the frozen placement keeps
-# those cells as they are. Its top is the edited top unchanged.
-XTALK_REPAIR_1060 = 1
-XTALK_REPAIR_1200 = 0
-XTALK_HOLD_REPAIR = 1
-XTALK_HOLD_MARGIN_PS  ?= 8
-XTALK_DELAY_CELL      ?= HB4xp67_ASAP7_75t_R
-XTALK_DELAY_PS        ?= 12
-XTALK_SETUP_GUARD_PS  ?= 60
+# At 1.2 GHz only the glitch victims are spaced. Its page inputs, whose input
+# cells are the kit's weakest delay cells driving 50 to 85 um of wire, lose
+# setup to any spacing detour or delay cell (run 022), and the frozen
+# placement keeps those cells as they are, so its setup and hold misses stand.
+XTALK_SETUP_REPAIR_1060 = 1
+XTALK_SETUP_REPAIR_1200 = 0
+XTALK_HOLD_REPAIR_1060  = 1
+XTALK_HOLD_REPAIR_1200  = 0
+
+# Scan enable nets of this length or more take the spacing rule. The two
+# that missed the glitch bound were 43 and 94 um long.
+XTALK_SCAN_EN_MIN_UM ?= 40
+
+XTALK_HOLD_MARGIN_PS  ?= 10
+
+# One HB4xp67 in front of a page-receiver flop gained 37 to 48 ps of hold
+# at FF and factor 0, about its table delay, and cost 90 to 150 ps of setup
+# at SS, far more than a miss of a few ps needs. HB2xp67 has about half its
+# delay at both corners, but behind a page input's HB1xp67 input cell, whose
+# slew reaches 430 ps at factor 2, it cost 147 ps. The count takes 20 ps a
+# cell, and each cell needs the setup guard at factor 2.
+XTALK_DELAY_CELL      ?= HB2xp67_ASAP7_75t_R
+XTALK_DELAY_PS        ?= 20
+XTALK_SETUP_GUARD_PS  ?= 150
 XTALK_TOP_SDC         ?= $(LAYOUT_SCRIPTS)/constraints/fogbank_top_func.sdc
 
 xtalk_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -46,17 +60,10 @@ xtalk_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 xtalk_settings = XTALK_SETUP_MARGIN_PS=$(XTALK_SETUP_MARGIN_PS) XTALK_HOLD_MARGIN_PS=$(XTALK_HOLD_MARGIN_PS) \
   XTALK_DELAY_CELL=$(XTALK_DELAY_CELL) XTALK_DELAY_PS=$(XTALK_DELAY_PS) \
-  XTALK_SETUP_GUARD_PS=$(XTALK_SETUP_GUARD_PS) XTALK_HOLD_REPAIR=$(XTALK_HOLD_REPAIR)
+  XTALK_SETUP_GUARD_PS=$(XTALK_SETUP_GUARD_PS) XTALK_SETUP_REPAIR=$(XTALK_SETUP_REPAIR_$(GRADE)) \
+  XTALK_HOLD_REPAIR=$(XTALK_HOLD_REPAIR_$(GRADE)) XTALK_SCAN_EN_MIN_UM=$(XTALK_SCAN_EN_MIN_UM)
 
 .PHONY: eco-xtalk-top
-ifeq ($(XTALK_REPAIR_$(GRADE)),0)
-eco-xtalk-top: eco-invert-top
-	mkdir -p $(XTALK_BUILD)
-	ln -sfn ../invert/fogbank_part $(XTALK_BUILD)/fogbank_part
-	[ -L $(XTALK_TOP) ] || rm -rf $(XTALK_TOP)
-	ln -sfn ../invert/fogbank_top $(XTALK_TOP)
-	@echo "no crosstalk repair at grade $(GRADE): the top is the edited top"
-else
 eco-xtalk-top: eco-invert-top
 	mkdir -p $(XTALK_BUILD)
 	ln -sfn ../invert/fogbank_part $(XTALK_BUILD)/fogbank_part
@@ -91,4 +98,3 @@ eco-xtalk-top: eco-invert-top
 	    || cp $(XTALK_TOP)/6_final.$$kind $(XTALK_TOP)/final/fogbank_top.$$kind; \
 	done
 	head -n 30 $(XTALK_TOP)/reports/eco_xtalk.rpt
-endif

@@ -8,8 +8,9 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {ECO_INPUT ECO_OUTPUT ECO_REPORT ECO_FILLERS XTALK_SDC XTALK_SETUP_MARGIN_PS
-              XTALK_HOLD_MARGIN_PS XTALK_HOLD_REPAIR XTALK_DELAY_CELL XTALK_DELAY_PS XTALK_SETUP_GUARD_PS} {
+foreach name {ECO_INPUT ECO_OUTPUT ECO_REPORT ECO_FILLERS XTALK_SDC XTALK_SETUP_MARGIN_PS XTALK_SETUP_REPAIR
+              XTALK_HOLD_MARGIN_PS XTALK_HOLD_REPAIR XTALK_DELAY_CELL XTALK_DELAY_PS XTALK_SETUP_GUARD_PS
+              XTALK_SCAN_EN_MIN_UM} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     fail "$name is not given"
   }
@@ -158,6 +159,9 @@ set setup_margin [expr { double($::env(XTALK_SETUP_MARGIN_PS)) }]
 set victims [dict create]
 set setup_paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
                    -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+if { !$::env(XTALK_SETUP_REPAIR) } {
+  set setup_paths {}
+}
 foreach path $setup_paths {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -201,7 +205,9 @@ foreach layer_rule [$rule getLayerRules] {
 # Reset nets take the rule too: from the reset ports and the reset flops'
 # outputs through buffers and inverters to the asynchronous pins, where a
 # glitch clears state. The glitch bound of these nets came nearest the
-# receivers' noise margin.
+# receivers' noise margin. Of the scan enable tree, whose glitch shifts
+# state, only the long nets take it, since spacing its hundreds of leaf nets
+# rerouted a fifth of the top and cost setup elsewhere.
 proc buffer_tree {net} {
   set nets [list $net]
   set tree {}
@@ -232,6 +238,24 @@ foreach port {rst_n trst_n} {
   }
   lappend resets {*}[buffer_tree [$bterm getNet]]
 }
+set scan_en_bterm [$block findBTerm scan_en]
+if { $scan_en_bterm eq "NULL" } {
+  fail "no port scan_en"
+}
+set scan_en_min [expr { double($::env(XTALK_SCAN_EN_MIN_UM)) }]
+set scan_en_nets [buffer_tree [$scan_en_bterm getNet]]
+set scan_en_long {}
+foreach name $scan_en_nets {
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" && [$wire getLength] >= $scan_en_min * [$block getDbUnitsPerMicron] } {
+    lappend scan_en_long $name
+  }
+}
+puts "ECO  [llength $scan_en_long] of [llength $scan_en_nets] scan enable nets are $scan_en_min um or longer"
+if { [llength $scan_en_nets] < 4 } {
+  fail "only [llength $scan_en_nets] scan enable nets found"
+}
+lappend resets {*}$scan_en_long
 foreach inst [$block getInsts] {
   if { [regexp {^(u_reset_sync\.|rst\$|part_rst_n\[)} [$inst getName]] } {
     foreach iterm [$inst getITerms] {
@@ -260,7 +284,7 @@ dict for {name value} $victims {
   $net setNonDefaultRule $rule
   dict set touched $name 1
 }
-puts "ECO  [llength [dict keys $victims]] nets on [llength $setup_paths] setup paths and [llength $resets] reset nets take the spacing rule"
+puts "ECO  [llength [dict keys $victims]] nets on [llength $setup_paths] setup paths and [llength $resets] reset and scan enable nets take the spacing rule"
 
 # -----------------------------------------------------------------------------
 # Victims of hold: delay cells
@@ -288,7 +312,8 @@ proc new_name {kind} {
 set hold_paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
                   -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack]
 # An input whose setup at factor 2 cannot take a delay cell is listed, not
-# delayed, as is every one where the grade repairs no hold
+# delayed, as is every one where the grade repairs no hold. The guard is
+# counted once for each delay cell.
 set setup_guard [expr { double($::env(XTALK_SETUP_GUARD_PS)) }]
 set hold_ends {}
 set unresolved {}
@@ -301,11 +326,11 @@ foreach path $hold_paths {
   set count [expr { int(ceil(($hold_margin - $slack) / $delay_ps)) }]
   set setup [find_timing_paths -to [get_pins $pin] -path_delay max -corner slow -group_path_count 1]
   set setup_slack [expr { [llength $setup] ? [get_property [lindex $setup 0] slack] : 1e6 }]
-  if { !$::env(XTALK_HOLD_REPAIR) || $setup_slack < $setup_guard } {
+  if { !$::env(XTALK_HOLD_REPAIR) || $setup_slack < $count * $setup_guard } {
     lappend unresolved [list $pin $slack $setup_slack]
     continue
   }
-  lappend hold_ends [list $pin $slack $count]
+  lappend hold_ends [list $pin $slack $setup_slack $count]
   set inst_name [file dirname $pin]
   set pin_name  [file tail $pin]
   set inst [$block findInst $inst_name]
@@ -571,10 +596,10 @@ puts $handle [format "%-44s %10d" "cells added" [llength $new_cells]]
 puts $handle [format "%-44s %10d" "start fillers removed" [llength $removed_fillers]]
 puts $handle [format "%-44s %10d" "start cells moved or resized" [llength $moved]]
 puts $handle [format "%-44s %10d" "nets rerouted" [llength $rerouted]]
-puts $handle "\nHold endpoints, slack at factor 0 (ps) and delay cells\n"
+puts $handle "\nHold endpoints, slack at factor 0 and setup slack at factor 2 (ps), and delay cells\n"
 foreach entry $hold_ends {
-  lassign $entry pin slack count
-  puts $handle [format "  %-60s %8.1f %4d" $pin $slack $count]
+  lassign $entry pin slack setup_slack count
+  puts $handle [format "  %-60s %8.1f %8.1f %4d" $pin $slack $setup_slack $count]
 }
 puts $handle "\nHold endpoints left without delay, slack at factor 0 and setup slack at factor 2 (ps)\n"
 foreach entry $unresolved {

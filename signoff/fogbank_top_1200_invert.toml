@@ -7,8 +7,8 @@ include = "signoff/fogbank_top_1200.limits.toml"
 design  = "build/range_invert/designs/fogbank_top_1200.json"
 
 # The patched RTL's netlist is the reference for equivalence, and the layout
-# is release 1.3's with the ECO made in it. The crosstalk repair's folder
-# links to that top unchanged at this grade.
+# is the base top's with the ECO made in it and then its crosstalk repair,
+# which at this grade only spaces the glitch victims
 [files]
 synth = "build/1200/invert/fogbank_top/synth/fogbank_top.v"
 def   = "build/1200/xtalk/fogbank_top/final/fogbank_top.def"
@@ -188,11 +188,11 @@ figure = "logic_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 15.0
 
-# The ECO adds at most 2% of release 1.3's 24,263 placed cells and moves no
-# start cell, and it removes none.
+# The ECO adds at most 2% of the base top's 24,324 placed cells and moves
+# no start cell, and it removes none.
 [[goal]]
 figure = "cells_added"
-max    = 485
+max    = 486
 
 [[goal]]
 figure = "cells_moved"
@@ -202,10 +202,10 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# Setup at most 5 ps below release 1.3's +58.0 ps, and hold at least +5 ps
+# Setup at most 5 ps below the base top's +54.3 ps, and hold at least +5 ps
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0530
+min    = 0.0493
 
 [[goal]]
 figure = "hold_slack_ns"

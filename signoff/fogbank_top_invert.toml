@@ -7,7 +7,7 @@ include = "signoff/fogbank_top.limits.toml"
 design  = "build/range_invert/designs/fogbank_top.json"
 
 # The patched RTL's netlist is the reference for equivalence, and the layout
-# is release 1.3's with the ECO made in it and then its crosstalk repair
+# is the base top's with the ECO made in it and then its crosstalk repair
 [files]
 synth = "build/invert/fogbank_top/synth/fogbank_top.v"
 def   = "build/xtalk/fogbank_top/final/fogbank_top.def"
@@ -190,11 +190,11 @@ figure = "logic_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 13.0
 
-# The ECO adds at most 2% of release 1.3's 24,003 placed cells and moves no
-# start cell, and it removes none.
+# The ECO adds at most 2% of the base top's 24,981 placed cells and moves
+# no start cell, and it removes none.
 [[goal]]
 figure = "cells_added"
-max    = 480
+max    = 499
 
 [[goal]]
 figure = "cells_moved"
@@ -204,10 +204,10 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# Setup at most 5 ps below release 1.3's +63.6 ps, and hold at least +5 ps
+# Setup at most 5 ps below the base top's +79.4 ps, and hold at least +5 ps
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0586
+min    = 0.0744
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -109,13 +109,14 @@ checks-fail-on-bad-input: place-part
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Release 1.4 is release 1.3's databases with the range-invert ECO made in
-# them. make signoff rebuilds release 1.3, checks it byte for byte, makes the
-# ECO at both levels and runs the command on the ECO's configurations,
-# partition first, since the top's run reads the partition's, then the own
-# checks on the edited levels. signoff-base signs off release 1.3 alone under
-# its own configurations, in either grade. Every step runs even when one
-# before it fails, and the target fails at the end if any did.
+# The release is the base levels' databases with the range-invert ECO and
+# the crosstalk repair made in them. make signoff rebuilds the base levels,
+# checks them byte for byte, makes the ECO at both levels and runs the
+# command on the ECO's configurations, partition first, since the top's run
+# reads the partition's, then the own checks on the edited levels.
+# signoff-base signs off the base levels alone under their own
+# configurations, in either grade. Every step runs even when one before it
+# fails, and the target fails at the end if any did.
 SIGNOFF_STEPS      = signoff-part-invert signoff-top-invert own-checks-invert
 SIGNOFF_BASE_STEPS = signoff-part signoff-top own-checks
 
@@ -125,6 +126,7 @@ signoff_steps = status=0; \
   done; \
   exit $$status
 
+# SIGNOFF_ARGS passes options to each run, --record to renew runs/signoff.csv
 .PHONY: signoff signoff-base signoff-part signoff-top signoff-part-invert signoff-top-invert own-checks
 signoff: lock
 	$(call signoff_steps,$(SIGNOFF_STEPS))
@@ -133,16 +135,16 @@ signoff-base: lock
 	$(call signoff_steps,$(SIGNOFF_BASE_STEPS))
 
 signoff-part: final-part abstract-part
-	signoff run $(PART_CONFIG)
+	signoff run $(PART_CONFIG) $(SIGNOFF_ARGS)
 
 signoff-top: final-top
-	signoff run $(TOP_CONFIG)
+	signoff run $(TOP_CONFIG) $(SIGNOFF_ARGS)
 
 signoff-part-invert: eco-invert-part range-invert-synth
-	signoff run $(PART_INVERT_CONFIG)
+	signoff run $(PART_INVERT_CONFIG) $(SIGNOFF_ARGS)
 
 signoff-top-invert: eco-xtalk-top range-invert-synth
-	signoff run $(TOP_INVERT_CONFIG)
+	signoff run $(TOP_INVERT_CONFIG) $(SIGNOFF_ARGS)
 
 # The project's own checks on the final layouts and netlists, each of which
 # also fails once on a broken input

@@ -73,19 +73,25 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_wires.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
 
-# At 1.2 GHz the tree is padded at the root to release 1.2's insertion at
-# the ports, and the partitions' clock pins are delayed until their
-# registers meet the top's flops on the mean (clock_targets.tcl). The target
-# is release 1.2's mean late arrival at the port registers on placement
-# estimates after the tree. The builder's leaves held 43 flops on the mean in
+# The tree is padded at the root to release 1.2's insertion at the ports,
+# and the partitions' clock pins are delayed until their registers meet the
+# top's flops on the mean (clock_targets.tcl). The target is a mean late
+# arrival at the port registers on placement estimates after the tree.
+# Release 1.2's tree gave 474.1 ps there and 416.2 ps at SS after routing,
+# but the tree of the mended RTL routed 49.5 ps below its estimate at 1.2 GHz
+# and, without padding, came out 31.7 ps short at 1.06 GHz. Each grade's
+# target is therefore set from its own top so that the routed mean meets
+# 416.2 ps. At 1.2 GHz the builder's leaves held 43 flops on the mean in
 # release 1.2, but at 0.833 ns it took 131 to 288 leaves from one run to the
-# next, and twice built a tree later than that target, which no padding can
+# next, and twice built a tree later than the target, which no padding can
 # bring back. With leaf clusters held to 44 sinks it built one 65 ps below.
+export PARTITION_INSERTION_FILE = $(BUILD)/fogbank_part/abstract/fogbank_part_slow_insertion.txt
+export CLOCK_TARGETS_TCL        = $(LEVEL_DIR)/clock_targets.tcl
+CLOCK_INSERTION_TARGET_PS_1060  = 470.0
+CLOCK_INSERTION_TARGET_PS_1200  = 468.0
+export CLOCK_INSERTION_TARGET_PS = $(CLOCK_INSERTION_TARGET_PS_$(FOGBANK_GRADE))
 ifeq ($(FOGBANK_GRADE),1200)
 export CTS_ARGS += -sink_clustering_size 44
-export PARTITION_INSERTION_FILE  = $(BUILD)/fogbank_part/abstract/fogbank_part_slow_insertion.txt
-export CLOCK_TARGETS_TCL         = $(LEVEL_DIR)/clock_targets.tcl
-export CLOCK_INSERTION_TARGET_PS = 474.1
 endif
 
 export HOLD_SLACK_MARGIN  = 5

@@ -188,11 +188,11 @@ figure = "logic_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 15.0
 
-# The ECO adds at most 2% of the base top's 24,324 placed cells and moves
+# The ECO adds at most 2% of the base top's 24,297 placed cells and moves
 # no start cell, and it removes none.
 [[goal]]
 figure = "cells_added"
-max    = 486
+max    = 485
 
 [[goal]]
 figure = "cells_moved"
@@ -202,10 +202,10 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# Setup at most 5 ps below the base top's +54.3 ps, and hold at least +5 ps
+# Setup at most 5 ps below the base top's +29.0 ps, and hold at least +5 ps
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0493
+min    = 0.0240
 
 [[goal]]
 figure = "hold_slack_ns"

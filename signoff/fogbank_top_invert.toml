@@ -190,11 +190,11 @@ figure = "logic_power_mw"
 value  = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max    = 13.0
 
-# The ECO adds at most 2% of the base top's 24,981 placed cells and moves
+# The ECO adds at most 2% of the base top's 25,092 placed cells and moves
 # no start cell, and it removes none.
 [[goal]]
 figure = "cells_added"
-max    = 499
+max    = 501
 
 [[goal]]
 figure = "cells_moved"
@@ -204,10 +204,10 @@ max    = 0
 figure = "cells_removed"
 max    = 0
 
-# Setup at most 5 ps below the base top's +79.4 ps, and hold at least +5 ps
+# Setup at most 5 ps below the base top's +81.8 ps, and hold at least +5 ps
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0744
+min    = 0.0768
 
 [[goal]]
 figure = "hold_slack_ns"

@@ -106,21 +106,21 @@ fogbank_top,bench_two_block_values_per_cycle,32.8908
 fogbank_top,bench_values_per_cycle,40
 fogbank_top,bench_window_end_ns,1604.51
 fogbank_top,bench_window_start_ns,337.122
-fogbank_top,cell_area_um2,3885.42
+fogbank_top,cell_area_um2,3953.63
 fogbank_top,core_area_um2,36292.3
 fogbank_top,die_area_um2,46126.5
-fogbank_top,excepted_endpoints,434
+fogbank_top,excepted_endpoints,442
 fogbank_top,exceptions,15
-fogbank_top,hold_slack_ns,0.010812
-fogbank_top,logic_power_mw,11.4615
+fogbank_top,hold_slack_ns,0.011343
+fogbank_top,logic_power_mw,11.6061
 fogbank_top,max_delays_ns,0.943
 fogbank_top,period_ns,0.943
-fogbank_top,power_mw,142.392
-fogbank_top,setup_slack_ns,0.063569
-fogbank_top,synth_cells,19619
+fogbank_top,power_mw,142.522
+fogbank_top,setup_slack_ns,0.081808
+fogbank_top,synth_cells,19929
 fogbank_top,throughput_ratio,1
-fogbank_top,timed_endpoints,30618
-fogbank_top,wire_length_um,359216
+fogbank_top,timed_endpoints,30716
+fogbank_top,wire_length_um,356799
 fogbank_top_1200,bench_b8_bound,30.8966
 fogbank_top_1200,bench_b8_ratio,0.9831
 fogbank_top_1200,bench_b8_recovered_ratio,0.9789
@@ -132,21 +132,21 @@ fogbank_top_1200,bench_two_block_values_per_cycle,32.8908
 fogbank_top_1200,bench_values_per_cycle,40
 fogbank_top_1200,bench_window_end_ns,1426.51
 fogbank_top_1200,bench_window_start_ns,306.96
-fogbank_top_1200,cell_area_um2,3874.26
+fogbank_top_1200,cell_area_um2,3856.41
 fogbank_top_1200,core_area_um2,36292.3
 fogbank_top_1200,die_area_um2,46126.5
-fogbank_top_1200,excepted_endpoints,434
+fogbank_top_1200,excepted_endpoints,442
 fogbank_top_1200,exceptions,15
-fogbank_top_1200,hold_slack_ns,0.008915
-fogbank_top_1200,logic_power_mw,12.9123
+fogbank_top_1200,hold_slack_ns,0.008946
+fogbank_top_1200,logic_power_mw,13.1734
 fogbank_top_1200,max_delays_ns,0.833
 fogbank_top_1200,period_ns,0.833
-fogbank_top_1200,power_mw,160.757
-fogbank_top_1200,setup_slack_ns,0.05795
-fogbank_top_1200,synth_cells,20004
+fogbank_top_1200,power_mw,161.009
+fogbank_top_1200,setup_slack_ns,0.029012
+fogbank_top_1200,synth_cells,19995
 fogbank_top_1200,throughput_ratio,1
-fogbank_top_1200,timed_endpoints,30618
-fogbank_top_1200,wire_length_um,364040
+fogbank_top_1200,timed_endpoints,30716
+fogbank_top_1200,wire_length_um,365577
 fogbank_top_1200_invert,bench_b8_bound,30.8966
 fogbank_top_1200_invert,bench_b8_ratio,0.9831
 fogbank_top_1200_invert,bench_b8_recovered_ratio,0.9789
@@ -158,21 +158,21 @@ fogbank_top_1200_invert,bench_two_block_values_per_cycle,32.8908
 fogbank_top_1200_invert,bench_values_per_cycle,40
 fogbank_top_1200_invert,bench_window_end_ns,2706
 fogbank_top_1200_invert,bench_window_start_ns,306.96
-fogbank_top_1200_invert,cell_area_um2,3883.34
+fogbank_top_1200_invert,cell_area_um2,3865.44
 fogbank_top_1200_invert,core_area_um2,36292.3
 fogbank_top_1200_invert,die_area_um2,46126.5
-fogbank_top_1200_invert,excepted_endpoints,434
+fogbank_top_1200_invert,excepted_endpoints,442
 fogbank_top_1200_invert,exceptions,15
-fogbank_top_1200_invert,hold_slack_ns,0.008915
-fogbank_top_1200_invert,logic_power_mw,13.0319
+fogbank_top_1200_invert,hold_slack_ns,0.008946
+fogbank_top_1200_invert,logic_power_mw,13.2932
 fogbank_top_1200_invert,max_delays_ns,0.833
 fogbank_top_1200_invert,period_ns,0.833
-fogbank_top_1200_invert,power_mw,160.864
-fogbank_top_1200_invert,setup_slack_ns,0.058408
-fogbank_top_1200_invert,synth_cells,19775
+fogbank_top_1200_invert,power_mw,161.116
+fogbank_top_1200_invert,setup_slack_ns,0.028517
+fogbank_top_1200_invert,synth_cells,20061
 fogbank_top_1200_invert,throughput_ratio,1
-fogbank_top_1200_invert,timed_endpoints,30713
-fogbank_top_1200_invert,wire_length_um,364431
+fogbank_top_1200_invert,timed_endpoints,30811
+fogbank_top_1200_invert,wire_length_um,366249
 fogbank_top_invert,bench_b8_bound,30.8966
 fogbank_top_invert,bench_b8_ratio,0.9831
 fogbank_top_invert,bench_b8_recovered_ratio,0.9789
@@ -184,18 +184,18 @@ fogbank_top_invert,bench_two_block_values_per_cycle,32.8908
 fogbank_top_invert,bench_values_per_cycle,40
 fogbank_top_invert,bench_window_end_ns,3052.96
 fogbank_top_invert,bench_window_start_ns,337.122
-fogbank_top_invert,cell_area_um2,3894.6
+fogbank_top_invert,cell_area_um2,3963.33
 fogbank_top_invert,core_area_um2,36292.3
 fogbank_top_invert,die_area_um2,46126.5
-fogbank_top_invert,excepted_endpoints,434
+fogbank_top_invert,excepted_endpoints,442
 fogbank_top_invert,exceptions,15
-fogbank_top_invert,hold_slack_ns,0.010868
-fogbank_top_invert,logic_power_mw,11.5727
+fogbank_top_invert,hold_slack_ns,0.011083
+fogbank_top_invert,logic_power_mw,11.72
 fogbank_top_invert,max_delays_ns,0.943
 fogbank_top_invert,period_ns,0.943
-fogbank_top_invert,power_mw,142.5
-fogbank_top_invert,setup_slack_ns,0.063614
-fogbank_top_invert,synth_cells,19796
+fogbank_top_invert,power_mw,142.633
+fogbank_top_invert,setup_slack_ns,0.082319
+fogbank_top_invert,synth_cells,19909
 fogbank_top_invert,throughput_ratio,1
-fogbank_top_invert,timed_endpoints,30713
-fogbank_top_invert,wire_length_um,359675
+fogbank_top_invert,timed_endpoints,30811
+fogbank_top_invert,wire_length_um,357798

@@ -32,9 +32,10 @@ within them. ``tck`` and ``clk`` need no phase relation, because every signal
 between them passes a synchroniser inside the block.
 
 The block's clock trees add an insertion delay from the ``clk`` pin to the
-mean port register of 411 ps at the slow corner, 291 ps at the typical and
-224 ps at the fast corner, and from the ``tck`` pin 140, 98 and 74 ps
-(sign-off run 017). The port budgets of section 9 count from these
+mean port register of 418 ps at the slow corner, 297 ps at the typical and
+229 ps at the fast corner, and from the ``tck`` pin 202, 140 and 104 ps
+(1.06 GHz grade, clock report of run 023). The ``clk`` figures stay within
+10 ps of release 1.2's at both grades (Specification, section 15.3). The port budgets of section 9 count from these
 arrivals, so the chip's tree must deliver ``clk`` to the pin that much earlier
 than to the registers that meet the block's ports, or the budgets shrink by
 the difference.
@@ -289,14 +290,14 @@ budget from the late arrival of that register for setup and from its early
 arrival for hold, on inputs and outputs alike. With the Liberty view, a
 budget is restated against the block's clock pin by those arrivals, which an
 input delay adds and an output delay takes off. Table 7 gives them for the
-top of release 1.2 (run 018).
+released 1.06 GHz top (run 023).
 
 =========  ===================================  ===================================
 Corner     ``clk``, early and late (ps)         ``tck``, early and late (ps)
 =========  ===================================  ===================================
-slow       385.1, 445.5                         131.1, 154.5
-typical    272.0, 313.7                         91.6, 107.5
-fast       208.3, 239.7                         69.7, 81.2
+slow       385.9, 446.9                         188.6, 215.8
+typical    274.2, 316.8                         130.3, 148.8
+fast       211.0, 243.0                         97.0, 110.6
 =========  ===================================  ===================================
 
 Read this way, the hand-off files give port slacks within 1.6 ps of the
@@ -322,29 +323,30 @@ shows each check failing on broken copies of the views, among them a view
 whose hold arcs at ``sel_ready`` are 3.5 ps short.
 
 Table 8 gives the range of the view's difference from the netlist over the
-eight judged groups of ports on release 1.4's edited levels, positive where
-the view is optimistic. The views before are those written without the early
-input loads of section 8.2.
+eight judged groups of ports, positive where the view is optimistic. The
+views without the early input loads of section 8.2 were measured on release
+1.4's edited levels, and the views with them on the released levels (run
+023).
 
 ===========  =======  =====  ================  ================
-Grade (GHz)  Corner   Check  Before (ps)       After (ps)
+Grade (GHz)  Corner   Check  Without (ps)      With (ps)
 ===========  =======  =====  ================  ================
-1.06         slow     setup  -2.7 to +0.1      -3.0 to -0.2
-1.06         slow     hold   -0.5 to +5.6      -4.5 to -0.2
-1.06         typical  setup  -2.8 to +0.1      -3.1 to -0.2
-1.06         typical  hold   -0.3 to +4.6      -4.3 to -0.2
-1.06         fast     setup  -3.3 to +0.1      -3.6 to -0.2
-1.06         fast     hold   -0.6 to +3.7      -2.6 to -0.2
-1.2          slow     setup  -1.2 to +0.1      -1.4 to -0.1
-1.2          slow     hold   -0.2 to +1.3      -3.0 to -0.1
-1.2          typical  setup  -1.1 to +0.2      -1.2 to -0.1
-1.2          typical  hold   -0.1 to +2.8      -2.4 to -0.2
-1.2          fast     setup  -4.2 to +0.0      -4.3 to -0.1
-1.2          fast     hold   -0.1 to +2.9      -2.0 to -0.0
+1.06         slow     setup  -2.7 to +0.1      -2.7 to -0.1
+1.06         slow     hold   -0.5 to +5.6      -1.0 to -0.2
+1.06         typical  setup  -2.8 to +0.1      -2.9 to -0.2
+1.06         typical  hold   -0.3 to +4.6      -2.3 to -0.1
+1.06         fast     setup  -3.3 to +0.1      -3.3 to -0.1
+1.06         fast     hold   -0.6 to +3.7      -2.1 to +0.0
+1.2          slow     setup  -1.2 to +0.1      -1.6 to -0.2
+1.2          slow     hold   -0.2 to +1.3      -4.1 to -0.2
+1.2          typical  setup  -1.1 to +0.2      -1.8 to -0.1
+1.2          typical  hold   -0.1 to +2.8      -3.9 to -0.1
+1.2          fast     setup  -4.2 to +0.0      -1.9 to -0.1
+1.2          fast     hold   -0.1 to +2.9      -3.7 to -0.2
 ===========  =======  =====  ================  ================
 
-Before, the page inputs' hold was the largest optimistic difference at every
-corner, and the scan inputs' and TAP outputs' hold reached 1.4 and 1.1 ps. At
+Without the early loads, the page inputs' hold was the largest optimistic
+difference at every corner, and the scan inputs' and TAP outputs' hold reached 1.4 and 1.1 ps. At
 ``page_data[78]`` (1.06 GHz, typical) the driving cell took 31.7 ps into the
 view's lumped 19.1 fF against 16.3 ps into the routed net, while the view's
 own hold arc read 3.6 ps pessimistic, so the view read that input's hold
@@ -432,20 +434,20 @@ Table 11 gives what differs for integration.
 Item                                   1.06 GHz grade              1.2 GHz grade
 =====================================  ==========================  ==========================
 ``clk`` period in ``func``             0.943 ns                    0.833 ns
-``clk`` insertion, SS, TT, FF (ps)     410.8, 291.1, 223.5         411.8, 293.9, 227.2
-``tck`` insertion, SS, TT, FF (ps)     140.1, 97.8, 74.3           150.8, 105.0, 79.2
-``clk`` reference, SS (ps)             385.1 early, 445.5 late     378.3 early, 445.0 late
-``clk`` reference, TT (ps)             272.0 early, 313.7 late     269.9 early, 316.0 late
-``clk`` reference, FF (ps)             208.3 early, 239.7 late     208.6 early, 243.2 late
-``tck`` reference, SS (ps)             131.1 early, 154.5 late     142.0 early, 164.8 late
-``tck`` reference, TT (ps)             91.6 early, 107.5 late      98.8 early, 114.4 late
-``tck`` reference, FF (ps)             69.7 early, 81.2 late       74.6 early, 86.0 late
-Threshold flavours                     RVT, LVT                    RVT, LVT, SLVT (5.0% of
+``clk`` insertion, SS, TT, FF (ps)     418.1, 297.1, 228.5         416.7, 294.5, 225.2
+``tck`` insertion, SS, TT, FF (ps)     202.3, 139.6, 103.9         155.1, 107.8, 81.1
+``clk`` reference, SS (ps)             385.9 early, 446.9 late     380.9 early, 447.3 late
+``clk`` reference, TT (ps)             274.2 early, 316.8 late     270.3 early, 316.3 late
+``clk`` reference, FF (ps)             211.0 early, 243.0 late     207.7 early, 241.7 late
+``tck`` reference, SS (ps)             188.6 early, 215.8 late     143.5 early, 166.6 late
+``tck`` reference, TT (ps)             130.3 early, 148.8 late     99.9 early, 115.7 late
+``tck`` reference, FF (ps)             97.0 early, 110.6 late      75.3 early, 86.9 late
+Threshold flavours                     RVT, LVT                    RVT, LVT, SLVT (4.1% of
                                                                    the cells)
-Placed cells, partition and top        16,475 and 24,003           16,369 and 24,263
-Power at the sustained workload        142.4 mW, top logic 11.5    160.8 mW, top logic 12.9
+Placed cells, partition and top        16,502 and 25,138           16,396 and 24,334
+Power at the sustained workload        142.6 mW, top logic 11.7    161.1 mW, top logic 13.3
                                        mW                          mW
-IR drop at 1.25 times peak, VDD, VSS   1.90%, 1.78%                2.19%, 2.06%
+IR drop at 1.25 times peak, VDD, VSS   1.90%, 1.78%                2.20%, 2.06%
 Latency on an idle engine              13 to 15 cycles             13 to 15 cycles
 =====================================  ==========================  ==========================
 
@@ -453,24 +455,24 @@ The port budgets of section 9 hold at the shorter period, so the page and
 selection ports keep their absolute delays (Specification, section 15.1).
 The chip's tree can stay balanced as for the 1.06 GHz grade, since the
 grade's mean port-register arrival of ``clk`` lies within 10 ps of it at
-every corner. The insertion is the sign-off command's clock arrival, and
-the references are the arrivals of the register that each view's SDC
-counts its budgets from, as Table 7 gives them for the 1.06 GHz grade
-(run 020). ``tck`` is not padded, and arrives up to 10.7 ps later,
-within the TAP's budgets of 10 ns. The grade's Liberty views give the same
+every corner. The insertion is the clock report's mean arrival at the
+port registers (run 023), and the references are the arrivals of the
+register that each view's SDC counts its budgets from, as Table 7 gives
+them. ``tck`` is not padded, and at 1.2 GHz arrives up to 47 ps earlier
+than at 1.06 GHz, within the TAP's budgets of 10 ns. The grade's Liberty views give the same
 pins at the shorter period, and Table 8 gives how its view agrees with the
 netlist.
 
 11 The Range-Invert ECO (Release 1.4)
 =====================================
 
-Release 1.4 is release 1.3 (commit 2ce06ef) with the invert flag of the
-Specification, section 16, added as an ECO on its routed databases in both
-grades. The ECO adds no port and moves no pin, and the ``[frozen]`` table of
-each ECO configuration holds ports, pins, pin order and outline to those of
-release 1.3. Each ECO'd level therefore keeps the LEF of release 1.3 in its
-grade, and a socket built for release 1.3 takes release 1.4 of the same
-grade. Clocks, port budgets, latency, throughput and IDCODE are unchanged,
+The invert flag of the Specification, section 16, is added as an ECO on
+the routed databases of the base levels in both grades: release 1.3's
+partition (commit 2ce06ef) and the top laid out from release 1.6's RTL. The
+ECO adds no port and moves no pin, and the ``[frozen]`` table of each ECO
+configuration holds ports, pins, pin order and outline to those of the base
+level. Each ECO'd level therefore keeps its base level's LEF in its grade,
+and a socket built for release 1.3 takes the release of the same grade. Clocks, port budgets, latency, throughput and IDCODE are unchanged,
 and the host can tell the releases apart by the revision check of
 Interface, section 9. Every scan chain keeps its ports. The ECO's flops join
 their neighbours' chains. The partition's chains then hold 828 to 833
@@ -503,17 +505,17 @@ File                                              Content                       
                                                   reference for equivalence
 ================================================  ====================================  ===================================
 
-The base configurations still build release 1.3, from the released RTL,
-testbench, cases, model and layout scripts, which the ECO leaves unchanged.
+The base configurations build the base levels from the RTL, testbench,
+cases, model and layout scripts in the tree, which the ECO leaves unchanged.
 ``make signoff-base`` signs off ``fogbank_part`` and ``fogbank_top``, and with
 ``GRADE=1200`` ``fogbank_part_1200`` and ``fogbank_top_1200``, into the
 grade's build folder. ``make signoff`` rebuilds the base levels, checks them
-byte for byte against the digests of release 1.3 and signs off the ECO's
+byte for byte against the digests in ``flow/base_levels.sha256`` and signs off the ECO's
 configurations of the grade. ``make handoff-invert``,
 ``handoff-checks-invert`` and ``handoff-sims-invert`` write and check the
 hand-off views of the ECO'd levels in ``GRADE_BUILD/invert/handoff``, as
-section 8 describes for release 1.3, and ``make handoff-compare-invert``
-compares each ECO'd level's LEF with release 1.3's. Run 021 gives the
+section 8 describes for the base levels, and ``make handoff-compare-invert``
+compares each ECO'd level's LEF with its base level's. Run 021 gives the
 results of release 1.4.
 
 12 Open Items
@@ -562,20 +564,22 @@ its receivers' noise margin. ``make crosstalk-timing`` and ``make
 crosstalk-nets`` run both checks, and ``make signoff`` runs them on the
 released levels.
 
-At 1.06 GHz release 1.5 meets both, after a repair of the top that spaced
-65 nets and added 8 delay cells on page inputs (Specification, section
-17.3). The worst figures are +21.1 ps (top) and +7.0 ps (flat) at setup and
-+7.6 ps and +5.4 ps at hold. At 1.2 GHz the top is release 1.4's, and it
-misses the bound by up to 28.3 ps at setup and 17.5 ps at hold on its page
-inputs and its links to ``u_part2`` and ``u_part3``. These misses are open,
-and chip integration should keep neighbours of the page port wires quiet
-or time those inputs with more minimum input delay (18 ps at 1.2 GHz
-closes their hold under the bound, where the budget of section 9 is 0 ps).
+At 1.06 GHz the released top meets both, after a repair that spaced 125
+nets and added 8 delay cells on page inputs (Specification, section 17.3).
+The worst figures are +44.1 ps (top) and +14.0 ps (flat) at setup and
++10.7 ps and +5.5 ps at hold. At 1.2 GHz the repair spaces only reset and
+``scan_en`` nets, which brings every glitch bound within its margin, and
+the top misses the timing bound by up to 62.5 ps at setup and 3.1 ps at
+hold on its links to ``u_part2`` and ``u_part3`` and its page inputs.
+These misses are open, and chip integration should keep neighbours of the
+page port wires quiet or time those inputs with more minimum input delay
+(4 ps at 1.2 GHz closes their hold under the bound, where the budget of
+section 9 is 0 ps).
 
 The bound covers coupling between wires of one level. It does not cover
 coupling between chip wires routed over the block and the block's wires,
 or between the top's wires and the inside of a partition or an SRAM, since
 no extraction of the block sees both. The Specification, section 17.2,
 bounds the latter from the abstracts: it can add up to 7.4 ps to a clock
-net and 13.2 ps to a reset net of the top. The bound takes no account of
+net and 13.4 ps to a reset net of the top. The bound takes no account of
 switching windows, so it overstates.

@@ -12,7 +12,9 @@ four identical lane partitions (``fogbank_part``) under a shared top
 (``fogbank_top``). A release is one commit from which a fresh clone, with an
 empty build folder, rebuilds every level to GDS, signs it off and writes the
 hand-off views. Releases 1.0 to 1.2 carry the 1.06 GHz grade, release 1.3
-adds the 1.2 GHz grade, and release 1.4 adds the range-invert ECO to both.
+adds the 1.2 GHz grade, release 1.4 adds the range-invert ECO to both,
+release 1.5 bounds crosstalk and release 1.6 mends five faults of the top's
+RTL.
 Run numbers are those of the Table of Runs, which also holds each run's
 record.
 
@@ -664,7 +666,146 @@ The items below stay open at release 1.4, beside those of sections 2 to 4.
   clock enable (caught by the latency run, which may probe inside) and
   link 3's ``predicate_due``, which only slows a link that reads alone.
 
-6 RTL Freeze
+6 Release 1.5
+=============
+
+Release 1.5 (commit ``5489264``, run 022) keeps release 1.4's RTL and
+layouts and closes three hand-off items. Crosstalk on the block's own
+wires is bounded at each level and flat, and the glitch on every clock,
+reset and ``scan_en`` net is held to its receivers' noise margin
+(Specification, section 17). The 1.06 GHz top met both after a repair
+stage that spaced 65 nets and added 8 delay cells, and the 1.2 GHz top's
+six misses stood pending. The top's timing views agree with the routed
+netlist within 1.0 ps optimistic in all 48 groups at both grades, and the
+clock report gave one answer in 20 repeats at each grade. All four ECO
+configurations gave ``SIGNOFF PASS``, also with ``--release``.
+
+7 Release 1.6
+=============
+
+7.1 RTL mends
+-------------
+
+Release 1.6 mends five faults of the top's RTL. The new bench tests fail in
+four runs on release 1.5's RTL and pass now, and ``make status-check`` holds
+the status capture (run 023):
+
+- An MBIST request whose hold rose as a word 0 was taken ran MBIST over
+  that packet. The controller now waits two more cycles in HOLD before it
+  reads ``engine_idle``, so no word 0 is taken from the fifth ``clk`` edge
+  after the Update-DR (Interface, section 8).
+- A request dropped in the first ``tck`` cycles after the run ended lost
+  the status. The TAP now captures it whatever the request, and after
+  ``trst_n`` counts ``all_done`` as seen until its synchroniser has
+  flushed (Interface, section 7.2).
+- A core reset at the TAP's capture could tear the status into a pass.
+  ``done`` and ``fail`` now load only where ``all_done`` rises, with no
+  reset and no clear (Specification, section 9.2).
+- An empty run block whose run lengths add up to more than 0 left its page
+  unflagged. The distributor now reads its run descriptors and marks the
+  page malformed (Packet, Block and Link Formats, section 2.3).
+- A walk that stopped at a failing block while words still landed issued a
+  walker read after the walk had ended. The early decode is now gated by
+  the end of the walk, and the assertions hold every read.
+
+No partition RTL changed. Ports, pins, IDCODE, latency and throughput are
+unchanged.
+
+7.2 Layout
+----------
+
+The base partition is release 1.3's, which the committed flow rebuilds byte
+for byte at both grades. The base top is laid out again from the mended
+RTL by the same flow, and ``flow/base_levels.sha256`` holds the digests of
+both levels. The range-invert ECO is made on these base levels as before,
+and the crosstalk repair stage now runs at both grades: at 1.06 GHz with
+spacing and ``HB2xp67`` delay cells, at 1.2 GHz with spacing of the reset
+and long ``scan_en`` nets only (Specification, section 17.3). The 1.2 GHz
+top's setup and hold misses of the crosstalk bound stay pending. The top's
+tree is now padded to release 1.2's port-register insertion at both grades
+(Specification, section 15.3), since the unpadded 1.06 GHz top of the
+mended RTL came out 31.7 ps short. The build and checks of section 5.4
+are unchanged, but for the base levels in place of release 1.3 and their
+digests in ``flow/base_levels.sha256``, and ``make status-check`` joins
+the own checks and CI.
+
+7.3 Release run
+---------------
+
+Release 1.6's flow, layouts and configurations are those of commit
+``1bf793b`` (run 023). A fresh clone of it rebuilt both grades from an
+empty build folder, each grade on six threads, side by side. Table 10
+gives the steps.
+
+.. list-table:: Table 10. Release 1.6 from a fresh clone
+   :header-rows: 1
+   :widths: 38 9 9 40
+
+   * - Step
+     - 1.06 GHz (minutes)
+     - 1.2 GHz (minutes)
+     - Result at both grades
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - 39.8
+     - 40.7
+     - exit 0: both ECO configurations ``SIGNOFF PASS``, every own check
+       of the edited levels and every bad-input case, the base levels
+       rebuilt byte for byte
+   * - ``make signoff-base SIGNOFF_ARGS=--record``
+     - 33.8
+     - 34.0
+     - exit 0: ``fogbank_part`` and ``fogbank_top`` (``_1200``)
+       ``SIGNOFF PASS``, every own check of the base levels
+   * - ``make abstract-top handoff-invert``
+     - 1.5
+     - 1.5
+     - exit 0, the hand-off views with a manifest
+   * - ``make handoff-checks-invert``
+     - 0.3
+     - 0.4
+     - exit 0: pins match the GDS, the top's view passes all 48 group
+       checks
+   * - ``make handoff-compare-invert``
+     - 0.2
+     - 0.2
+     - exit 0, each edited level's LEF equal to its base level's
+   * - ``make handoff-sims-invert``
+     - 10
+     - 18
+     - exit 0, all 8 runs pass at each grade
+   * - ``signoff run --release`` at the four ECO configurations
+     - 9 and 22
+     - 10 and 22
+     - ``SIGNOFF PASS`` at each, partition and top
+
+``make handoff-compare-grades-invert`` then found no difference between the
+grades' top LEF (449 pins, 607 shapes).
+
+7.4 Open at release 1.6
+-----------------------
+
+The items below stay open at release 1.6, beside those of sections 2 to 5.
+
+- The 1.2 GHz top misses the crosstalk timing bound on its links to
+  ``u_part2`` and ``u_part3`` and its page inputs, by up to 62.5 ps at setup
+  and 3.1 ps at hold, and the six misses stand in ``signoff/pending``. The
+  padding that brought its insertion back moved its routing, and the setup
+  miss grew from 34.5 ps on the unpadded top.
+- The 1.2 GHz base top's sign-off setup is +29.0 ps, against +58.0 ps in
+  release 1.3, and the ECO's floor on it counts from that figure.
+- A torn MBIST status capture (fault 3 of section 7.1) shows only in
+  ``make status-check``, whose checker reaches inside the top. A zero-delay
+  run cannot show it at the ports, and the crossing's constraints bound
+  only the spread of arrival on the path.
+- The clock report's ``tck`` insertion rose from 140 ps to 202 ps at SS at
+  1.06 GHz with the TAP's added flops. No bar holds it beyond the TAP's
+  budgets of 10 ns.
+- The ratios of the flow's and the sign-off command's extraction in
+  Specification, section 17.2, were measured on release 1.4's levels. On
+  release 1.6's the glitch check was run on the sign-off extraction at
+  1.06 GHz only.
+
+8 RTL Freeze
 ============
 
 The RTL was frozen at commit ``d370e58``, and each change since names its

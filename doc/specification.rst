@@ -19,8 +19,8 @@ are decoded in four identical lane partitions, a range predicate is evaluated
 on every value, and the bitmaps leave on a 128-bit valid/ready selection port.
 The engine is built in ASAP7 at 1.06 GHz (period 0.943 ns) and sustains 40
 values per cycle, or 42.4 billion values per second, with 10 lanes per
-partition. Release 1.4 adds an invert flag to the column descriptor, made as
-an ECO on the layouts of release 1.3 (section 16).
+partition. Release 1.4 added an invert flag to the column descriptor, made
+as an ECO on the routed base levels (section 16).
 
 The hierarchy has two levels. Table 1 gives the names that the RTL,
 constraints, scripts and limits use.
@@ -1014,12 +1014,14 @@ alone.
 ----------
 
 Chip integration balances its tree to the block's mean port-register
-arrival of ``clk``, so the grade keeps that of the 1.06 GHz grade within
-10 ps at the slow, typical and fast corners. The top's tree is built below
-that insertion and padded at its root to it. Each partition's clock pin is
-then delayed until the partition's registers meet the top's flops on the
-mean, since the tree builder balances a partition's latest register rather
-than its mean.
+arrival of ``clk``, so both grades keep that of release 1.2 (416.2, 293.4
+and 224.1 ps at the slow, typical and fast corners) within 10 ps. The top's
+tree is built below that insertion and padded at its root to it. Each
+partition's clock pin is then delayed until the partition's registers meet
+the top's flops on the mean, since the tree builder balances a partition's
+latest register rather than its mean. Release 1.6 pads the 1.06 GHz top in
+the same way, since the tree of its mended RTL came out 31.7 ps short
+without padding.
 
 15.4 Power and IR drop
 ----------------------
@@ -1034,13 +1036,18 @@ section 12 hold, with peak power taken from the workload at 0.833 ns.
 16 The Range-Invert ECO (Release 1.4)
 =====================================
 
-Release 1.4 adds an ``invert`` flag to each column descriptor, so that one
+Release 1.4 added an ``invert`` flag to each column descriptor, so that one
 pass selects the rows outside a range (``v < lo`` or ``v > hi``). The flag is
-added as a functional ECO on the routed databases of release 1.3 (commit
-2ce06ef) in both grades. The released RTL, testbench, cases, model and layout
-scripts stay as they are, so make still rebuilds release 1.3, and ``make
-signoff-base`` signs off its levels, ``fogbank_part`` and ``fogbank_top``, or
-``fogbank_part_1200`` and ``fogbank_top_1200`` with ``GRADE=1200``. The ECO is
+added as a functional ECO on the routed databases of the base levels in both
+grades. The RTL, testbench, cases, model and layout scripts in the tree
+carry no flag, and make builds the base levels from them. The base
+partition is release 1.3's (commit 2ce06ef), which the committed flow
+rebuilds byte for byte, since release 1.6 changes no partition RTL. The
+base top is laid out by the same flow from release 1.6's RTL, which mends
+the MBIST controller, the TAP status capture and the distributor. ``make
+signoff-base`` signs off the base levels, ``fogbank_part`` and
+``fogbank_top``, or ``fogbank_part_1200`` and ``fogbank_top_1200`` with
+``GRADE=1200``. The ECO is
 signed off under configurations of its own, ``fogbank_part_invert`` and
 ``fogbank_top_invert`` at 1.06 GHz and ``fogbank_part_1200_invert`` and
 ``fogbank_top_1200_invert`` at 1.2 GHz, each with its grade's limits
@@ -1055,7 +1062,7 @@ reserved-bit check, and the reserved bits are 5, 63:7 and 255:128. A
 descriptor with any of them set still fails the whole configuration packet,
 which writes nothing and places one error beat. A core reset returns every
 descriptor to ``invert = 0`` with its other reset values, so a host that
-never sets the bit sees the function of release 1.3. A TAP reset leaves the
+never sets the bit sees the function of the base RTL. A TAP reset leaves the
 descriptor table alone.
 
 The result of a row is ``(lo <= v <= hi) XOR invert``, taken after the signed
@@ -1128,7 +1135,8 @@ The top gains 19 flops (16 in the table, ``config_invert`` and the two page
 latches) and each partition 8 (four queue entries, one in each of the
 sequencer, prefix and running total, and ``out_invert``). No port, pipeline
 stage or loop is added, so the latency of section 6, the throughput of
-section 7, the ports, the pins and the scan ports are those of release 1.3.
+section 7, the ports, the pins and the scan ports are those of the base
+levels.
 
 16.3 Build
 ----------
@@ -1154,7 +1162,7 @@ synthesis into ``invert/LEVEL/synth`` under the grade's build folder. That
 netlist is the reference for equivalence.
 
 ``make eco-invert-part`` and ``make eco-invert-top`` first make the grade's
-release 1.3 databases by the committed flow and then run ``flow/eco_invert.tcl``
+base databases by the committed flow and then run ``flow/eco_invert.tcl``
 on each level's routed database, the partition first. The partition's ECO
 is one master for all four instances. ``make abstract-invert-part`` writes
 the ECO'd partition's abstract and timing views, and the top's ECO reads
@@ -1196,12 +1204,12 @@ the sign-off command on its two configurations (``signoff-part-invert`` and
 (``own-checks-invert``). These run on the ECO'd levels (flat timing with the
 ECO's floors, clock report, layout metrics, added cells, netlist
 simulations, scan chain lengths, IR drop, and latency on the copy's RTL),
-check the rebuilt release 1.3's final DEF and netlist and the partition's
-LEF byte for byte against the digests in ``flow/release_1_3.sha256``
+check the rebuilt base levels' final DEF and netlist and the partition's
+LEF byte for byte against the digests in ``flow/base_levels.sha256``
 (``make base-identical``), run the released
 testbench and cases unchanged on the copy's RTL (``make released-bench``) and
 see each of the project's checks fail once on a broken input. ``make
-signoff-base`` signs off release 1.3 alone.
+signoff-base`` signs off the base levels alone.
 
 16.4 Verification
 -----------------
@@ -1210,7 +1218,7 @@ Each ECO configuration names the copy's design description, so its bench,
 gate simulation, coverage and mutants run the patched RTL and netlists under
 the copy's testbench. Its ``synth`` file is the patched RTL's netlist, so the
 equivalence check proves the ECO'd netlist against the patched RTL register
-by register. Its ``[frozen]`` table starts from the grade's routed release 1.3
+by register. Its ``[frozen]`` table starts from the grade's routed base
 DEF and keeps ports, pins, pin order, outline, placement and the clock tree.
 Every cell that the ECO adds has ``invert`` in its name, and ``*invert*`` is
 the table's only exception. The check counts no filler as a start cell, and
@@ -1280,27 +1288,28 @@ the scan run traced to the floorplan's limit of 840 flops.
 ------------
 
 The ECO keeps the limits of both grades and adds targets of its own. The
-cell budget is 2% of each level's placed cells in release 1.3 (16,475 and
-24,003 at 1.06 GHz, 16,369 and 24,263 at 1.2 GHz), and setup may fall at most
-5 ps below release 1.3's figure at each level and in flat timing. Table 18
-gives the targets. Run 021 gives the results.
+cell budget is 2% of each base level's placed cells (16,475 and 25,092 at
+1.06 GHz, 16,369 and 24,297 at 1.2 GHz), and setup may fall at most 5 ps
+below the base level's figure at each level and in flat timing. The cells
+of the crosstalk repair (section 17.3) count against the top's budget.
+Table 18 gives the targets. Run 023 gives the results.
 
 ============================  ==================  ==================  ==============================
 Target                        1.06 GHz            1.2 GHz             Checked by
 ============================  ==================  ==================  ==============================
 Cells added, partition        at most 329         at most 327         goal ``cells_added``
-Cells added, top              at most 480         at most 485         goal ``cells_added``
+Cells added, top              at most 501         at most 485         goal ``cells_added``
 Start cells moved or removed  none                none                goals ``cells_moved`` and
                                                                       ``cells_removed``,
                                                                       ``[frozen]`` placement
 Setup, partition              at least +27.8 ps   at least +25.1 ps   goal ``setup_slack_ns``
-Setup, top                    at least +58.6 ps   at least +53.0 ps   goal ``setup_slack_ns``
+Setup, top                    at least +76.8 ps   at least +24.0 ps   goal ``setup_slack_ns``
 Setup, flat                   at least +22.8 ps   at least +17.9 ps   flat timing floor
 Hold, each level and flat     at least +5 ps      at least +5 ps      goal ``hold_slack_ns``,
                                                                       flat timing floor
 Scan chain                    at most 840 flops   at most 840 flops   ``make scan-chain-lengths``
 SLVT share                    section 14          section 14          layout metrics
-LEF of each level             release 1.3's       release 1.3's       ``[frozen]`` ports, pins,
+LEF of each level             base level's        base level's        ``[frozen]`` ports, pins,
                                                                       pin order and outline,
                                                                       ``make
                                                                       handoff-compare-invert``
@@ -1382,33 +1391,33 @@ The bound leaves out the following, and the first two make it overstate:
 - Glitches on quiet nets, and the SRAMs' typical-only views, so figures on
   paths through an SRAM are estimates.
 
-Table 20 gives release 1.4's figures in ``func``, with the figure at a
-factor of 1 in brackets. ``shift`` gives the same hold figures, and its
-setup closes by 561 ps or more at every level.
+Table 20 gives the figures of the edited levels in ``func`` before the
+crosstalk repair of section 17.3, with the figure at a factor of 1 in
+brackets. ``shift`` gives the same hold figures, and its setup closes by
+545 ps or more at every level.
 
 ================  =====  ======================  ======================
 Level             Grade  Setup, SS, factor 2     Hold, FF, factor 0
 ================  =====  ======================  ======================
 ``fogbank_part``  1060   +14.0 ps (+27.8)        +5.1 ps (+7.1)
-``fogbank_top``   1060   -5.6 ps (+50.2)         -2.8 ps (+11.2)
-flat              1060   -12.0 ps (+27.8)        -6.3 ps (+7.1)
+``fogbank_top``   1060   +3.2 ps (+75.7)         +5.2 ps (+11.8)
+flat              1060   -9.9 ps (+27.8)         +5.5 ps (+7.1)
 ``fogbank_part``  1200   +18.7 ps (+19.1)        +4.2 ps (+9.6)
-``fogbank_top``   1200   -28.3 ps (+52.1)        -15.1 ps (+8.9)
-flat              1200   -24.6 ps (+22.9)        -17.5 ps (+8.9)
+``fogbank_top``   1200   -62.7 ps (+26.1)        -3.7 ps (+9.0)
+flat              1200   -59.0 ps (+22.9)        -1.4 ps (+9.0)
 ================  =====  ======================  ======================
 
-The partition meets both bars in both grades. The top and flat timing miss
-them on three groups of top wires. The link wires to ``u_part2`` and
-``u_part3`` hop from channel to channel in repeater segments of 80 to 90 um
-on M6 over the partitions, each beside a neighbour for its whole length, and
-lose up to 72 ps a segment at a factor of 2. The page inputs run 50 to 85
-um from their pins along the north edge to the page receiver at the east end
-of the top region, and arrive 15 to 27 ps earlier at a factor of 0. Some top buffers
-stand in the channels, far from their logic, so that their signal runs out
-and back beside itself: the output buffer of ``sel_data[97]`` at 1.06 GHz
-stands in the channel east of ``u_part0``, 90 um from its flop and 123 um
-from its pin, and the input buffer of ``page_data[113]`` at 1.2 GHz in the
-same channel. The misses remain when the clock's share is taken out. Section 17.3 gives their repair at 1.06 GHz.
+The partition meets both bars in both grades, and so does the 1.06 GHz top
+alone. At 1.06 GHz flat timing misses setup on ``u_part2``'s scan output to
+``scan_out[14]``, a port wire that runs the length of the partitions. At
+1.2 GHz the top misses on two groups of wires. The link wires to
+``u_part2`` and ``u_part3`` hop from channel to channel in repeater segments
+of 80 to 90 um on M6 over the partitions, each beside a neighbour for its
+whole length, and miss setup by up to 62.7 ps. The page inputs run 50 to
+85 um from their pins along the north edge to the page receiver at the
+east end of the top region, behind the kit's weakest input cells, and miss
+both setup and hold. The misses remain when the clock's share is taken
+out. Section 17.3 gives their repair.
 
 Table 21 gives the shift of the ``clk`` register arrivals from a factor of
 1, over the registers of each level.
@@ -1417,16 +1426,16 @@ Table 21 gives the shift of the ``clk`` register arrivals from a factor of
 Level             Grade  Factor 2 (SS)          Factor 0 (FF)
 ================  =====  =====================  =====================
 ``fogbank_part``  1060   +3.4 to +9.2 ps        -4.2 to -1.6 ps
-``fogbank_top``   1060   +8.0 to +20.5 ps       -11.2 to -4.2 ps
-flat              1060   +11.4 to +20.5 ps      -11.2 to -5.8 ps
+``fogbank_top``   1060   +1.9 to +18.9 ps       -10.5 to -0.8 ps
+flat              1060   +5.4 to +18.9 ps       -10.5 to -2.4 ps
 ``fogbank_part``  1200   +3.8 to +7.8 ps        -4.3 to -2.0 ps
-``fogbank_top``   1200   +4.1 to +19.6 ps       -10.2 to -1.5 ps
-flat              1200   +7.8 to +19.6 ps       -10.2 to -3.5 ps
+``fogbank_top``   1200   +0.0 to +16.5 ps       -9.2 to +0.0 ps
+flat              1200   +3.8 to +16.5 ps       -9.2 to -2.0 ps
 ================  =====  =====================  =====================
 
-The spread of the shift is at most 15.5 ps at setup and 8.7 ps at hold, so
+The spread of the shift is at most 17.0 ps at setup and 9.7 ps at hold, so
 the clock can give or take at most that much on a path, against margins of
-19 to 52 ps at setup and 7 to 11 ps at hold at a factor of 1.
+19 to 76 ps at setup and 7 to 12 ps at hold at a factor of 1.
 
 17.2 Coupled share and glitch
 -----------------------------
@@ -1531,8 +1540,9 @@ crosstalk-nets-fails-on-bad-input`` sees the check fail on a partition SPEF
 without coupling capacitors, on one with every coupling capacitor 30 times
 larger, and on one without ``scan_en``.
 
-The following table gives the largest glitch bound of each class on
-release 1.4's edited levels, from the flow's final SPEF.
+The following table gives the largest glitch bound of each class against
+its margin on the released levels, after the crosstalk repair of section
+17.3, from the flow's final SPEF (run 023).
 
 =================  ========  ====================================  ====================================
 Level              Class     1.06 GHz                              1.2 GHz
@@ -1540,30 +1550,30 @@ Level              Class     1.06 GHz                              1.2 GHz
 ``fogbank_part``   clock     75 of 302 mV (``_03511_``)            35 of 302 mV (``_03515_``)
 ``fogbank_part``   reset     202 of 302 mV (``_15239_``)           198 of 302 mV (``_15967_``)
 ``fogbank_part``   scan_en   107 of 257 mV (``net819``)            157 of 302 mV (``scan_en``)
-``fogbank_top``    clock     51 of 302 mV (``_06617_``)            47 of 302 mV (``_06642_``)
-``fogbank_top``    reset     355 of 302 mV (``net873``), miss      299 of 302 mV (``_12478_``)
-``fogbank_top``    scan_en   157 of 302 mV (``net5698``)           82 of 215 mV
-                                                                   (``scan_en_top_leaf116_net``)
+``fogbank_top``    clock     57 of 302 mV (``_06651_``)            51 of 302 mV (``_06653_``)
+``fogbank_top``    reset     114 of 215 mV (``_08285_``)           92 of 215 mV (``_08283_``)
+``fogbank_top``    scan_en   160 of 257 mV (``net5365``)           80 of 215 mV
+                                                                   (``scan_en_u_part1_trunk_net``)
 =================  ========  ====================================  ====================================
 
-At 1.06 GHz two reset nets of the top miss. ``net873`` is the buffered
-output of ``part_rst_n[2]`` on its way to ``u_part2``'s ``rst_n``. It runs
-94.5 um on M2 beside a data net (``net4677``), which gives 8.6 fF of its
-15.0 fF coupling, and its share is 63.8%. A glitch there reaches the
-asynchronous clear of the partition's reset synchroniser. ``_05605_`` is
-the output of ``u_reset_sync.aligned_n``, a weak flop output (2.8 kOhm) on
-22 um of M4, with a bound of 305 mV against 302 mV.
+Before the repair one reset net of the top missed at each grade.
+``net872`` at 1.06 GHz is the output of a ``BUFx3`` on 98 um of wire, 81%
+of it on M6 over ``u_part0``, with a share of 74.5% and a bound of 358 mV
+against 302 mV. ``net4650`` at 1.2 GHz is the output of an ``INVx1`` on
+41 um over an SRAM, with a bound of 286 mV against 257 mV. The repair
+spaces every reset net and the long ``scan_en`` nets (section 17.3).
 
 The sign-off command's extraction (``parasitics/SS.spef``) of the same
-levels holds the same nets but more coupling. It has 453,766 coupling
-capacitors against the flow's 191,810 in the partition and 816,454 against
-604,322 in the top, with twice and 1.36 times the coupling capacitance,
-0.60 and 0.68 times the ground capacitance and a total per net 9% lower at
-the median. The coupled share is 0.27 (partition) and 0.22 (top) higher at
-the median, so the two extractions do not agree on the share. On the
-sign-off SPEF the top again misses on reset nets, ``_05605_`` (348 mV) and
-``u_reset_sync.release_n``'s output ``_05643_`` (315 mV), while ``net873``
-gives 215 mV. ``GLITCH_SPEF_fogbank_part`` and ``GLITCH_SPEF_fogbank_top``
+levels holds the same nets but more coupling. On the released 1.06 GHz
+levels it has 453,766 coupling capacitors against the flow's 191,810 in the
+partition and 851,820 against 592,334 in the top. On release 1.4's levels
+it gave twice (partition) and 1.36 times (top) the coupling capacitance,
+0.60 and 0.68 times the ground capacitance, a total per net 9% lower and a
+coupled share 0.27 and 0.22 higher at the median, so the two extractions do
+not agree on the share. On the sign-off SPEF of the released 1.06 GHz
+levels every bound holds, the worst against its margin being ``net872``
+(top reset, 171 of 302 mV) and ``net5365`` (top ``scan_en``, 148 of
+257 mV). ``GLITCH_SPEF_fogbank_part`` and ``GLITCH_SPEF_fogbank_top``
 select another SPEF.
 
 Unseen coupling
@@ -1602,17 +1612,16 @@ margin, with that net's share and bound.
 =================  ========  ===========================================  ===========================================
 Level              Class     1.06 GHz                                     1.2 GHz
 =================  ========  ===========================================  ===========================================
-``fogbank_top``    clock     ``clknet_1_0_0_clk``, 60.6%, 467 of 302 mV   ``clknet_1_0_0_clk``, 58.2%, 448 of 302 mV
-``fogbank_top``    reset     ``_08201_``, 90.0%, 693 of 215 mV            ``_08231_``, 90.8%, 699 of 215 mV
-``fogbank_top``    scan_en   ``net5413``, 92.8%, 582 of 257 mV            ``net3977``, 56.0%, 431 of 215 mV
-``fogbank_part``   clock     ``clknet_leaf_3__03541_``, 38.5%, 246 of     ``_03518_``, 49.9%, 384 of 302 mV
-                             257 mV
+``fogbank_top``    clock     ``clknet_1_0_0_clk``, 63.0%, 485 of 302 mV   ``clknet_2_1__f_clk``, 55.6%, 428 of 302 mV
+``fogbank_top``    reset     ``_08285_``, 84.8%, 653 of 215 mV            ``_08283_``, 80.1%, 617 of 215 mV
+``fogbank_top``    scan_en   ``net5277``, 74.0%, 570 of 215 mV            ``net4506``, 81.1%, 624 of 302 mV
+``fogbank_part``   clock     ``_03511_``, 37.5%, 289 of 302 mV            ``_03518_``, 49.9%, 384 of 302 mV
 ``fogbank_part``   reset     ``_15239_``, 77.7%, 598 of 302 mV            ``_15967_``, 73.8%, 568 of 302 mV
 ``fogbank_part``   scan_en   ``net71``, 65.3%, 503 of 302 mV              ``scan_en``, 58.2%, 448 of 302 mV
 =================  ========  ===========================================  ===========================================
 
-The clock trunk ``clknet_1_0_0_clk`` runs 154 um of M6 over ``u_part0`` and
-``u_part1`` and gains 11.5 fF. The top's reset and scan_en nets of the table
+The clock trunk ``clknet_1_0_0_clk`` runs over ``u_part0`` and ``u_part1``
+on M6 and gains 11.3 fF. The top's reset and scan_en nets of the table
 cross a partition on M6. The delay change of a net is 2 x R_hold x its
 unseen coupling, for neighbours switching against it. The following table
 gives the largest delay change of each class.
@@ -1620,72 +1629,78 @@ gives the largest delay change of each class.
 =================  ========  ==============  ==============
 Level              Class     1.06 GHz        1.2 GHz
 =================  ========  ==============  ==============
-``fogbank_top``    clock     7.4 ps          7.3 ps
-``fogbank_top``    reset     13.2 ps         10.4 ps
-``fogbank_top``    scan_en   5.8 ps          4.9 ps
+``fogbank_top``    clock     7.3 ps          7.3 ps
+``fogbank_top``    reset     13.4 ps         10.5 ps
+``fogbank_top``    scan_en   5.8 ps          8.6 ps
 ``fogbank_part``   clock     4.0 ps          4.6 ps
 ``fogbank_part``   reset     11.9 ps         20.5 ps
 ``fogbank_part``   scan_en   6.2 ps          11.5 ps
 =================  ========  ==============  ==============
 
 The largest share of all is that of data wires crossing a partition on M6,
-97.5% (``net5446`` over ``u_part0``). With the unseen coupling added, the
+98.1% (``_06005_`` in the 1.2 GHz top). With the unseen coupling added, the
 glitch bound exceeds the margin on control nets of both levels, the clock
 trunk over ``u_part0`` and ``u_part1`` among them, where the extracted
-coupling alone gives 46 mV. The bound assumes a full plane of partition
-signals under every crossing wire, all switching at once at the fastest
-transition. The partition's M5 runs across the M6 wires rather than along
-them, so it covers at most half of a crossing wire's length. On clock nets
-the delay change reaches 7.4 ps on the trunk and 4.6 ps inside a
-partition, against hold slack of +8.8 ps (partition) and +10.8 ps (top) at
-1.06 GHz and +9.5 ps and +8.9 ps at 1.2 GHz, and the top's skew limit of
-25 ps. It fits within either level's hold slack alone but leaves little of
-it, so a timing bound with coupling must carry it.
+coupling alone gives at most 67 mV on any clock net. The bound assumes a
+full plane of partition signals under every crossing wire, all switching at
+once at the fastest transition. The partition's M5 runs across the M6 wires
+rather than along them, so it covers at most half of a crossing wire's
+length. On clock nets the delay change reaches 7.3 ps on the trunk and
+4.6 ps inside a partition, against hold slack of +6.1 ps (partition) and
++11.1 ps (top) at 1.06 GHz and +9.5 ps and +8.9 ps at 1.2 GHz, and the top's
+skew limit of 25 ps. It fits within either level's hold slack alone but
+leaves little of it, so a timing bound with coupling must carry it.
 
 17.3 Repair
 -----------
 
-Release 1.5 repairs the 1.06 GHz top's misses at their cause, in a stage
-after the range-invert ECO on its routed database (``make eco-xtalk-top``).
-The stage moves, resizes and removes no cell of the edited top, and the
-partition is not changed. It applies two cures:
+The crosstalk misses are repaired at their cause, in a stage after the
+range-invert ECO on the edited top's routed database (``make
+eco-xtalk-top``), at both grades. The stage moves, resizes and removes no
+cell of the edited top, and the partition is not changed. It applies two
+cures:
 
-- Spacing. Every data net on a path that misses setup at a factor of 2 by
-  less than 15 ps, and every reset net, is routed again under a rule of
-  twice the minimum spacing at the default width, the rule that the clock
-  tree's root nets already have. The reset nets run from ``rst_n``,
-  ``trst_n`` and the outputs of the reset synchroniser, ``rst`` and the
-  ``part_rst_n`` flops through buffers and inverters. Twice the spacing
-  about halves a wire's coupling to its neighbours.
-- Delay. Each register input that misses hold at a factor of 0 by less
-  than 8 ps gets ``HB4xp67`` delay cells in the filler sites beside it,
-  one for every 12 ps of the miss.
+- Spacing. Every reset net, every ``scan_en`` net of 40 um or more and, at
+  1.06 GHz, every data net on a path that misses setup at a factor of 2 by
+  less than 40 ps, is routed again under a rule of twice the minimum
+  spacing at the default width, the rule that the clock tree's root nets
+  already have. The reset nets run from ``rst_n``, ``trst_n`` and the
+  outputs of the reset synchroniser, ``rst`` and the ``part_rst_n`` flops
+  through buffers and inverters. Twice the spacing about halves a wire's
+  coupling to its neighbours.
+- Delay, at 1.06 GHz only. Each register input that misses hold at a
+  factor of 0 by less than 10 ps gets ``HB2xp67`` delay cells in the filler
+  sites beside it, one for every 20 ps of the miss, where its setup at a
+  factor of 2 is at least 150 ps for each cell.
 
-The margins of 15 ps and 8 ps cover flat timing, which reads up to 6.4 ps
-worse at setup and 3.5 ps worse at hold than the top alone. The stage
-spaced 65 nets (15 on three setup paths and 50 reset nets), added 8 delay
-cells on the page receiver's inputs and rerouted 645 nets. The following
-table gives the figures of ``func`` before and after it, from
-``make crosstalk-timing`` and ``make crosstalk-nets`` (run 022).
+The margins of 40 ps and 10 ps cover flat timing, which reads up to 35 ps
+worse at setup (on a partition's scan output to its port) and 9.4 ps worse
+at hold than the top alone. An ``HB4xp67`` would gain 37 to 48 ps of hold
+but cost 90 to 150 ps of setup, and behind a page input's ``HB1xp67`` even
+an ``HB2xp67`` costs up to 147 ps, hence the setup guard. At 1.06 GHz the
+stage spaced 125 nets, added 8 delay cells and rerouted 1,351 nets, and at
+1.2 GHz it spaced 81 nets and rerouted 923. The following table gives the
+figures of ``func`` before and after it, from ``make crosstalk-timing`` and
+``make crosstalk-nets`` (run 023), with the figure at a factor of 1 in
+brackets.
 
-==========================  ===================  ===================
-Figure, 1.06 GHz            Release 1.4          Release 1.5
-==========================  ===================  ===================
-Top setup, factor 2 (1)     -5.6 ps (+50.2)      +21.1 ps (+50.2)
-Top hold, factor 0 (1)      -2.8 ps (+11.2)      +7.6 ps (+11.2)
-Flat setup, factor 2 (1)    -12.0 ps (+27.8)     +7.0 ps (+27.8)
-Flat hold, factor 0 (1)     -6.3 ps (+7.1)       +5.4 ps (+7.1)
-Top reset glitch bound      355 mV (``net873``)  227 mV (``net873``)
-==========================  ===================  ===================
+===========================  ===================  ===================  ===================  ===================
+Figure                       1.06 GHz, before     1.06 GHz, after      1.2 GHz, before      1.2 GHz, after
+===========================  ===================  ===================  ===================  ===================
+Top setup, factor 2          +3.2 ps (+75.7)      +44.1 ps (+76.0)     -62.7 ps (+26.1)     -62.5 ps (+25.5)
+Top hold, factor 0           +5.2 ps (+11.8)      +10.7 ps (+11.8)     -3.7 ps (+9.0)       -3.1 ps (+9.0)
+Flat setup, factor 2         -9.9 ps (+27.8)      +14.0 ps (+27.8)     -59.0 ps (+22.9)     -58.8 ps (+22.9)
+Flat hold, factor 0          +5.5 ps (+7.1)       +5.5 ps (+7.1)       -1.4 ps (+9.0)       -2.0 ps (+9.0)
+Top reset glitch, worst      358 of 302 mV        114 of 215 mV        286 of 257 mV        92 of 215 mV
+===========================  ===================  ===================  ===================  ===================
 
-The 1.2 GHz top is not repaired, and its six misses of Table 20 stand in
-``signoff/pending``. Its page inputs are driven by the kit's weakest delay
-cells (``HB1xp67``) over 50 to 85 um of wire, so their setup and hold are
-both short. Three attempts on its routed top missed (run 022). Spacing with
-delay cells at an 8 ps hold margin cost the page inputs 101 ps of setup at a
-factor of 1. The same with each delay cell kept off inputs that had less
-than 60 ps of setup at a factor of 2 still cost 50 ps. Spacing alone
-lengthened the spaced page-input wires and took the top's setup from
-+52.1 ps to +44.8 ps at a factor of 1 and to -67.8 ps at a factor of 2. A
-repair there needs stronger input cells or a later page receiver clock,
-which the frozen placement of the ECO keeps as they are.
+At 1.2 GHz the setup and hold misses stand in ``signoff/pending``. Its page
+inputs are driven by the kit's weakest delay cells (``HB1xp67``) over 50 to
+85 um of wire, so their setup and hold are both short. On release 1.4's top,
+spacing with ``HB4xp67`` delay cells cost the page inputs 101 ps of setup at
+a factor of 1, the same with a setup guard still 50 ps, and spacing of the
+setup paths alone took the top's setup at a factor of 2 from -28.3 ps to
+-67.8 ps (run 022). On the present top the hold repair left the misses and
+made flat setup worse (run 023). A repair there needs stronger input cells
+or a later page receiver clock, which the frozen placement of the ECO keeps
+as they are.

@@ -20,7 +20,8 @@ Rows from run 021 on name the range-invert ECO's configurations short:
 ``fogbank_part_1200_invert``, and so for the top. Rows of stage ``xtalk ECO``
 (run 022) give the top's own reading with coupling counted twice for setup
 and not at all for hold, and ``d236355+`` marks that commit with the run's
-scripts not yet committed.
+scripts not yet committed. Run 023's ``xtalk ECO`` rows give the stage's
+own report at the bounding factors.
 
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
@@ -134,6 +135,30 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 022   5489264    part1200_inv  sign-off     +30.1     0         +9.5      0         0      PASS, second clone
 022   5489264    top_invert    sign-off     --        --        --        0         --     stopped: memory ran out
 022   5489264    top1200_inv   sign-off     --        --        --        0         --     stopped to free memory
+023   c56da35    fogbank_top   sign-off     +79.4     0         +10.6     0         0      24,981 cells, unpadded tree, failed: levels, record
+023   c56da35    top_1200      sign-off     +54.3     0         +5.6      0         0      24,324 cells, unpadded at the ports, failed: levels, power, ir, record
+023   c56da35    top_invert    xtalk ECO    +43.0     0         +5.6      --        --     13 cells added, 122 nets spaced
+023   c56da35    top1200_inv   xtalk ECO    -34.5     -175.8    -5.8      --        --     80 nets spaced, pending
+023   c56da35    part_invert   sign-off     +32.8     0         +6.1      0         0      16,502 cells, PASS, first clone
+023   c56da35    part1200_inv  sign-off     +30.1     0         +9.5      0         0      16,396 cells, PASS, first clone
+023   c56da35    top_invert    sign-off     --        --        --        0         0      PASS, first clone, clock report failed
+023   c56da35    top1200_inv   sign-off     --        --        --        0         0      PASS, first clone, clock report failed
+023   3c8a7dc    top1200_inv   xtalk ECO    -62.5     -294.6    -5.2      --        --     padded to 468.0 ps, 81 nets spaced
+023   3c8a7dc    top_invert    xtalk ECO    +41.9     0         +10.0     --        --     padded to 470.0 ps, 8 cells added
+023   3c8a7dc    fogbank_top   sign-off     +81.8     0         +11.3     0         0      25,092 cells, failed: levels, record
+023   3c8a7dc    top_1200      sign-off     +29.0     0         +8.9      0         0      24,297 cells, failed: levels, power, ir, record
+023   1bf793b    part_invert   sign-off     +32.8     0         +6.1      0         0      16,502 cells, PASS
+023   1bf793b    top_invert    sign-off     +82.3     0         +11.1     0         0      25,138 cells, PASS
+023   1bf793b    part1200_inv  sign-off     +30.1     0         +9.5      0         0      16,396 cells, PASS
+023   1bf793b    top1200_inv   sign-off     +28.5     0         +8.9      0         0      24,334 cells, PASS
+023   1bf793b    fogbank_part  sign-off     +32.8     0         +8.8      0         0      16,475 cells, PASS
+023   1bf793b    fogbank_top   sign-off     +81.8     0         +11.3     0         0      25,092 cells, PASS
+023   1bf793b    part_1200     sign-off     +30.1     0         +9.5      0         0      16,369 cells, PASS
+023   1bf793b    top_1200      sign-off     +29.0     0         +8.9      0         0      24,297 cells, PASS
+023   1bf793b    part_invert   release      +32.8     0         +6.1      0         0      SIGNOFF PASS --release
+023   1bf793b    part1200_inv  release      +30.1     0         +9.5      0         0      SIGNOFF PASS --release
+023   1bf793b    top_invert    release      +82.3     0         +11.1     0         0      SIGNOFF PASS --release
+023   1bf793b    top1200_inv   release      +28.5     0         +8.9      0         0      SIGNOFF PASS --release
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -160,3 +185,4 @@ Records:
 - Run 020: Release 1.3, Both Grades from a Fresh Clone
 - Run 021: Release 1.4, the Range-Invert ECO at Both Grades
 - Run 022: Release 1.5, Crosstalk, View Accuracy and the Clock Report
+- Run 023: Release 1.6, Five RTL Faults and a New Top

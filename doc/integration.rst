@@ -144,12 +144,12 @@ released, and ``scan_en`` at 1 for shift and 0 for capture, both at 100 MHz on
 ==========  =============  ===========================================  ===========
 Chains      Level          Ports                                        Flops
 ==========  =============  ===========================================  ===========
-0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``          797 or 798
+0 to 3      top            ``scan_in[3:0]``, ``scan_out[3:0]``          800 or 801
 4 to 7      ``u_part0``    ``scan_in[7:4]``, ``scan_out[7:4]``          828 or 829
 8 to 11     ``u_part1``    ``scan_in[11:8]``, ``scan_out[11:8]``        828 or 829
 12 to 15    ``u_part2``    ``scan_in[15:12]``, ``scan_out[15:12]``      828 or 829
 16 to 19    ``u_part3``    ``scan_in[19:16]``, ``scan_out[19:16]``      828 or 829
-20 to 22    top            ``scan_in[22:20]``, ``scan_out[22:20]``      797 or 798
+20 to 22    top            ``scan_in[22:20]``, ``scan_out[22:20]``      800 or 801
 ==========  =============  ===========================================  ===========
 
 A shift through the longest chain, a partition's, takes 829 cycles, or
@@ -476,10 +476,9 @@ and a socket built for release 1.3 takes the release of the same grade. Clocks, 
 and the host can tell the releases apart by the revision check of
 Interface, section 9. Every scan chain keeps its ports. The ECO's flops join
 their neighbours' chains. The partition's chains then hold 828 to 833
-flops instead of 828 or 829, and the top's own chains 797 to 811 at
-1.06 GHz and 797 to 814 at 1.2 GHz instead of 797 or 798, within the limit
-of 840 (``make
-scan-chain-lengths``, run 021). Scan patterns must be made from the ECO'd
+flops instead of 828 or 829, and the top's own chains 800 to 814 at
+1.06 GHz and 800 to 813 at 1.2 GHz instead of 800 or 801, within the limit
+of 840 (``make scan-chain-lengths``, run 023). Scan patterns must be made from the ECO'd
 netlists.
 
 Table 12 gives the files that carry the ECO. ``GRADE_BUILD`` is ``build`` for

@@ -752,8 +752,8 @@ its flops, with its flops and both ends kept, so that a scan input mostly
 follows a flop on the same leaf. Test time follows the longest
 chain, so no chain is longer than the partition's. There are four chains in
 each partition and seven in the top, 23 at the top's ports. The partition's
-3,314 scan flops give chains of 828 and 829, and the top's 5,584 give chains
-of 797 and 798. The floorplan check allows at most 840 flops in a chain. Six
+3,314 scan flops give chains of 828 and 829, and the top's 5,602 give chains
+of 800 and 801. The floorplan check allows at most 840 flops in a chain. Six
 top chains on 22 ports were set for 4,993 top flops; walking pages while they
 land (section 3.3) then added 591, which left those chains at 930 and 931, so
 the top took a seventh chain on ``scan_in[22]`` and ``scan_out[22]``. With

@@ -318,7 +318,8 @@ repair settings were found, and the figures of section 3 were read there.
 CI ran twice from a fresh clone with an empty home folder (``.ci/run``,
 four threads and about four more for the ECO's steps): at ``c56da35`` in
 1,748 s beside the first release clone, and at ``1bf793b`` in 991 s (16.5
-minutes) beside both grades' release runs. Both exited 0. CI now runs the
+minutes) beside both grades' release runs. A third run, at ``8e6c88c``
+on a quiet machine, took 618 s (10.3 minutes). All three exited 0. CI now runs the
 MBIST status check and its bad-input case. The commits after ``1bf793b``
 change documents, records and pictures only.
 

@@ -78,9 +78,8 @@ early sign-off checks on them and on the 1.2 GHz grade's synthesized
 levels, runs the MBIST status check, and sees its own checks fail on
 broken inputs. On about four more threads it builds the ECO's patched copy,
 runs lock, design and bench on the ECO configurations and runs the released
-testbench unchanged on the copy's RTL. A fresh clone of `1bf793b` passed it
-in 16.5 minutes with an empty home folder, beside both grades' release runs
-(run 023).
+testbench unchanged on the copy's RTL. A fresh clone of `8e6c88c` passed it
+in 10.3 minutes with an empty home folder on a quiet machine (run 023).
 
 ## Make targets
 

@@ -21,7 +21,9 @@ Rows from run 021 on name the range-invert ECO's configurations short:
 (run 022) give the top's own reading with coupling counted twice for setup
 and not at all for hold, and ``d236355+`` marks that commit with the run's
 scripts not yet committed. Run 023's ``xtalk ECO`` rows give the stage's
-own report at the bounding factors.
+own report at the bounding factors, its ``clock rpt`` rows the clock
+report's mean port-register insertion against release 1.2's, and a commit
+with ``+`` the run's settings not yet committed.
 
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
@@ -135,6 +137,10 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 022   5489264    part1200_inv  sign-off     +30.1     0         +9.5      0         0      PASS, second clone
 022   5489264    top_invert    sign-off     --        --        --        0         --     stopped: memory ran out
 022   5489264    top1200_inv   sign-off     --        --        --        0         --     stopped to free memory
+023   490ceb4+   fogbank_top   bench        --        --        --        --        --     failed: new tests on release 1.5's RTL, 4 of 12 runs
+023   c8386aa+   top_invert    xtalk ECO    --        --        --        --        --     failed: setup margin 15 ps, flat setup x2 -8.3
+023   c8386aa+   top_invert    xtalk ECO    -21       --        --        --        --     failed: hold margin 12 ps, HB2 on page_data[171]
+023   c8386aa+   top1200_inv   xtalk ECO    --        --        --        --        --     failed: hold repair, misses left, flat setup worse
 023   c56da35    fogbank_top   sign-off     +79.4     0         +10.6     0         0      24,981 cells, unpadded tree, failed: levels, record
 023   c56da35    top_1200      sign-off     +54.3     0         +5.6      0         0      24,324 cells, unpadded at the ports, failed: levels, power, ir, record
 023   c56da35    top_invert    xtalk ECO    +43.0     0         +5.6      --        --     13 cells added, 122 nets spaced
@@ -143,6 +149,11 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 023   c56da35    part1200_inv  sign-off     +30.1     0         +9.5      0         0      16,396 cells, PASS, first clone
 023   c56da35    top_invert    sign-off     --        --        --        0         0      PASS, first clone, clock report failed
 023   c56da35    top1200_inv   sign-off     --        --        --        0         0      PASS, first clone, clock report failed
+023   c56da35    top_invert    clock rpt    --        --        --        --        --     failed: insertion -31.7 ps at SS, first clone
+023   c56da35    top1200_inv   clock rpt    --        --        --        --        --     failed: insertion +10.0 ps at SS, first clone
+023   c56da35+   top1200_inv   clock rpt    --        --        --        --        --     failed: target 465.7 ps, -15.5 ps at SS
+023   3c8a7dc    top_invert    clock rpt    --        --        --        --        --     +1.9 ps at SS, target 470.0 ps
+023   3c8a7dc    top1200_inv   clock rpt    --        --        --        --        --     +0.5 ps at SS, target 468.0 ps
 023   3c8a7dc    top1200_inv   xtalk ECO    -62.5     -294.6    -5.2      --        --     padded to 468.0 ps, 81 nets spaced
 023   3c8a7dc    top_invert    xtalk ECO    +41.9     0         +10.0     --        --     padded to 470.0 ps, 8 cells added
 023   3c8a7dc    fogbank_top   sign-off     +81.8     0         +11.3     0         0      25,092 cells, failed: levels, record

@@ -64,8 +64,9 @@ crosstalk-timing:
 # -----------------------------------------------------------------------------
 
 # Each case breaks one input of the partition's setup session, the shortest,
-# and must fail for the reason that was broken. The logs go where the other
-# own checks' cases leave theirs.
+# and must fail for the reason that was broken. A pending row without its
+# figure, or with a figure better than the miss, must fail too. The logs go
+# where the other own checks' cases leave theirs.
 XTALK_BAD = $(OWN_BAD)/crosstalk
 
 xtalk_bad = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) crosstalk-timing \
@@ -80,7 +81,12 @@ crosstalk-timing-fails-on-bad-input:
 	  $(XTALK_PART_SPEF) > $(XTALK_BAD)/no_coupling.spef
 	@awk '/^\*D_NET/ { count++; skip = count % 2 } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(XTALK_PART_SPEF) > $(XTALK_BAD)/half_nets.spef
-	@echo 'crosstalk_fogbank_part_func_setup$(GRADE_SUFFIX_$(OWN_GRADE))  deliberate miss' > $(XTALK_BAD)/pending_setup
+	@echo 'crosstalk_fogbank_part_func_setup$(GRADE_SUFFIX_$(OWN_GRADE))  WNS -1000.0 ps at factor 2, deliberate miss' \
+	  > $(XTALK_BAD)/pending_setup
+	@echo 'crosstalk_fogbank_part_func_setup$(GRADE_SUFFIX_$(OWN_GRADE))  deliberate miss without its figure' \
+	  > $(XTALK_BAD)/rows_no_figure
+	@echo 'crosstalk_fogbank_part_func_setup$(GRADE_SUFFIX_$(OWN_GRADE))  WNS +999.0 ps at factor 2, better than the miss' \
+	  > $(XTALK_BAD)/rows_better
 	@$(call expect_failure,xtalk_missing_spef, \
 	  $(call xtalk_bad,missing_spef,XTALK_PART_SPEF=$(XTALK_BAD)/missing.spef),is missing or empty)
 	@$(call expect_failure,xtalk_no_coupling, \
@@ -93,6 +99,10 @@ crosstalk-timing-fails-on-bad-input:
 	  $(call xtalk_bad,no_report,OPENROAD_EXE=true),the report lacks its figures)
 	@$(call expect_pending,xtalk_pending, \
 	  $(call xtalk_bad,pending,XTALK_SETUP_BAR_PS=1000 XTALK_PENDING=$(XTALK_BAD)/pending_setup),^pend  crosstalk_fogbank_part_func_setup)
+	@$(call expect_failure,xtalk_pending_no_figure, \
+	  $(call xtalk_bad,pending_no_figure,XTALK_SETUP_BAR_PS=1000 XTALK_PENDING=$(XTALK_BAD)/rows_no_figure),the pending row gives no .WNS <figure> ps.)
+	@$(call expect_failure,xtalk_worse_than_pending, \
+	  $(call xtalk_bad,worse_than_pending,XTALK_SETUP_BAR_PS=1000 XTALK_PENDING=$(XTALK_BAD)/rows_better),^FAIL  crosstalk_fogbank_part_func_setup.*worse than the pending figure of +999.0 ps)
 	@$(call expect_failure,xtalk_stale_pending, \
 	  $(call xtalk_bad,stale_pending,XTALK_PENDING=$(XTALK_BAD)/pending_setup),^FAIL  nothing fails under the pending row crosstalk_fogbank_part_func_setup)
 	@echo "crosstalk timing failed on every bad input"

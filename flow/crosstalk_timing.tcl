@@ -361,17 +361,31 @@ set suffix ""
 if { [info exists ::env(XTALK_GRADE)] && $::env(XTALK_GRADE) ne "1060" } {
   set suffix _$::env(XTALK_GRADE)
 }
+# A pending row gives the listed miss's worst slack as 'WNS <figure> ps'. A
+# miss may be no worse than that figure, to the row's 0.1 ps; a row without
+# the figure stands for no miss.
 set failed 0
 set missed {}
 foreach {kind text} $misses {
   set key ${prefix}$suffix
   lappend missed $key
-  if { [dict exists $rows $key] } {
-    say "pend  $key: $text"
-    say "      pending row: [dict get $rows $key]"
-  } else {
+  if { ![dict exists $rows $key] } {
     say "FAIL  $key: $text"
     set failed 1
+    continue
+  }
+  set row [dict get $rows $key]
+  if { ![regexp {WNS\s+([-+]?[0-9]+(?:\.[0-9]+)?)\s*ps} $row -> figure] } {
+    say "FAIL  $key: $text"
+    say "      the pending row gives no 'WNS <figure> ps': $row"
+    set failed 1
+  } elseif { round(10.0 * [lindex $bound 0]) < round(10.0 * $figure) } {
+    say "FAIL  $key: $text, worse than the pending figure of $figure ps"
+    say "      pending row: $row"
+    set failed 1
+  } else {
+    say "pend  $key: $text"
+    say "      pending row: $row"
   }
 }
 set key ${prefix}$suffix

@@ -157,12 +157,36 @@ foreach pin [get_pins -quiet -hierarchical */CLK] {
 
 set setup_margin [expr { double($::env(XTALK_SETUP_MARGIN_PS)) }]
 set victims [dict create]
+set setup_victims [dict create]
 set setup_paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
                    -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
 if { !$::env(XTALK_SETUP_REPAIR) } {
   set setup_paths {}
 }
+foreach name {XTALK_SETUP_SKIP_PORTS XTALK_SETUP_ROUND} {
+  if { ![info exists ::env($name)] } {
+    fail "$name is not given"
+  }
+}
+# Paths that begin or end at a port matching a skipped pattern are not
+# spaced: near the pin rows, a detour costs them more setup than the
+# coupling that spacing removes
+set skipped_paths 0
 foreach path $setup_paths {
+  set skip 0
+  foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+    if { [get_property $end is_port] } {
+      foreach pattern $::env(XTALK_SETUP_SKIP_PORTS) {
+        if { [string match $pattern [get_full_name $end]] } {
+          set skip 1
+        }
+      }
+    }
+  }
+  if { $skip } {
+    incr skipped_paths
+    continue
+  }
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if { [get_property $pin direction] ne "output" && ![get_property $pin is_port] } {
@@ -175,6 +199,7 @@ foreach path $setup_paths {
     set name [get_full_name $net]
     if { ![dict exists $clock_nets $name] } {
       dict set victims $name 1
+      dict set setup_victims $name 1
     }
   }
 }
@@ -274,12 +299,75 @@ foreach name $resets {
   }
 }
 
+# -----------------------------------------------------------------------------
+# Held wires
+# -----------------------------------------------------------------------------
+
+# Where the grade routes the setup victims in a round of their own, every
+# other wire is held as the first round left it: each held net is then a
+# special net whose wire shapes are fixed, and its own wire is attached
+# again afterwards. A free router tears up neighbours of the nets that it
+# routes, and a page-input wire that moves can cost its weak input cell
+# tens of ps of setup at factor 2.
+proc hold_wires {names} {
+  set ::held_wires [dict create]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach name $names {
+    set net [$::block findNet $name]
+    if { $net eq "NULL" } {
+      fail "no net $name to hold"
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" || [$net isSpecial] } {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while { [$shapes next $shape] } {
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via eq "NULL" } {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    dict set ::held_wires $name [list $wire $swire]
+  }
+}
+
+proc release_wires {} {
+  dict for {name pair} $::held_wires {
+    lassign $pair wire swire
+    set net [$::block findNet $name]
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+  }
+}
+
+# Where the grade asks for it, the setup victims that are no glitch victims
+# are routed in a second round, after the glitch victims and delay cells
+set reset_names [dict create]
+foreach name $resets {
+  dict set reset_names $name 1
+}
+set deferred {}
 set touched [dict create]
 global_route -start_incremental
 dict for {name value} $victims {
   set net [$block findNet $name]
   if { $net eq "NULL" } {
     fail "no net $name in the database"
+  }
+  if { $::env(XTALK_SETUP_ROUND) && [dict exists $setup_victims $name] && ![dict exists $reset_names $name] } {
+    lappend deferred $name
+    continue
   }
   $net setNonDefaultRule $rule
   dict set touched $name 1
@@ -510,12 +598,64 @@ dict for {name value} $touched {
 global_route -end_incremental
 detailed_route {*}$route_args
 
-set antenna_rounds 0
-while { [check_antennas] > 0 && $antenna_rounds < 3 } {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_rounds
+proc repair_antenna_rounds {} {
+  set rounds 0
+  while { [check_antennas] > 0 && $rounds < 3 } {
+    repair_antennas
+    detailed_route {*}$::route_args
+    incr rounds
+  }
 }
+repair_antenna_rounds
+
+# Second round: the deferred setup victims take the spacing rule and are
+# routed again while the held nets keep their wires
+proc net_wire_data {name} {
+  set data {}
+  set wire [[$::block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend data [$wire getOpcode $index] [$wire getData $index]
+    }
+  }
+  return $data
+}
+set held [dict create]
+set held_before [dict create]
+set changed_held {}
+if { [llength $deferred] > 0 } {
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net getWire] ne "NULL" && ![$net isSpecial] && $name ni $deferred } {
+      dict set held $name 1
+      dict set held_before $name [net_wire_data $name]
+    }
+  }
+  global_route -start_incremental
+  foreach name $deferred {
+    set net [$block findNet $name]
+    $net setNonDefaultRule $rule
+    dict set touched $name 1
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  hold_wires [dict keys $held]
+  detailed_route {*}$route_args
+  repair_antenna_rounds
+  release_wires
+  dict for {name data} $held_before {
+    if { [net_wire_data $name] ne $data } {
+      lappend changed_held $name
+    }
+  }
+}
+if { [llength $changed_held] > 0 } {
+  fail "[llength $changed_held] held nets were rerouted: [lrange $changed_held 0 4]"
+}
+puts "ECO  [llength $deferred] setup victims routed in a second round, [dict size $held_before] nets held"
 check_placement -verbose
 if { ![design_is_routed] } {
   fail "nets are left unrouted"
@@ -574,7 +714,9 @@ puts $handle "Crosstalk repair of $::env(DESIGN_NAME) on [file tail $::env(ECO_I
 puts $handle [format "%-44s %10.1f" "setup margin at factor 2 (ps)" $setup_margin]
 puts $handle [format "%-44s %10.1f" "hold margin at factor 0 (ps)" $hold_margin]
 puts $handle [format "%-44s %10d" "setup paths under the margin" [llength $setup_paths]]
+puts $handle [format "%-44s %10d" "of them to or from skipped ports, not spaced" $skipped_paths]
 puts $handle [format "%-44s %10d" "nets given the spacing rule" [llength [dict keys $victims]]]
+puts $handle [format "%-44s %10d" "nets held as routed" [dict size $held]]
 puts $handle [format "%-44s %10d" "hold endpoints under the margin" [expr { [llength $hold_ends] + [llength $unresolved] }]]
 puts $handle [format "%-44s %10d" "hold endpoints left for want of setup" [llength $unresolved]]
 puts $handle ""

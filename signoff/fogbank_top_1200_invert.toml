@@ -8,7 +8,8 @@ design  = "build/range_invert/designs/fogbank_top_1200.json"
 
 # The patched RTL's netlist is the reference for equivalence, and the layout
 # is the base top's with the ECO made in it and then its crosstalk repair,
-# which at this grade only spaces the glitch victims
+# which at this grade spaces the glitch victims and the link wires to the
+# partitions
 [files]
 synth = "build/1200/invert/fogbank_top/synth/fogbank_top.v"
 def   = "build/1200/xtalk/fogbank_top/final/fogbank_top.def"
@@ -158,7 +159,8 @@ reason = "scan flops are swapped in and stitched by location after global placem
 # the sites around them. The fillers that it removes from the sites that its
 # cells take are no start cells to this check, which counts them as no
 # change and fails an except name that matches none, so they are listed in
-# the ECO's report instead. At this grade the top has no crosstalk repair.
+# the ECO's report instead. At this grade the crosstalk repair adds no
+# cell; it spaces the glitch victims and the link wires to the partitions.
 [frozen]
 start  = "build/1200/fogbank_top/final/fogbank_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

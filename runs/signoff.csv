@@ -164,15 +164,15 @@ fogbank_top_1200_invert,die_area_um2,46126.5
 fogbank_top_1200_invert,excepted_endpoints,442
 fogbank_top_1200_invert,exceptions,15
 fogbank_top_1200_invert,hold_slack_ns,0.008946
-fogbank_top_1200_invert,logic_power_mw,13.2932
+fogbank_top_1200_invert,logic_power_mw,13.2658
 fogbank_top_1200_invert,max_delays_ns,0.833
 fogbank_top_1200_invert,period_ns,0.833
-fogbank_top_1200_invert,power_mw,161.116
-fogbank_top_1200_invert,setup_slack_ns,0.028517
+fogbank_top_1200_invert,power_mw,161.089
+fogbank_top_1200_invert,setup_slack_ns,0.028516
 fogbank_top_1200_invert,synth_cells,20061
 fogbank_top_1200_invert,throughput_ratio,1
 fogbank_top_1200_invert,timed_endpoints,30811
-fogbank_top_1200_invert,wire_length_um,366249
+fogbank_top_1200_invert,wire_length_um,366623
 fogbank_top_invert,bench_b8_bound,30.8966
 fogbank_top_invert,bench_b8_ratio,0.9831
 fogbank_top_invert,bench_b8_recovered_ratio,0.9789

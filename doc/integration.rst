@@ -566,14 +566,17 @@ released levels.
 At 1.06 GHz the released top meets both, after a repair that spaced 125
 nets and added 8 delay cells on page inputs (Specification, section 17.3).
 The worst figures are +44.1 ps (top) and +14.0 ps (flat) at setup and
-+10.7 ps and +5.5 ps at hold. At 1.2 GHz the repair spaces only reset and
-``scan_en`` nets, which brings every glitch bound within its margin, and
-the top misses the timing bound by up to 62.5 ps at setup and 3.1 ps at
-hold on its links to ``u_part2`` and ``u_part3`` and its page inputs.
-These misses are open, and chip integration should keep neighbours of the
-page port wires quiet or time those inputs with more minimum input delay
-(4 ps at 1.2 GHz closes their hold under the bound, where the budget of
-section 9 is 0 ps).
++10.7 ps and +5.5 ps at hold. At 1.2 GHz the repair spaces the reset and
+long ``scan_en`` nets, which brings every glitch bound within its margin,
+and the link wires to the partitions, which now close setup at a factor of
+2 by 20 ps or more. The top still misses the timing bound by up to 21.2 ps
+(flat 22.5 ps) at setup on ``page_data[113]`` and ``page_data[109]``, six
+selection outputs and ``sel_ready``, and by up to 4.8 ps at hold on page
+inputs. These misses are open, and chip integration should keep
+neighbours of the page and selection port wires quiet, or time the page
+inputs with more minimum input delay: the worst misses hold by 4.8 ps, so
+5 ps at 1.2 GHz would bring them within the bound, where the budget of
+section 9 is 0 ps.
 
 The bound covers coupling between wires of one level. It does not cover
 coupling between chip wires routed over the block and the block's wires,

@@ -13,8 +13,8 @@ four identical lane partitions (``fogbank_part``) under a shared top
 empty build folder, rebuilds every level to GDS, signs it off and writes the
 hand-off views. Releases 1.0 to 1.2 carry the 1.06 GHz grade, release 1.3
 adds the 1.2 GHz grade, release 1.4 adds the range-invert ECO to both,
-release 1.5 bounds crosstalk and release 1.6 mends five faults of the top's
-RTL.
+release 1.5 bounds crosstalk, release 1.6 mends five faults of the top's
+RTL and release 1.7 repairs the 1.2 GHz top's link wires for crosstalk.
 Run numbers are those of the Table of Runs, which also holds each run's
 record.
 
@@ -805,7 +805,70 @@ The items below stay open at release 1.6, beside those of sections 2 to 5.
   release 1.6's the glitch check was run on the sign-off extraction at
   1.06 GHz only.
 
-8 RTL Freeze
+8 Release 1.7
+=============
+
+8.1 Layout
+----------
+
+Release 1.7 changes only the 1.2 GHz top's crosstalk repair (run 024). The
+stage now also spaces, at that grade, the data nets of every setup path
+that misses a factor of 2 by less than 20 ps and neither begins nor ends
+at a top port, and routes them in a second round while every other wire is
+held as routed (Specification, section 17.3). It spaced 58 nets on 11
+paths, all link wires to the partitions but for ``u_part2/bist_fail``, and
+added no cell. The RTL, the base levels, the range-invert ECO and every
+1.06 GHz result are release 1.6's; the 1.06 GHz top's final DEF, netlist
+and SPEF are release 1.6's byte for byte.
+
+At 1.2 GHz the top's setup at a factor of 2 went from -62.5 ps to
+-21.2 ps and flat setup from -58.8 ps to -22.5 ps, within release 1.5's
+-28.3 ps and -24.6 ps. Hold at a factor of 0 reads -4.8 ps at the top and
+-1.4 ps flat, against release 1.6's -3.1 ps and -2.0 ps and release 1.5's
+-15.1 ps and -17.5 ps. The remaining misses are on port paths: two page
+inputs, six selection outputs and ``sel_ready`` at setup, page inputs at
+hold. Sign-off figures of the 1.2 GHz edited top are those of release 1.6
+but for power (161.09 mW against 161.12 mW) and wire length (+374 um).
+
+``make crosstalk-timing`` now fails where a miss is worse than the figure
+of its row in ``signoff/pending``, or where the row gives none. On release
+1.6's 1.2 GHz top with release 1.5's rows it fails at top and flat setup.
+
+8.2 Release run
+---------------
+
+Release 1.7's flow, layouts and configurations are those of commit
+``2b647c4`` (run 024). A fresh clone of it rebuilt both grades from an
+empty build folder, each grade on six threads, side by side, with the steps
+of Table 10 and the same results: both ECO and both base configurations
+``SIGNOFF PASS`` at each grade with every own check, the base levels
+rebuilt byte for byte, the hand-off views passing their 48 group checks
+with each level's LEF equal to its base level's, all 8 routed-netlist runs
+passing at each grade, and the four ECO configurations ``SIGNOFF PASS``
+with ``--release``. ``make signoff`` took 47.8 and 49.7 minutes. Run 024,
+section 5, gives each step.
+
+8.3 Open at release 1.7
+-----------------------
+
+The items below stay open at release 1.7, beside those of sections 2 to 5
+and 7.4, but for two of 7.4 that this release closes: ``make
+clock-report-repeat`` gave equal files in 20 runs at each grade, and the
+glitch check on the sign-off command's extraction held every bound at
+1.2 GHz too.
+
+- The 1.2 GHz top misses the crosstalk timing bound on port paths, at
+  setup by 21.2 ps (flat 22.5 ps) on two page inputs, six selection
+  outputs and ``sel_ready``, at hold by 4.8 ps (flat 1.4 ps) on page
+  inputs, and the six misses stand in ``signoff/pending``. The repair
+  spaces no port path, since their detours cost more setup than spacing
+  gains, and the frozen placement keeps their cells.
+- The top's hold figure at a factor of 0 moved from -3.1 ps to -4.8 ps
+  with no page wire changed, through the earliest register clock arrival
+  that the page budget counts from; which neighbour of the clock wires
+  moved it was not read.
+
+9 RTL Freeze
 ============
 
 The RTL was frozen at commit ``d370e58``, and each change since names its

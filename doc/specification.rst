@@ -1542,7 +1542,7 @@ larger, and on one without ``scan_en``.
 
 The following table gives the largest glitch bound of each class against
 its margin on the released levels, after the crosstalk repair of section
-17.3, from the flow's final SPEF (run 023).
+17.3, from the flow's final SPEF (run 024).
 
 =================  ========  ====================================  ====================================
 Level              Class     1.06 GHz                              1.2 GHz
@@ -1551,7 +1551,7 @@ Level              Class     1.06 GHz                              1.2 GHz
 ``fogbank_part``   reset     202 of 302 mV (``_15239_``)           198 of 302 mV (``_15967_``)
 ``fogbank_part``   scan_en   107 of 257 mV (``net819``)            157 of 302 mV (``scan_en``)
 ``fogbank_top``    clock     57 of 302 mV (``_06651_``)            51 of 302 mV (``_06653_``)
-``fogbank_top``    reset     114 of 215 mV (``_08285_``)           92 of 215 mV (``_08283_``)
+``fogbank_top``    reset     114 of 215 mV (``_08285_``)           93 of 215 mV (``_08283_``)
 ``fogbank_top``    scan_en   160 of 257 mV (``net5365``)           80 of 215 mV
                                                                    (``scan_en_u_part1_trunk_net``)
 =================  ========  ====================================  ====================================
@@ -1573,7 +1573,10 @@ coupled share 0.27 and 0.22 higher at the median, so the two extractions do
 not agree on the share. On the sign-off SPEF of the released 1.06 GHz
 levels every bound holds, the worst against its margin being ``net872``
 (top reset, 171 of 302 mV) and ``net5365`` (top ``scan_en``, 148 of
-257 mV). ``GLITCH_SPEF_fogbank_part`` and ``GLITCH_SPEF_fogbank_top``
+257 mV), and so it does on that of the released 1.2 GHz levels, with
+862,174 coupling capacitors in the top, the worst being ``_15967_``
+(partition reset, 191 of 302 mV) and ``_08283_`` (top reset, 99 of 215 mV)
+(run 024). ``GLITCH_SPEF_fogbank_part`` and ``GLITCH_SPEF_fogbank_top``
 select another SPEF.
 
 Unseen coupling
@@ -1660,47 +1663,60 @@ eco-xtalk-top``), at both grades. The stage moves, resizes and removes no
 cell of the edited top, and the partition is not changed. It applies two
 cures:
 
-- Spacing. Every reset net, every ``scan_en`` net of 40 um or more and, at
-  1.06 GHz, every data net on a path that misses setup at a factor of 2 by
-  less than 40 ps, is routed again under a rule of twice the minimum
-  spacing at the default width, the rule that the clock tree's root nets
-  already have. The reset nets run from ``rst_n``, ``trst_n`` and the
-  outputs of the reset synchroniser, ``rst`` and the ``part_rst_n`` flops
-  through buffers and inverters. Twice the spacing about halves a wire's
-  coupling to its neighbours.
+- Spacing. Every reset net, every ``scan_en`` net of 40 um or more and
+  every data net on a path that misses setup at a factor of 2 by less than
+  a margin is routed again under a rule of twice the minimum spacing at the
+  default width, the rule that the clock tree's root nets already have. The
+  reset nets run from ``rst_n``, ``trst_n`` and the outputs of the reset
+  synchroniser, ``rst`` and the ``part_rst_n`` flops through buffers and
+  inverters. Twice the spacing about halves a wire's coupling to its
+  neighbours. The margin is 40 ps at 1.06 GHz and 20 ps at 1.2 GHz.
 - Delay, at 1.06 GHz only. Each register input that misses hold at a
   factor of 0 by less than 10 ps gets ``HB2xp67`` delay cells in the filler
   sites beside it, one for every 20 ps of the miss, where its setup at a
   factor of 2 is at least 150 ps for each cell.
 
-The margins of 40 ps and 10 ps cover flat timing, which reads up to 35 ps
-worse at setup (on a partition's scan output to its port) and 9.4 ps worse
-at hold than the top alone. An ``HB4xp67`` would gain 37 to 48 ps of hold
-but cost 90 to 150 ps of setup, and behind a page input's ``HB1xp67`` even
-an ``HB2xp67`` costs up to 147 ps, hence the setup guard. At 1.06 GHz the
-stage spaced 125 nets, added 8 delay cells and rerouted 1,351 nets, and at
-1.2 GHz it spaced 81 nets and rerouted 923. The following table gives the
-figures of ``func`` before and after it, from ``make crosstalk-timing`` and
-``make crosstalk-nets`` (run 023), with the figure at a factor of 1 in
-brackets.
+At 1.06 GHz the margins of 40 ps and 10 ps cover flat timing, which reads
+up to 35 ps worse at setup (on a partition's scan output to its port) and
+9.4 ps worse at hold than the top alone. An ``HB4xp67`` would gain 37 to
+48 ps of hold but cost 90 to 150 ps of setup, and behind a page input's
+``HB1xp67`` even an ``HB2xp67`` costs up to 147 ps, hence the setup guard.
+
+At 1.2 GHz the page inputs, behind the kit's weakest input cells
+(``HB1xp67``) on 50 to 85 um of wire, and the selection outputs, whose
+wires end at the same pin rows, have less setup than a detour or a delay
+cell costs them. The stage therefore spaces no path that begins or ends at
+a top port and delays no hold endpoint at this grade, and it routes in two
+rounds. The first spaces the reset and ``scan_en`` nets as at 1.06 GHz. The
+second spaces the data nets of the other setup paths under the margin, the
+link wires to ``u_part2`` and ``u_part3`` among them, and routes them while
+every other net's wire is held as a fixed special wire, attached again
+afterwards and checked unchanged, so that no page-input or selection wire
+moves. The margin of 20 ps covers flat timing, which read the links within
+4 ps of the top's reading.
+
+At 1.06 GHz the stage spaced 125 nets, added 8 delay cells and rerouted
+1,351 nets. At 1.2 GHz it spaced 139 nets, 58 of them on 11 setup paths
+in the second round, added no cell and rerouted 981 nets. The following
+table gives the figures of ``func`` before it (run 023) and after it (run
+024), from ``make crosstalk-timing`` and ``make crosstalk-nets``, with the
+figure at a factor of 1 in brackets.
 
 ===========================  ===================  ===================  ===================  ===================
 Figure                       1.06 GHz, before     1.06 GHz, after      1.2 GHz, before      1.2 GHz, after
 ===========================  ===================  ===================  ===================  ===================
-Top setup, factor 2          +3.2 ps (+75.7)      +44.1 ps (+76.0)     -62.7 ps (+26.1)     -62.5 ps (+25.5)
-Top hold, factor 0           +5.2 ps (+11.8)      +10.7 ps (+11.8)     -3.7 ps (+9.0)       -3.1 ps (+9.0)
-Flat setup, factor 2         -9.9 ps (+27.8)      +14.0 ps (+27.8)     -59.0 ps (+22.9)     -58.8 ps (+22.9)
-Flat hold, factor 0          +5.5 ps (+7.1)       +5.5 ps (+7.1)       -1.4 ps (+9.0)       -2.0 ps (+9.0)
-Top reset glitch, worst      358 of 302 mV        114 of 215 mV        286 of 257 mV        92 of 215 mV
+Top setup, factor 2          +3.2 ps (+75.7)      +44.1 ps (+76.0)     -62.7 ps (+26.1)     -21.2 ps (+25.5)
+Top hold, factor 0           +5.2 ps (+11.8)      +10.7 ps (+11.8)     -3.7 ps (+9.0)       -4.8 ps (+9.0)
+Flat setup, factor 2         -9.9 ps (+27.8)      +14.0 ps (+27.8)     -59.0 ps (+22.9)     -22.5 ps (+22.9)
+Flat hold, factor 0          +5.5 ps (+7.1)       +5.5 ps (+7.1)       -1.4 ps (+9.0)       -1.4 ps (+9.0)
+Top reset glitch, worst      358 of 302 mV        114 of 215 mV        286 of 257 mV        93 of 215 mV
 ===========================  ===================  ===================  ===================  ===================
 
-At 1.2 GHz the setup and hold misses stand in ``signoff/pending``. Its page
-inputs are driven by the kit's weakest delay cells (``HB1xp67``) over 50 to
-85 um of wire, so their setup and hold are both short. On release 1.4's top,
-spacing with ``HB4xp67`` delay cells cost the page inputs 101 ps of setup at
-a factor of 1, the same with a setup guard still 50 ps, and spacing of the
-setup paths alone took the top's setup at a factor of 2 from -28.3 ps to
--67.8 ps (run 022). On the present top the hold repair left the misses and
-made flat setup worse (run 023). A repair there needs stronger input cells
-or a later page receiver clock, which the frozen placement of the ECO keeps
-as they are.
+At 1.2 GHz every link path now closes setup at a factor of 2 by 20 ps or
+more, and the misses that stand in ``signoff/pending`` are all on port
+paths: ``page_data[113]`` and ``page_data[109]``, six selection outputs
+and ``sel_ready`` at setup, and page inputs at hold. The page inputs' hold
+counts from the earliest register clock arrival, which their budget takes
+as its reference. A repair of these paths needs stronger input and output
+cells or a later page receiver clock, which the frozen placement of the
+ECO keeps as they are.

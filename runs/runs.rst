@@ -20,10 +20,12 @@ Rows from run 021 on name the range-invert ECO's configurations short:
 ``fogbank_part_1200_invert``, and so for the top. Rows of stage ``xtalk ECO``
 (run 022) give the top's own reading with coupling counted twice for setup
 and not at all for hold, and ``d236355+`` marks that commit with the run's
-scripts not yet committed. Run 023's ``xtalk ECO`` rows give the stage's
-own report at the bounding factors, its ``clock rpt`` rows the clock
-report's mean port-register insertion against release 1.2's, and a commit
-with ``+`` the run's settings not yet committed.
+scripts not yet committed. Run 023's and run 024's ``xtalk ECO`` rows give
+the stage's own report at the bounding factors, run 023's ``clock rpt`` rows
+the clock report's mean port-register insertion against release 1.2's, run
+024's ``xtalk chk`` row ``make crosstalk-timing`` at the top with coupling
+counted twice, and a commit with ``+`` the run's settings not yet
+committed.
 
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area
@@ -170,6 +172,25 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 023   1bf793b    part1200_inv  release      +30.1     0         +9.5      0         0      SIGNOFF PASS --release
 023   1bf793b    top_invert    release      +82.3     0         +11.1     0         0      SIGNOFF PASS --release
 023   1bf793b    top1200_inv   release      +28.5     0         +8.9      0         0      SIGNOFF PASS --release
+024   9615a32    top1200_inv   xtalk chk    -62.5     -286.1    -3.1      --        --     failed: release 1.6's top against release 1.5's rows, flat -58.8
+024   9615a32+   top1200_inv   xtalk ECO    -61.4     -252.9    -4.2      --        --     failed: all paths under 40 ps, 3,816 nets rerouted, x1 -35.9
+024   9615a32+   top1200_inv   xtalk ECO    -36.8     -143.1    -4.7      --        --     failed: port paths not spaced, one round, page input torn up
+024   9615a32+   top1200_inv   xtalk ECO    -21.0     -76.4     -4.2      --        --     port-path wires held, one round
+024   9615a32+   top1200_inv   xtalk ECO    -19.9     -78.9     -4.7      --        --     two rounds, port-path wires held
+024   9615a32+   top1200_inv   xtalk ECO    -19.6     -78.9     -4.7      --        --     two rounds, port-path and clock wires held
+024   d9ea60a    top1200_inv   xtalk ECO    -20.9     -80.7     -4.8      --        --     two rounds, every other wire held, kept
+024   2b647c4    part_invert   sign-off     +32.8     0         +6.1      0         0      16,502 cells, PASS
+024   2b647c4    top_invert    sign-off     +82.3     0         +11.1     0         0      25,138 cells, PASS
+024   2b647c4    part1200_inv  sign-off     +30.1     0         +9.5      0         0      16,396 cells, PASS
+024   2b647c4    top1200_inv   sign-off     +28.5     0         +8.9      0         0      24,334 cells, PASS
+024   2b647c4    fogbank_part  sign-off     +32.8     0         +8.8      0         0      16,475 cells, PASS
+024   2b647c4    fogbank_top   sign-off     +81.8     0         +11.3     0         0      25,092 cells, PASS
+024   2b647c4    part_1200     sign-off     +30.1     0         +9.5      0         0      16,369 cells, PASS
+024   2b647c4    top_1200      sign-off     +29.0     0         +8.9      0         0      24,297 cells, PASS
+024   2b647c4    part_invert   release      +32.8     0         +6.1      0         0      SIGNOFF PASS --release
+024   2b647c4    part1200_inv  release      +30.1     0         +9.5      0         0      SIGNOFF PASS --release
+024   2b647c4    top_invert    release      +82.3     0         +11.1     0         0      SIGNOFF PASS --release
+024   2b647c4    top1200_inv   release      +28.5     0         +8.9      0         0      SIGNOFF PASS --release
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:
@@ -197,3 +218,4 @@ Records:
 - Run 021: Release 1.4, the Range-Invert ECO at Both Grades
 - Run 022: Release 1.5, Crosstalk, View Accuracy and the Clock Report
 - Run 023: Release 1.6, Five RTL Faults and a New Top
+- Run 024: Release 1.7, the 1.2 GHz Link Wires and Crosstalk

@@ -13,31 +13,34 @@ an `invert` flag to the column descriptor as an ECO (Specification, section
 16), and release 1.5 bounded crosstalk (section 17). Release 1.6 mends five
 faults of the top's RTL in MBIST, the TAP's status capture and the
 distributor, lays the top out again at both grades and repairs it for
-crosstalk at both grades.
+crosstalk at both grades. Release 1.7 spaces the 1.2 GHz top's link wires
+to the partitions, which brings its crosstalk setup misses back within
+release 1.5's figures.
 
 ![Top level after routing](doc/images/fogbank_top_final.png)
 
-The routed 1.06 GHz top of release 1.6, upper metals hidden: the top
+The routed 1.06 GHz top of release 1.7, upper metals hidden: the top
 region at the west end, then `u_part0` to `u_part3` with 8 um channels
 ([1.2 GHz](doc/images/fogbank_top_final_1200.png)).
 
-**Status: release 1.6's flow, layouts and configurations are those of
-`1bf793b` (run 023); later commits change documents, records and pictures
-only.** From a fresh clone of `1bf793b`, `make signoff` passed at both
+**Status: release 1.7's flow, layouts and configurations are those of
+`2b647c4` (run 024); later commits change documents, records and pictures
+only.** From a fresh clone of `2b647c4`, `make signoff` passed at both
 grades: all four ECO configurations give `SIGNOFF PASS` with every own check
 of the released levels, the base levels rebuilt byte for byte.
 `make signoff-base` passed at both grades with `fogbank_part` and
 `fogbank_top` (`_1200`) `SIGNOFF PASS`, the hand-off views pass their
 checks with each level's LEF equal to its base level's, the routed-netlist
-simulations pass, and the four ECO configurations give `SIGNOFF PASS` with `--release` too.
-The 1.2 GHz grade's crosstalk timing misses stand pending.
+simulations pass, and the four ECO configurations give `SIGNOFF PASS` with
+`--release` too. The 1.2 GHz grade's crosstalk timing misses, all on port
+paths, stand pending.
 Earlier releases are in the [release notes](doc/release_notes.rst), and
 every run in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-The figures come from run 023's release run from a fresh clone of
-`1bf793b` ([runs/023_release_1_6.rst](runs/023_release_1_6.rst)):
+The figures come from run 024's release run from a fresh clone of
+`2b647c4` ([runs/024_release_1_7.rst](runs/024_release_1_7.rst)):
 `make signoff` at each grade, with the own checks on the released levels.
 IR drop and SRAM paths are estimates, since the SRAM views are typical
 only.
@@ -46,9 +49,9 @@ only.
 |---|---|---|---|---|
 | Core clock | 0.943 or 0.833 ns at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | partition +32.8 ps, top +82.3 ps; flat +27.8 ps | +30.1, +28.5 ps; flat +22.9 ps | sign-off, `make flat-timing` |
 | Hold | met at SS and FF, 8 ps uncertainty; ECO at least +5 ps | +6.1, +11.1 ps (FF); flat +7.1 ps | +9.5, +8.9 ps; flat +9.0 ps | sign-off, `make flat-timing` |
-| Crosstalk, setup (SS, coupling x2) and hold (FF, x0) | at least 0 ps at each level and flat | partition +14.0, +5.1 ps; top +44.1, +10.7 ps; flat +14.0, +5.5 ps | partition +18.7, +4.2 ps; top -62.5, -3.1 ps; flat -58.8, -2.0 ps (pending) | `make crosstalk-timing` |
+| Crosstalk, setup (SS, coupling x2) and hold (FF, x0) | at least 0 ps at each level and flat | partition +14.0, +5.1 ps; top +44.1, +10.7 ps; flat +14.0, +5.5 ps | partition +18.7, +4.2 ps; top -21.2, -4.8 ps; flat -22.5, -1.4 ps (pending) | `make crosstalk-timing` |
 | Glitch on clock, reset, `scan_en` | within the receivers' noise margin (215 to 302 mV) | worst 202 of 302 mV (partition reset) | worst 198 of 302 mV (partition reset) | `make crosstalk-nets` |
-| Clock insertion | mean port-register arrival within 10 ps of release 1.2's (416.2, 293.4, 224.1 ps) | 418.1, 297.1, 228.5 ps | 416.7, 294.5, 225.2 ps | `make clock-report` |
+| Clock insertion | mean port-register arrival within 10 ps of release 1.2's (416.2, 293.4, 224.1 ps) | 418.1, 297.1, 228.5 ps | 416.6, 294.5, 225.2 ps | `make clock-report` |
 | MBIST status | held whole through the TAP's capture | 0 changes in the capture window | the same | `make status-check` |
 | Scan shift | 100 MHz, chains at most 840 flops | longest 833, all 23 top and 4 partition chains shift | the same | `make netlist-sims` |
 | Sustained rate | 0.99 of 4 x LANES values per cycle | 40.0 of 40 (ratio 1.000) | 40.0 of 40 | bench `workload` |
@@ -60,7 +63,7 @@ only.
 | SLVT share | at most 28% | 0% | whole top 4.1% | `make layout-metrics` |
 | Four-state reset | no control output unknown | none, both levels | the same | `make netlist-sims` |
 | Cells | partition 48,000, top 32,000; ECO adds at most 2% | partition 16,502, top 25,138 (27 and 46 added, none moved) | 16,396, 24,334 (27, 37) | sign-off, `make added-cells` |
-| Power | total 144.7 mW, top logic 13.0 mW; at 1.2 GHz 170 and 15.0 mW | 142.63, 11.72 mW | 161.12, 13.29 mW | sign-off power |
+| Power | total 144.7 mW, top logic 13.0 mW; at 1.2 GHz 170 and 15.0 mW | 142.63, 11.72 mW | 161.09, 13.27 mW | sign-off power |
 | Coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | 100%, 100%; partition 90%, 95%, top 100%, 85% | the same | sign-off |
 | DRC, LVS | nothing beyond a stock block's | 0 DRC, LVS passes | the same | sign-off |
 
@@ -78,8 +81,9 @@ early sign-off checks on them and on the 1.2 GHz grade's synthesized
 levels, runs the MBIST status check, and sees its own checks fail on
 broken inputs. On about four more threads it builds the ECO's patched copy,
 runs lock, design and bench on the ECO configurations and runs the released
-testbench unchanged on the copy's RTL. A fresh clone of `8e6c88c` passed it
-in 10.3 minutes with an empty home folder on a quiet machine (run 023).
+testbench unchanged on the copy's RTL. A fresh clone of `2b647c4` passed it
+in 20.6 minutes with an empty home folder beside both grades' release runs
+(run 024).
 
 ## Make targets
 
@@ -118,6 +122,13 @@ the 1.2 GHz grade.
 
 ## Closed
 
+- Release 1.7 (run 024): the 1.2 GHz top's link wires to the partitions
+  spaced in a routing round of their own with every other wire held, which
+  takes its crosstalk setup miss from -62.5 ps to -21.2 ps (flat -58.8 ps
+  to -22.5 ps), within release 1.5's -28.3 ps and -24.6 ps; `make
+  crosstalk-timing` fails where a miss is worse than its pending row's
+  figure; the clock report repeated 20 times at each grade and the glitch
+  check run on the sign-off extraction at both grades.
 - Release 1.6 (run 023): five faults of the top's RTL mended (an MBIST
   request racing a word 0, the status lost on a late drop or torn by a core
   reset, empty run blocks' lengths unchecked, a stray walker read), with
@@ -134,25 +145,25 @@ the 1.2 GHz grade.
 
 ## Open
 
-- The 1.2 GHz top misses the crosstalk timing bound by up to 62.5 ps at
-  setup and 3.1 ps at hold, on its links to `u_part2` and `u_part3` and its
+- The 1.2 GHz top misses the crosstalk timing bound on port paths, by up
+  to 21.2 ps (flat 22.5 ps) at setup on two page inputs, six selection
+  outputs and `sel_ready`, and by up to 4.8 ps (flat 1.4 ps) at hold on
   page inputs. The six misses stand in `signoff/pending` (Specification,
-  section 17.3). Its base top's setup is +29.0 ps, against +58.0 ps in
-  release 1.3.
+  section 17.3). The top's hold figure moved from release 1.6's -3.1 ps to
+  -4.8 ps, within release 1.5's -15.1 ps. Its base top's setup is +29.0 ps,
+  against +58.0 ps in release 1.3.
 - A torn MBIST status capture shows only in `make status-check`, whose
   checker reaches inside the top; the crossing's constraints bound only
   the spread of arrival.
 - The crosstalk checks read the flow's extraction, ignore switching
   windows, run the glitch bound at FF only, and bound coupling into a
   partition or an SRAM only as a worst case (Specification, section 17.2).
-- `make clock-report-repeat` was not run on release 1.6, and the glitch
-  check on the sign-off command's extraction ran at 1.06 GHz only.
 - The views' early input loads are exact for the budgets' driving cell
   only (Integration Notes, section 8.2).
 - The clock report's single failure of run 017 was not reproduced, and its
   cause is not known.
-- The open items of earlier releases stand (release notes, sections 5.5
-  and 7.4), among them DRC on 96 of 480 windows, IR and SRAM estimates,
+- The open items of earlier releases stand (release notes, sections 5.5,
+  7.4 and 8.3), among them DRC on 96 of 480 windows, IR and SRAM estimates,
   SRAMs without layout in the GDS, and three control mutants that survive
   within the bars.
 

@@ -3,9 +3,9 @@
 .. Release 1.7, the 1.2 GHz top's link wires spaced for crosstalk
 .. ===========================================================================
 
-=========================================================
+==========================================================
 Run 024: Release 1.7, the 1.2 GHz Link Wires and Crosstalk
-=========================================================
+==========================================================
 
 1 Run
 =====
@@ -138,8 +138,8 @@ from ``u_distributor.predicate[10]`` (204.4 ps) to
 hold figure moved from -3.1 ps to -4.8 ps with no page wire changed. No
 clock wire changed either, so the move comes from the extraction of the
 clock wires beside the rerouted link wires; which neighbour moved it was
-not read. The hold bound of the issue that asked for this
-release is release 1.5's -15.1 ps (top) and -17.5 ps (flat).
+not read. The hold figures may not fall below release 1.5's listed
+-15.1 ps (top) and -17.5 ps (flat).
 
 Table 2 gives the 1.2 GHz figures of ``func`` from ``make
 crosstalk-timing`` and ``make crosstalk-nets`` in the release run.

@@ -217,7 +217,10 @@ the clone's) and every run gave the reference's files and exit status.
 
 CI ran from a fresh clone of ``2b647c4`` with an empty home folder
 (``.ci/run``, four threads and about four more for the ECO's steps) beside
-both grades' release runs, and exited 0 in 1,233 s (20.6 minutes).
+both grades' release runs, and exited 0 in 1,233 s (20.6 minutes). A
+second run, at ``ecd9c43`` on a quiet machine, exited 0 in 702 s (11.7
+minutes). The commits after ``2b647c4`` change documents, records and
+pictures only.
 
 7 Not Run or Open
 =================

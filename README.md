@@ -81,9 +81,9 @@ early sign-off checks on them and on the 1.2 GHz grade's synthesized
 levels, runs the MBIST status check, and sees its own checks fail on
 broken inputs. On about four more threads it builds the ECO's patched copy,
 runs lock, design and bench on the ECO configurations and runs the released
-testbench unchanged on the copy's RTL. A fresh clone of `2b647c4` passed it
-in 20.6 minutes with an empty home folder beside both grades' release runs
-(run 024).
+testbench unchanged on the copy's RTL. A fresh clone of `ecd9c43` passed it
+in 11.7 minutes with an empty home folder on a quiet machine, and one of
+`2b647c4` in 20.6 minutes beside both grades' release runs (run 024).
 
 ## Make targets
 

@@ -24,7 +24,9 @@ scripts not yet committed. Run 023's and run 024's ``xtalk ECO`` rows give
 the stage's own report at the bounding factors, run 023's ``clock rpt`` rows
 the clock report's mean port-register insertion against release 1.2's, run
 024's ``xtalk chk`` row ``make crosstalk-timing`` at the top with coupling
-counted twice, and a commit with ``+`` the run's settings not yet
+counted twice, its ``glitch`` row ``make crosstalk-nets`` on the sign-off
+command's extraction, its ``clock rpt`` rows ``make clock-report-repeat``
+with the mean port-register insertion against release 1.2's, and a commit with ``+`` the run's settings not yet
 committed.
 
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
@@ -191,6 +193,10 @@ Run   Commit     Level         Stage        WNS (ps)  TNS (ps)  Hold      Overfl
 024   2b647c4    part1200_inv  release      +30.1     0         +9.5      0         0      SIGNOFF PASS --release
 024   2b647c4    top_invert    release      +82.3     0         +11.1     0         0      SIGNOFF PASS --release
 024   2b647c4    top1200_inv   release      +28.5     0         +8.9      0         0      SIGNOFF PASS --release
+024   d9ea60a+   top1200_inv   xtalk ECO    --        --        --        --        --     failed as meant: broken copy, one held net without its wire
+024   2b647c4    top_invert    clock rpt    --        --        --        --        --     20 runs equal, +1.9 ps at SS
+024   2b647c4    top1200_inv   clock rpt    --        --        --        --        --     20 runs equal, +0.4 ps at SS
+024   2b647c4    top1200_inv   glitch       --        --        --        --        --     sign-off SPEF, every bound held, worst 191 of 302 mV
 ====  =========  ============  ===========  ========  ========  ========  ========  =====  ==========================
 
 Records:

@@ -21,7 +21,9 @@ release 1.5's figures.
 
 The routed 1.06 GHz top of release 1.7, upper metals hidden: the top
 region at the west end, then `u_part0` to `u_part3` with 8 um channels
-([1.2 GHz](doc/images/fogbank_top_final_1200.png)).
+([1.2 GHz](doc/images/fogbank_top_final_1200.png), drawn from release 1.7's
+DEF; the 1.06 GHz picture was drawn from release 1.6's DEF, which release
+1.7 rebuilds byte for byte).
 
 **Status: release 1.7's flow, layouts and configurations are those of
 `2b647c4` (run 024); later commits change documents, records and pictures
